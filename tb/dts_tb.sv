@@ -1,0 +1,1052 @@
+// DTS top-level testbench
+
+module dts_tb;
+
+  import dts_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // clocks and resets
+  real    period_ns;
+  logic   clk;
+  logic   ring_clk;
+  logic   rst_n;
+  logic   ring_rst_n;
+  logic   core_level;
+  int unsigned core_edge;
+  logic   checking;
+  longint cycle;
+
+  // design ports
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [127:0] cmd_data;
+  logic         rd_valid;
+  logic         rd_ready;
+  logic [47:0]  rd_addr;
+  logic [6:0]   rd_len;
+  logic [8:0]   rd_tag;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [8:0]   cpl_tag;
+  logic [511:0] cpl_data;
+  logic         pay_valid;
+  logic [511:0] pay_data;
+  logic [7:0]   pay_msg;
+  logic         pay_sop;
+  logic         pay_eop;
+  logic         pay_last;
+  logic         pay_err;
+  logic [6:0]   pay_bytes;
+  logic         crd_valid;
+  logic [543:0] rx_in;
+  logic [543:0] rx_out;
+  logic         ring_in_valid;
+  logic         ring_in_sop;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_sop;
+  logic [31:0]  ring_out_data;
+  logic [15:0]  scan_out;
+
+  string       test;
+  longint      cycle_budget;
+  int unsigned errors;
+  shape_t      shapes [256];
+
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // start ring_clk off the clk grid
+  initial begin
+    ring_clk = 1'b0;
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // Track the core reset as clk samples it. Reset behaviour is judged only after the
+  // first reset has acted, because a netlist starts from an arbitrary state.
+  initial begin
+    core_level = 1'b0;
+    core_edge = 0;
+    checking = 1'b0;
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n !== core_level) begin
+      core_level <= rst_n;
+      core_edge <= 0;
+      if (rst_n)
+        checking <= 1'b1;
+    end else if (core_edge < 32'h4000_0000) begin
+      core_edge <= core_edge + 1;
+    end
+  end
+
+  dts dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_data      (cmd_data),
+    .rd_valid      (rd_valid),
+    .rd_ready      (rd_ready),
+    .rd_addr       (rd_addr),
+    .rd_len        (rd_len),
+    .rd_tag        (rd_tag),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_tag       (cpl_tag),
+    .cpl_data      (cpl_data),
+    .pay_valid     (pay_valid),
+    .pay_data      (pay_data),
+    .pay_msg       (pay_msg),
+    .pay_sop       (pay_sop),
+    .pay_eop       (pay_eop),
+    .pay_last      (pay_last),
+    .pay_err       (pay_err),
+    .pay_bytes     (pay_bytes),
+    .crd_valid     (crd_valid),
+    .rx_in         (rx_in),
+    .rx_out        (rx_out),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_sop   (ring_in_sop),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_sop  (ring_out_sop),
+    .ring_out_data (ring_out_data),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out)
+  );
+
+  dts_tb_command u_command (
+    .clk       (clk),
+    .core_level(core_level),
+    .core_edge (core_edge),
+    .checking  (checking),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .cmd_data  (cmd_data)
+  );
+
+  dts_tb_host u_host (
+    .clk       (clk),
+    .core_level(core_level),
+    .core_edge (core_edge),
+    .checking  (checking),
+    .cycle     (cycle),
+    .rd_valid  (rd_valid),
+    .rd_ready  (rd_ready),
+    .rd_addr   (rd_addr),
+    .rd_len    (rd_len),
+    .rd_tag    (rd_tag),
+    .cpl_valid (cpl_valid),
+    .cpl_ready (cpl_ready),
+    .cpl_tag   (cpl_tag),
+    .cpl_data  (cpl_data)
+  );
+
+  dts_tb_builder u_builder (
+    .clk       (clk),
+    .core_level(core_level),
+    .core_edge (core_edge),
+    .cycle     (cycle),
+    .pay_valid (pay_valid),
+    .crd_valid (crd_valid)
+  );
+
+  dts_tb_ring u_ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_sop   (ring_in_sop),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_sop  (ring_out_sop),
+    .ring_out_data (ring_out_data)
+  );
+
+  dts_tb_scoreboard u_scoreboard (
+    .clk       (clk),
+    .core_level(core_level),
+    .core_edge (core_edge),
+    .checking  (checking),
+    .pay_valid (pay_valid),
+    .pay_data  (pay_data),
+    .pay_msg   (pay_msg),
+    .pay_sop   (pay_sop),
+    .pay_eop   (pay_eop),
+    .pay_last  (pay_last),
+    .pay_err   (pay_err),
+    .pay_bytes (pay_bytes)
+  );
+
+  // receive bus passes through one stage in and out of reset
+  initial
+    rx_in = '0;
+
+  always @(negedge clk) begin
+    if (cycle > 2 && rx_out !== rx_in)
+      fail("rx_out does not follow rx_in by one cycle");
+    for (int i = 0; i < 17; i++)
+      rx_in[32*i +: 32] <= $urandom();
+  end
+
+  // stop a run that stalls or fails early
+  always @(negedge clk) begin
+    if (cycle > cycle_budget) begin
+      fail($sformatf("run exceeds its budget of %0d cycles", cycle_budget));
+      finish_run();
+    end
+    if (total_errors() > 20) begin
+      $display("%0t bench: too many errors, stopping", $time);
+      finish_run();
+    end
+  end
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("%0t ERROR bench: %s", $time, text);
+  endfunction
+
+  function automatic int unsigned total_errors();
+    return errors + u_command.errors + u_host.errors + u_builder.errors + u_ring.errors + u_scoreboard.errors;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("%0t cycle %0d %s: %s", $time, cycle, test, text);
+  endfunction
+
+  task automatic finish_run();
+    if (u_scoreboard.active_count() != 0)
+      fail($sformatf("%0d started messages did not end", u_scoreboard.active_count()));
+    $display("SUMMARY test=%s cycles=%0d commands=%0d started=%0d ended=%0d cleared=%0d quanta=%0d beats=%0d reads=%0d completions=%0d credits=%0d errors=%0d",
+             test, cycle, u_command.accepted, u_scoreboard.started, u_scoreboard.ended, u_scoreboard.cleared,
+             u_scoreboard.quanta, u_scoreboard.beats, u_host.reads, u_host.completions, u_builder.credits,
+             total_errors());
+    $display("FIGURE cycles %0d", cycle);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // stepping
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (!(u_command.idle() && u_scoreboard.active_count() == 0)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d messages still active after %0d cycles, %0d commands queued, %0d reads outstanding, %0d credits",
+                       u_scoreboard.active_count(), limit, u_command.pending.size(), u_host.outstanding_count(),
+                       u_builder.count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_message(input int message, input int limit);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.active(message)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("message %0d still active after %0d cycles", message, limit));
+        return;
+      end
+    end
+  endtask
+
+  // commands
+  task automatic register_datatype(input int datatype, input shape_t shape);
+    u_command.push(command_datatype_0(datatype[7:0], shape));
+    u_command.push(command_datatype_1(datatype[7:0], shape));
+    u_command.push(command_datatype_2(datatype[7:0], shape));
+    shapes[datatype] = shape;
+  endtask
+
+  task automatic start_message(input int message, input int datatype, input bit message_class,
+                               input int limit, input int unsigned elements, input longint unsigned base);
+    u_command.push(command_start(message[7:0], datatype[7:0], message_class, limit, elements, base));
+    u_scoreboard.start(message, message_class, limit, shapes[datatype], base, longint'(elements));
+  endtask
+
+  // push a command that the design must drop
+  task automatic push_dropped(input logic [127:0] word);
+    u_command.push(word);
+  endtask
+
+  function automatic shape_t make_shape(input int unsigned block_length, input int unsigned count1,
+                                        input longint stride1, input int unsigned count2, input longint stride2,
+                                        input int unsigned count3, input longint stride3, input longint extent);
+    shape_t shape;
+    shape.block_length = block_length;
+    shape.count1 = count1;
+    shape.count2 = count2;
+    shape.count3 = count3;
+    shape.stride1 = longint'(stride1) & ADDRESS_MASK;
+    shape.stride2 = longint'(stride2) & ADDRESS_MASK;
+    shape.stride3 = longint'(stride3) & ADDRESS_MASK;
+    shape.extent = longint'(extent) & ADDRESS_MASK;
+    return shape;
+  endfunction
+
+  // dense 16-byte blocks over three levels, 1 KB an element
+  function automatic shape_t dense_shape();
+    return make_shape(16, 4, 16, 4, 64, 4, 256, 1024);
+  endfunction
+
+  // odd blocks with a negative stride, 600 bytes an element
+  function automatic shape_t odd_shape();
+    return make_shape(100, 3, -128, 2, 1000, 1, 0, 4096);
+  endfunction
+
+  // ring registers
+  task automatic set_quanta(input int class_0, input int class_1);
+    u_ring.write(REGISTER_QUANTUM_0, class_0);
+    u_ring.write(REGISTER_QUANTUM_1, class_1);
+    wait_cycles(400);
+    u_scoreboard.allow_quanta(1'b0, class_0, class_0);
+    u_scoreboard.allow_quanta(1'b1, class_1, class_1);
+  endtask
+
+  // let the ring copy of the counters catch up first
+  task automatic expect_counter(input logic [7:0] address, input int unsigned value);
+    wait_cycles(800);
+    u_ring.expect_register(address, value);
+  endtask
+
+  // resets, returning in cycle 0 after the reset rises
+  task automatic core_reset(input int cycles_low);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles_low) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic ring_reset(input int cycles_low);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles_low) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+  endtask
+
+  // payload rate over a window after warm-up
+  task automatic measure_payload(input string figure, input longint unsigned total_beats, output real rate);
+    longint start_cycle;
+    longint unsigned start_beats;
+    real start_ns;
+    while (u_scoreboard.beats == 0)
+      @(negedge clk);
+    wait_cycles(1000);
+    start_cycle = cycle;
+    start_beats = u_scoreboard.beats;
+    start_ns = $realtime;
+    while (cycle - start_cycle < 14000 && u_scoreboard.beats < total_beats * 9 / 10)
+      @(negedge clk);
+    rate = 100.0 * real'(u_scoreboard.beats - start_beats) / real'(cycle - start_cycle);
+    note($sformatf("%0d beats in %0d cycles", u_scoreboard.beats - start_beats, cycle - start_cycle));
+    $display("FIGURE %s %0.1f", figure, rate);
+    $display("FIGURE %s_start_ns %0.0f", figure, start_ns);
+    $display("FIGURE %s_end_ns %0.0f", figure, $realtime);
+  endtask
+
+  task automatic measure_reads(input string figure, input int window, output real rate);
+    longint start_cycle;
+    int unsigned start_reads;
+    while (u_host.reads == 0)
+      @(negedge clk);
+    wait_cycles(100);
+    start_cycle = cycle;
+    start_reads = u_host.reads;
+    wait_cycles(window);
+    rate = 100.0 * real'(u_host.reads - start_reads) / real'(cycle - start_cycle);
+    note($sformatf("%0d reads in %0d cycles", u_host.reads - start_reads, cycle - start_cycle));
+    $display("FIGURE %s %0.1f", figure, rate);
+  endtask
+
+  // dense messages from 64-byte-aligned bases plus an offset
+  task automatic run_stream(input string figure, input int unsigned offset, output real rate);
+    register_datatype(1, dense_shape());
+    for (int message = 0; message < 48; message++)
+      start_message(message, 1, 1'b0, 0, 24, 64'h0100_0000 + message * 64'h10_0000 + longint'(offset));
+    note("48 messages of 24 KB started");
+    measure_payload(figure, 48 * 384, rate);
+    wait_idle(40000);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    real rate;
+    run_stream("payload_rate_pct", 0, rate);
+  endtask
+
+  task automatic test_unaligned();
+    real rate;
+    run_stream("unaligned_rate_pct", 8, rate);
+  endtask
+
+  task automatic test_parity();
+    real rate;
+    u_host.parity_run = 32;
+    run_stream("parity_rate_pct", 0, rate);
+    if (rate < 90.0)
+      fail($sformatf("payload rate %0.1f with completions of one tag parity at a time, below 90", rate));
+  endtask
+
+  task automatic test_reload();
+    real rate;
+    int unsigned reads_before;
+    longint first_cycle;
+
+    // keep the round trip short so that the 32-quantum order queue never limits the grants
+    u_host.latency_min = 4;
+    u_host.latency_max = 12;
+
+    // one-segment quanta: a 64-byte block each, 192 bytes apart
+    register_datatype(6, make_shape(64, 1, 0, 1, 0, 1, 0, 192));
+    for (int message = 0; message < 32; message++)
+      start_message(message, 6, 1'b0, 1, 48, 64'h0200_0000 + message * 64'h1_0000);
+    note("32 messages of 48 one-segment quanta started");
+    measure_reads("reload_read_rate_pct", 1000, rate);
+
+    // each lane emits again within five cycles of its last segment, so four lanes read at 4/5 a cycle
+    if (rate < 80.0)
+      fail($sformatf("read rate %0.1f per 100 cycles, below the 80 that a five-cycle reload gives", rate));
+    wait_idle(20000);
+
+    // one-segment messages, one START each
+    reads_before = u_host.reads;
+    for (int message = 40; message < 240; message++)
+      start_message(message, 6, 1'b0, 1, 1, 64'h0300_0000 + message * 64'h1000);
+    note("200 one-segment messages started");
+    while (u_host.reads == reads_before)
+      @(negedge clk);
+    first_cycle = u_host.last_read_cycle;
+    wait_idle(20000);
+    rate = 100.0 * real'(u_host.reads - reads_before - 1) / real'(u_host.last_read_cycle - first_cycle);
+    $display("FIGURE single_read_rate_pct %0.1f", rate);
+  endtask
+
+  task automatic test_classes();
+    logic [31:0] value;
+    int first_class_0;
+    int last_class_1;
+
+    // last of two quick writes reaches the core
+    u_ring.write(REGISTER_QUANTUM_0, 9);
+    u_ring.write(REGISTER_QUANTUM_0, 3);
+    u_ring.write(REGISTER_QUANTUM_1, 5);
+    wait_cycles(400);
+    u_ring.expect_register(REGISTER_QUANTUM_0, 3);
+    u_ring.expect_register(REGISTER_QUANTUM_1, 5);
+    u_scoreboard.allow_quanta(1'b0, 3, 3);
+    u_scoreboard.allow_quanta(1'b1, 5, 5);
+
+    // fill every lane while the host takes no reads
+    u_host.ready_percent = 0;
+    register_datatype(2, make_shape(16, 16, 64, 1, 0, 1, 0, 1024));
+    register_datatype(3, make_shape(16, 8, 16, 1, 0, 1, 0, 128));
+    register_datatype(4, make_shape(16, 16, 16, 1, 0, 1, 0, 256));
+    for (int message = 0; message < 8; message++)
+      start_message(message, 2, 1'b0, 0, 8, 64'h0400_0000 + message * 64'h10_0000);
+    wait_cycles(200);
+
+    // queue class 0 and class 1 messages of one quantum each
+    for (int i = 0; i < 8; i++) begin
+      start_message(16 + i, 3, 1'b0, 0, 1, 64'h0500_0000 + i * 64'h1000);
+      start_message(24 + i, 4, 1'b1, 0, 1, 64'h0600_0000 + i * 64'h1000);
+    end
+    wait_cycles(300);
+    u_scoreboard.quantum_order.delete();
+    u_host.ready_percent = 100;
+    note("lanes released with 8 class 0 and 8 class 1 messages waiting");
+    wait_idle(20000);
+
+    // class 1 goes strictly first
+    first_class_0 = u_scoreboard.quantum_order.size();
+    last_class_1 = -1;
+    foreach (u_scoreboard.quantum_order[i]) begin
+      if (u_scoreboard.quantum_order[i] >= 16 && u_scoreboard.quantum_order[i] < 24 && i < first_class_0)
+        first_class_0 = i;
+      if (u_scoreboard.quantum_order[i] >= 24 && u_scoreboard.quantum_order[i] < 32)
+        last_class_1 = i;
+    end
+    note($sformatf("last class 1 quantum at %0d, first waiting class 0 quantum at %0d", last_class_1, first_class_0));
+    if (last_class_1 < 0 || last_class_1 > first_class_0)
+      fail("a waiting class 0 message went ahead of a waiting class 1 message");
+
+    // quanta against limits in both classes
+    set_quanta(2, 7);
+    register_datatype(1, dense_shape());
+    register_datatype(5, odd_shape());
+    u_host.latency_min = 20;
+    u_host.latency_max = 100;
+    for (int i = 0; i < 4; i++) begin
+      start_message(40 + i, 1, 1'b0, i == 0 ? 0 : i == 1 ? 1 : i == 2 ? 5 : 100, 2, 64'h0700_0000 + i * 64'h10_0000);
+      start_message(44 + i, 1, 1'b1, i == 0 ? 0 : i == 1 ? 3 : i == 2 ? 7 : 9, 2, 64'h0800_0000 + i * 64'h10_0000);
+      start_message(48 + i, 5, i[0], i * 2, 3, 64'h0900_0000 + i * 64'h10_0000);
+    end
+    note("12 messages with limits on both classes started");
+    wait_idle(20000);
+    u_ring.read(REGISTER_BAD_COMMAND, value);
+    if (value != 0)
+      fail($sformatf("BAD_COMMAND reads %0d", value));
+  endtask
+
+  task automatic test_starve();
+    longint unsigned beats_before;
+    u_builder.delay_min = 20;
+    u_builder.delay_max = 60;
+    u_host.latency_min = 8;
+    u_host.latency_max = 32;
+
+    register_datatype(1, dense_shape());
+    register_datatype(5, odd_shape());
+    for (int message = 0; message < 12; message++)
+      start_message(message, message % 3 == 0 ? 5 : 1, message[0], message % 4, 1 + message % 4,
+                    64'h0a00_0000 + message * 64'h10_0000);
+    note("12 messages started with six builder entries");
+
+    // hold credits, then let them back in a burst
+    for (int round = 0; round < 8; round++) begin
+      u_builder.hold = 1'b1;
+      wait_cycles(400);
+      if (u_builder.count != 1 && u_scoreboard.active_count() != 0)
+        fail($sformatf("payload stops at a credit count of %0d with data waiting", u_builder.count));
+      u_builder.hold = 1'b0;
+      wait_cycles($urandom_range(200, 50));
+    end
+    note("eight credit bursts done");
+    wait_idle(20000);
+
+    // saturate the count
+    wait_cycles(200);
+    u_builder.give(300);
+    wait_cycles(400);
+    note($sformatf("%0d credits lost at a full count", u_builder.overflows));
+    if (u_builder.overflows == 0)
+      fail("the credit count never reached 255");
+    expect_counter(REGISTER_CREDIT_OVERFLOW, u_builder.overflows);
+
+    // a full count sends 254 beats and stops
+    u_builder.delay_min = 1000000;
+    u_builder.delay_max = 1000000;
+    beats_before = u_scoreboard.beats;
+    start_message(20, 1, 1'b0, 0, 25, 64'h0b00_0000);
+    wait_cycles(1500);
+    if (u_scoreboard.beats - beats_before != 254)
+      fail($sformatf("%0d beats sent from a full count, expected 254", u_scoreboard.beats - beats_before));
+    u_builder.delay_min = 1;
+    u_builder.delay_max = 1;
+    u_builder.give(16);
+    wait_idle(20000);
+  endtask
+
+  task automatic test_inject();
+    // Put every message in context bank 0 with one-unit quanta and short completions.
+    // The loads then keep the bank busy, so a regranted message often finds its writeback still queued.
+    u_host.latency_min = 1;
+    u_host.latency_max = 8;
+    register_datatype(1, dense_shape());
+
+    // single error
+    start_bank_messages(0);
+    wait_cycles(600);
+    inject(32'h8000_0005);
+    note("single error injected");
+    wait_idle(40000);
+    expect_counter(REGISTER_CORRECTED, 1);
+    u_ring.expect_register(REGISTER_UNCORRECTABLE, 0);
+
+    // double errors in one codeword, each ending one message
+    u_host.allow_tag_skip = 1'b1;
+    start_bank_messages(6);
+    for (int round = 1; round <= 2; round++) begin
+      wait_cycles(600);
+      u_scoreboard.errors_allowed = 1;
+      inject(32'h8001_0D09);
+      while (u_scoreboard.errored.size() < round && u_scoreboard.active_count() != 0)
+        @(negedge clk);
+      note($sformatf("double error injected, message %0d ends on it", u_scoreboard.errored[$]));
+    end
+    wait_idle(40000);
+    if (u_scoreboard.errored.size() != 2)
+      fail($sformatf("%0d messages ended on an error, expected 2", u_scoreboard.errored.size()));
+    expect_counter(REGISTER_UNCORRECTABLE, 2);
+    u_ring.expect_register(REGISTER_CORRECTED, 1);
+
+    // the ended messages start again
+    foreach (u_scoreboard.errored[i])
+      start_message(u_scoreboard.errored[i], 1, 1'b1, 0, 2, 64'h0d00_0000 + i * 64'h10_0000);
+    wait_idle(10000);
+
+    // two adjacent columns fall in two codewords and are both corrected
+    start_bank_messages(12);
+    wait_cycles(600);
+    inject(32'h8001_1514);
+    note("adjacent double error injected");
+    wait_idle(40000);
+    expect_counter(REGISTER_CORRECTED, 2);
+    u_ring.expect_register(REGISTER_UNCORRECTABLE, 2);
+    u_ring.expect_register(REGISTER_BAD_COMMAND, 0);
+  endtask
+
+  // six long messages of one-unit quanta, all in context bank 0
+  task automatic start_bank_messages(input int first);
+    for (int i = first; i < first + 6; i++)
+      start_message(4 * i, 1, 1'b0, 1, 32, 64'h0c00_0000 + i * 64'h10_0000);
+  endtask
+
+  // arm an injection and wait until the core takes it
+  task automatic inject(input logic [31:0] setting);
+    logic [31:0] value;
+    u_ring.write(REGISTER_INJECT, setting);
+    for (int poll = 0; poll < 100; poll++) begin
+      u_ring.read(REGISTER_INJECT, value);
+      if (!value[31])
+        break;
+    end
+    if (value !== {1'b0, setting[30:0]})
+      fail($sformatf("INJECT reads %h after the core takes it", value));
+  endtask
+
+  task automatic test_errors();
+    shape_t shape;
+    int datatype;
+    int unsigned dropped;
+    logic [31:0] value;
+    u_host.latency_min = 16;
+    u_host.latency_max = 96;
+    register_datatype(1, dense_shape());
+    dropped = 0;
+
+    // unknown opcodes
+    push_dropped(128'h0);
+    push_dropped(128'h5);
+    push_dropped({124'h1234, 4'hF});
+    dropped += 3;
+
+    // broken registration sequences
+    shape = dense_shape();
+    push_dropped(command_datatype_1(8'd2, shape));
+    push_dropped(command_datatype_2(8'd2, shape));
+    u_command.push(command_datatype_0(8'd3, shape));
+    push_dropped(command_datatype_1(8'd4, shape));
+    push_dropped(command_datatype_2(8'd3, shape));
+    u_command.push(command_datatype_0(8'd5, shape));
+    start_message(10, 1, 1'b0, 0, 1, 64'h0e00_0000);
+    push_dropped(command_datatype_1(8'd5, shape));
+    push_dropped(command_datatype_2(8'd5, shape));
+    push_dropped(command_start(8'd11, 8'd5, 1'b0, 0, 1, 64'h0e10_0000));
+    dropped += 7;
+
+    // zero counts and block length
+    for (int field = 0; field < 4; field++) begin
+      shape = dense_shape();
+      case (field)
+        0: shape.count1 = 0;
+        1: shape.count2 = 0;
+        2: shape.count3 = 0;
+        default: shape.block_length = 0;
+      endcase
+      datatype = 6 + field;
+      u_command.push(command_datatype_0(datatype[7:0], shape));
+      u_command.push(command_datatype_1(datatype[7:0], shape));
+      push_dropped(command_datatype_2(datatype[7:0], shape));
+      push_dropped(command_start(8'd12, datatype[7:0], 1'b0, 0, 1, 64'h0e20_0000));
+      dropped += 2;
+    end
+    note($sformatf("%0d bad datatype commands sent", dropped));
+
+    // a dropped registration keeps the old datatype
+    register_datatype(20, make_shape(32, 3, -96, 2, 512, 1, 0, 2048));
+    shape = shapes[20];
+    shape.block_length = 0;
+    u_command.push(command_datatype_0(8'd20, shape));
+    u_command.push(command_datatype_1(8'd20, shape));
+    push_dropped(command_datatype_2(8'd20, shape));
+    dropped++;
+    start_message(13, 20, 1'b0, 0, 2, 64'h0e30_0000);
+
+    // bad starts
+    start_message(14, 1, 1'b0, 0, 32, 64'h0e40_0000);
+    push_dropped(command_start(8'd14, 8'd1, 1'b0, 0, 1, 64'h0e50_0000));
+    push_dropped(command_start(8'd15, 8'd200, 1'b0, 0, 1, 64'h0e60_0000));
+    push_dropped(command_start(8'd16, 8'd1, 1'b0, 0, 0, 64'h0e70_0000));
+    dropped += 3;
+    wait_idle(20000);
+    expect_counter(REGISTER_BAD_COMMAND, dropped);
+
+    // zero and oversized quantum registers mean 64 units
+    u_ring.write(REGISTER_QUANTUM_0, 0);
+    u_ring.expect_register(REGISTER_QUANTUM_0, 0);
+    wait_cycles(400);
+    u_scoreboard.allow_quanta(1'b0, 64, 64);
+    register_datatype(21, make_shape(8, 125, 8, 1, 0, 1, 0, 1000));
+    start_message(30, 21, 1'b0, 0, 5, 64'h0f00_0000);
+    u_ring.write(REGISTER_QUANTUM_0, 100);
+    u_ring.expect_register(REGISTER_QUANTUM_0, 100);
+    start_message(31, 21, 1'b0, 100, 5, 64'h0f10_0000);
+
+    // messages that are an exact multiple of the quantum
+    u_ring.write(REGISTER_QUANTUM_1, 2);
+    wait_cycles(400);
+    u_scoreboard.allow_quanta(1'b1, 2, 2);
+    register_datatype(22, make_shape(64, 2, 128, 1, 0, 1, 0, 256));
+    start_message(32, 1, 1'b1, 0, 1, 64'h0f20_0000);
+    start_message(33, 22, 1'b1, 1, 3, 64'h0f30_0000);
+    wait_idle(20000);
+
+    // completions for tags that are not outstanding
+    u_host.send_unexpected(77);
+    u_host.send_unexpected(300);
+    wait_cycles(50);
+
+    // a repeated completion leaves the staged beat alone, here the last of a quantum held back by credits
+    u_builder.hold = 1'b1;
+    start_message(34, 1, 1'b0, 0, 4, 64'h0f40_0000);
+    wait_cycles(600);
+    if (u_scoreboard.sent(34) == 4096)
+      fail("message 34 drained before its last completion could be repeated");
+    u_host.repeat_newest_completion();
+    wait_cycles(100);
+    u_builder.hold = 1'b0;
+    wait_idle(20000);
+    expect_counter(REGISTER_UNEXPECTED, 3);
+
+    // a datatype registered again under a running message
+    register_datatype(23, dense_shape());
+    start_message(40, 23, 1'b0, 2, 32, 64'h1000_0000);
+    wait_cycles(300);
+    u_scoreboard.loosen(40);
+    register_datatype(23, make_shape(48, 2, 100, 3, -400, 1, 0, 700));
+    start_message(41, 23, 1'b0, 2, 3, 64'h1010_0000);
+    note("datatype 23 registered again under message 40");
+    wait_idle(40000);
+
+    // a message started again as soon as it ends
+    start_message(50, 1, 1'b0, 0, 1, 64'h1020_0000);
+    for (int round = 0; round < 2; round++) begin
+      wait_message(50, 10000);
+      start_message(50, 20, 1'b1, 0, 3, 64'h1030_0000 + round * 64'h1_0000);
+    end
+    wait_idle(20000);
+    u_ring.read(REGISTER_BAD_COMMAND, value);
+    if (value != dropped)
+      fail($sformatf("BAD_COMMAND reads %0d at the end, expected %0d", value, dropped));
+  endtask
+
+  task automatic test_core_reset();
+    longint unsigned beats_before;
+
+    // traffic with ring-set quanta
+    u_host.latency_min = 32;
+    u_host.latency_max = 128;
+    register_datatype(1, dense_shape());
+    register_datatype(5, odd_shape());
+    set_quanta(8, 16);
+    push_dropped(128'h7);
+    for (int message = 0; message < 12; message++)
+      start_message(message, message % 3 == 0 ? 5 : 1, message[0], 0, 16, 64'h1100_0000 + message * 64'h10_0000);
+    expect_counter(REGISTER_BAD_COMMAND, 1);
+    wait_cycles(200);
+
+    // reset in mid-traffic, with credits offered in cycles 2 and 3 after it
+    u_builder.entries = 2;
+    u_builder.first_edge = 2;
+    u_builder.delay_min = 1000000;
+    u_builder.delay_max = 1000000;
+    note("core reset in mid-traffic");
+    core_reset(12);
+    u_command.first_edge = 2;
+    u_host.send_unexpected(5);
+    register_datatype(1, dense_shape());
+    register_datatype(5, odd_shape());
+    wait_cycles(10);
+    note($sformatf("first command taken in cycle %0d after reset", u_command.first_accept_edge));
+    u_command.first_edge = 0;
+    wait_cycles(800);
+
+    // only the credit of cycle 3 counts, so one more lets exactly one beat go
+    u_host.latency_min = 1;
+    u_host.latency_max = 1;
+    beats_before = u_scoreboard.beats;
+    start_message(20, 1, 1'b0, 0, 1, 64'h1200_0000);
+    wait_cycles(300);
+    if (u_scoreboard.beats != beats_before)
+      fail("a beat left with one credit counted after reset");
+    u_builder.give(1);
+    wait_cycles(300);
+    if (u_scoreboard.beats - beats_before != 1)
+      fail($sformatf("%0d beats left with two credits after reset, expected 1", u_scoreboard.beats - beats_before));
+    u_builder.delay_min = 1;
+    u_builder.delay_max = 1;
+    u_builder.give(14);
+    wait_idle(10000);
+    u_ring.expect_register(REGISTER_BAD_COMMAND, 0);
+    u_ring.expect_register(REGISTER_UNEXPECTED, 1);
+
+    // quanta follow the ring registers after the reset
+    u_host.latency_min = 32;
+    u_host.latency_max = 128;
+    for (int message = 0; message < 8; message++)
+      start_message(message, message % 3 == 0 ? 5 : 1, message[0], 0, 4, 64'h1300_0000 + message * 64'h10_0000);
+    wait_idle(20000);
+    note("quanta of 8 and 16 units seen after the reset");
+
+    // reset of four cycles, shorter than a ring_clk period
+    u_builder.entries = 16;
+    u_builder.first_edge = 4;
+    for (int message = 0; message < 12; message++)
+      start_message(message, 1, message[0], 0, 8, 64'h1400_0000 + message * 64'h10_0000);
+    wait_cycles(1000);
+    note("four-cycle core reset in mid-traffic");
+    core_reset(4);
+    u_command.first_edge = 3;
+    u_host.forced_first_edge = 3;
+    u_host.send_unexpected(6);
+    register_datatype(1, dense_shape());
+    register_datatype(5, odd_shape());
+    wait_cycles(10);
+    note($sformatf("first command taken in cycle %0d after reset", u_command.first_accept_edge));
+    u_command.first_edge = 0;
+    wait_cycles(800);
+    for (int message = 0; message < 8; message++)
+      start_message(message, message % 3 == 0 ? 5 : 1, message[0], 0, 4, 64'h1500_0000 + message * 64'h10_0000);
+    wait_idle(20000);
+    note("quanta of 8 and 16 units seen after the short reset");
+    u_ring.expect_register(REGISTER_UNEXPECTED, 1);
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+
+    // node behaviour
+    u_ring.expect_register(REGISTER_ID, IDENTIFICATION);
+    u_ring.access(1'b0, REGISTER_ID, 32'h1111_2222, 8'd3, 1'b0, value);
+    if (value !== 32'h1111_2222)
+      fail("an access for a later node does not pass unchanged");
+    u_ring.access(1'b1, REGISTER_QUANTUM_1, 32'h0000_0011, 8'd0, 1'b1, value);
+    u_ring.expect_register(REGISTER_QUANTUM_1, 64);
+    u_ring.write(8'h20, 32'hFFFF_FFFF);
+    u_ring.expect_register(8'h20, 0);
+    u_ring.write(REGISTER_ID, 32'h0);
+    u_ring.expect_register(REGISTER_ID, IDENTIFICATION);
+    u_ring.write(REGISTER_INJECT, 32'h0000_0307);
+    u_ring.expect_register(REGISTER_INJECT, 32'h0000_0307);
+
+    // traffic with a ring-set quantum
+    register_datatype(1, dense_shape());
+    register_datatype(5, odd_shape());
+    set_quanta(4, 64);
+    push_dropped(128'h9);
+    push_dropped(128'hA);
+    for (int message = 0; message < 12; message++)
+      start_message(message, message % 3 == 0 ? 5 : 1, 1'b0, 0, 8, 64'h1600_0000 + message * 64'h10_0000);
+    expect_counter(REGISTER_BAD_COMMAND, 2);
+
+    // release the reset between the header and data flit of an access
+    u_scoreboard.allow_quanta(1'b0, 4, 64);
+    note("ring reset in mid-traffic");
+    ring_reset(5);
+    u_ring.first_edge = 2;
+    u_ring.send_flit(1'b1, ring_header(1'b1, REGISTER_QUANTUM_1, 8'd0, 1'b0));
+    u_ring.send_flit(1'b0, ring_header(1'b1, REGISTER_QUANTUM_0, 8'd0, 1'b0));
+    u_ring.expect_register(REGISTER_QUANTUM_0, 64);
+    u_ring.first_edge = 4;
+    u_ring.expect_register(REGISTER_QUANTUM_1, 64);
+    u_ring.expect_register(REGISTER_INJECT, 0);
+    expect_counter(REGISTER_BAD_COMMAND, 2);
+
+    // an access in the first accepting cycle
+    ring_reset(3);
+    u_ring.first_edge = 3;
+    u_ring.expect_register(REGISTER_ID, IDENTIFICATION);
+    u_ring.first_edge = 4;
+    wait_idle(40000);
+    note("payload went on through both ring resets");
+
+    // the scheduler is back at 64 units and follows new writes
+    u_scoreboard.allow_quanta(1'b0, 64, 64);
+    for (int message = 20; message < 24; message++)
+      start_message(message, 1, 1'b0, 0, 6, 64'h1700_0000 + message * 64'h10_0000);
+    wait_idle(20000);
+    set_quanta(6, 64);
+    for (int message = 24; message < 28; message++)
+      start_message(message, 5, 1'b0, 0, 3, 64'h1800_0000 + message * 64'h10_0000);
+    wait_idle(20000);
+    u_ring.expect_register(REGISTER_BAD_COMMAND, 2);
+  endtask
+
+  // vectors of the reference model
+  task automatic test_random();
+    string path;
+    string line;
+    string keyword;
+    int file;
+    int count;
+    int message;
+    int datatype;
+    int class_bit;
+    int limit;
+    int unsigned elements;
+    int unsigned length;
+    int unsigned first;
+    int unsigned second;
+    longint unsigned base;
+    longint unsigned address;
+    longint unsigned hash;
+    logic [9:0] form;
+    shape_t shape;
+    int started;
+
+    path = "tests/cases/dts_random.vec";
+    void'($value$plusargs("vectors=%s", path));
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+
+    u_host.ready_percent = 70;
+    u_host.latency_min = 1;
+    u_host.latency_max = 300;
+    u_host.check_reads = 1'b1;
+    u_builder.delay_min = 1;
+    u_builder.delay_max = 24;
+    started = 0;
+
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      void'($sscanf(line, "%s", keyword));
+      if (keyword == "quanta") begin
+        void'($sscanf(line, "%s %d %d", keyword, first, second));
+        set_quanta(first, second);
+      end else if (keyword == "datatype") begin
+        count = $sscanf(line, "%s %d %d %d %d %d %h %h %h %h", keyword, datatype, shape.block_length,
+                        shape.count1, shape.count2, shape.count3, shape.stride1, shape.stride2,
+                        shape.stride3, shape.extent);
+        register_datatype(datatype, shape);
+      end else if (keyword == "message") begin
+        void'($sscanf(line, "%s %d %d %d %d %d %h", keyword, message, datatype, class_bit, limit, elements, base));
+        start_message(message, datatype, class_bit[0], limit, elements, base);
+        started++;
+      end else if (keyword == "read") begin
+        void'($sscanf(line, "%s %d %h %d", keyword, message, address, length));
+        u_host.expect_read(message, address, length);
+      end else if (keyword == "beat") begin
+        void'($sscanf(line, "%s %d %h %h", keyword, message, form, hash));
+        u_scoreboard.messages[message].beat_forms.push_back(form);
+        u_scoreboard.messages[message].beat_hashes.push_back(hash);
+      end
+    end
+    $fclose(file);
+    note($sformatf("%0d messages of the reference model started", started));
+    wait_idle(60000);
+    if (u_host.unmatched_reads() != 0)
+      fail($sformatf("%0d reads of the reference model were never issued", u_host.unmatched_reads()));
+  endtask
+
+  // run one test
+  initial begin
+    errors = 0;
+    cycle_budget = 200000;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    $display("bench: test %s, clk period %0.3f ns", test, period_ns);
+
+    // the starvation run keeps six builder entries from the first reset
+    if (test == "starve")
+      u_builder.entries = 6;
+
+    fork
+      begin
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (10) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    wait_cycles(20);
+
+    case (test)
+      "workload": begin
+        cycle_budget = 40000;
+        test_workload();
+      end
+      "unaligned": begin
+        cycle_budget = 40000;
+        test_unaligned();
+      end
+      "parity": begin
+        cycle_budget = 40000;
+        test_parity();
+      end
+      "reload": begin
+        cycle_budget = 20000;
+        test_reload();
+      end
+      "classes": begin
+        cycle_budget = 30000;
+        test_classes();
+      end
+      "random": begin
+        cycle_budget = 60000;
+        test_random();
+      end
+      "starve": begin
+        cycle_budget = 40000;
+        test_starve();
+      end
+      "inject": begin
+        cycle_budget = 40000;
+        test_inject();
+      end
+      "errors": begin
+        cycle_budget = 40000;
+        test_errors();
+      end
+      "core_reset": begin
+        cycle_budget = 40000;
+        test_core_reset();
+      end
+      "ring_reset": begin
+        cycle_budget = 40000;
+        test_ring_reset();
+      end
+      default:
+        fail($sformatf("unknown test %s", test));
+    endcase
+
+    finish_run();
+  end
+
+endmodule

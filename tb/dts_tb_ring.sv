@@ -1,0 +1,219 @@
+// Register ring driver and monitor
+
+module dts_tb_ring
+  import dts_tb_pkg::*;
+(
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  output logic        ring_in_valid,
+  output logic        ring_in_sop,
+  output logic [31:0] ring_in_data,
+  input  logic        ring_out_valid,
+  input  logic        ring_out_sop,
+  input  logic [31:0] ring_out_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef struct {
+    bit          sop;
+    logic [31:0] data;
+    int          access;
+  } flit_t;
+
+  typedef struct {
+    longint      cycle;
+    bit          sop;
+    logic [31:0] data;
+    bit          capture;
+    int          access;
+  } expected_t;
+
+  typedef enum int {PASS_DATA, WRITE_DATA, READ_DATA} follow_t;
+
+  // ring reset as sampled by ring_clk
+  logic        ring_level;
+  logic        ring_checking;
+  int unsigned ring_edge;
+  longint      ring_cycle;
+
+  int unsigned first_edge;
+  flit_t       sending [$];
+  expected_t   expected [$];
+  follow_t     follow;
+  int          next_access;
+  bit          done [int];
+  logic [31:0] result [int];
+  int unsigned errors;
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_sop = 1'b0;
+    ring_in_data = '0;
+    ring_level = 1'b0;
+    ring_checking = 1'b0;
+    ring_edge = 0;
+    ring_cycle = 0;
+    first_edge = 4;
+    follow = PASS_DATA;
+    next_access = 0;
+    errors = 0;
+  end
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("%0t ERROR ring: %s", $time, text);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    if (ring_rst_n !== ring_level) begin
+      ring_level <= ring_rst_n;
+      ring_edge <= 0;
+      if (ring_rst_n)
+        ring_checking <= 1'b1;
+    end else if (ring_edge < 32'h4000_0000) begin
+      ring_edge <= ring_edge + 1;
+    end
+  end
+
+  function automatic void send_flit(input bit sop, input logic [31:0] data);
+    flit_t flit;
+    flit.sop = sop;
+    flit.data = data;
+    flit.access = -1;
+    sending.push_back(flit);
+  endfunction
+
+  function automatic bit idle();
+    return sending.size() == 0 && expected.size() == 0;
+  endfunction
+
+  // work out what leaves the node for a flit that it takes
+  function automatic void predict(input flit_t flit);
+    expected_t out;
+    out.cycle = ring_cycle + 2;
+    out.sop = flit.sop;
+    out.data = flit.data;
+    out.capture = 1'b0;
+    out.access = flit.access;
+    if (flit.sop) begin
+      if (flit.data[30]) begin
+        follow = PASS_DATA;
+      end else if (flit.data[7:0] == 8'd0) begin
+        out.data[30] = 1'b1;
+        follow = flit.data[31] ? WRITE_DATA : READ_DATA;
+      end else begin
+        out.data[7:0] = flit.data[7:0] - 8'd1;
+        follow = PASS_DATA;
+      end
+    end else begin
+      out.capture = (follow == READ_DATA);
+      follow = PASS_DATA;
+    end
+    expected.push_back(out);
+  endfunction
+
+  always @(negedge ring_clk) begin
+    flit_t flit;
+    bit taken;
+
+    // check the node output
+    if (!ring_level) begin
+      if (ring_checking && ring_edge >= 3 && ring_out_valid)
+        fail("ring_out_valid high in reset");
+      while (expected.size() != 0) begin
+        if (expected[0].access >= 0 && !expected[0].sop)
+          done[expected[0].access] = 1'b1;
+        void'(expected.pop_front());
+      end
+    end else if (ring_out_valid) begin
+      if (expected.size() == 0 || expected[0].cycle != ring_cycle) begin
+        fail($sformatf("flit %h sop %0d not expected in ring cycle %0d", ring_out_data, ring_out_sop, ring_cycle));
+      end else begin
+        if (ring_out_sop !== expected[0].sop)
+          fail($sformatf("flit sop %0d, expected %0d", ring_out_sop, expected[0].sop));
+        if (!expected[0].capture && ring_out_data !== expected[0].data)
+          fail($sformatf("flit %h, expected %h", ring_out_data, expected[0].data));
+        if (expected[0].access >= 0 && !expected[0].sop) begin
+          result[expected[0].access] = ring_out_data;
+          done[expected[0].access] = 1'b1;
+        end
+        void'(expected.pop_front());
+      end
+    end
+    while (expected.size() != 0 && expected[0].cycle <= ring_cycle) begin
+      fail($sformatf("flit %h expected in ring cycle %0d is missing", expected[0].data, expected[0].cycle));
+      if (expected[0].access >= 0 && !expected[0].sop)
+        done[expected[0].access] = 1'b1;
+      void'(expected.pop_front());
+    end
+
+    // drive the next flit from the first allowed cycle
+    if (sending.size() != 0 && ring_level && ring_edge >= first_edge) begin
+      flit = sending.pop_front();
+      ring_in_valid <= 1'b1;
+      ring_in_sop <= flit.sop;
+      ring_in_data <= flit.data;
+      taken = ring_edge >= 3;
+      if (taken) begin
+        predict(flit);
+      end else begin
+        follow = PASS_DATA;
+        if (flit.access >= 0 && !flit.sop) begin
+          result[flit.access] = 'x;
+          done[flit.access] = 1'b1;
+        end
+      end
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_sop <= 1'b0;
+      if (!ring_level)
+        follow = PASS_DATA;
+    end
+  end
+
+  // one access, header and data flit, returning the data flit that comes back
+  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                        input logic [7:0] hops, input bit acknowledged, output logic [31:0] value);
+    flit_t header;
+    flit_t payload;
+    int id;
+    id = next_access++;
+    done[id] = 1'b0;
+    header.sop = 1'b1;
+    header.data = ring_header(write, address, hops, acknowledged);
+    header.data[29:16] = 14'h2A5C;
+    header.access = id;
+    payload.sop = 1'b0;
+    payload.data = data;
+    payload.access = id;
+    sending.push_back(header);
+    sending.push_back(payload);
+    while (!done[id])
+      @(negedge ring_clk);
+    value = result[id];
+    done.delete(id);
+    result.delete(id);
+  endtask
+
+  task automatic write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    access(1'b1, address, data, 8'd0, 1'b0, value);
+  endtask
+
+  task automatic read(input logic [7:0] address, output logic [31:0] value);
+    access(1'b0, address, {24'hC0DE_00, address}, 8'd0, 1'b0, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] actual;
+    read(address, actual);
+    if (actual !== value)
+      fail($sformatf("register %h reads %h, expected %h", address, actual, value));
+    else
+      $display("%0t ring: register %h reads %h", $time, address, actual);
+  endtask
+
+endmodule
