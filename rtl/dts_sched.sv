@@ -1,0 +1,242 @@
+// Message scheduler
+
+module dts_sched
+  import dts_pkg::*;
+#(
+  parameter int LANES = 4,
+  localparam int LANE_BITS = $clog2(LANES)
+) (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 test_enable,
+
+  // message start
+  input  logic                 start_valid,
+  input  logic [7:0]           start_message,
+  input  logic                 start_class,
+  input  logic [7:0]           start_datatype,
+  output logic [MESSAGES-1:0]  message_active,
+
+  // grant conditions
+  input  logic [6:0]           quantum_0,
+  input  logic [6:0]           quantum_1,
+  input  logic [LANES-1:0]     lane_available,
+  input  logic [BANKS-1:0]     bank_blocked,
+  input  logic                 order_full,
+
+  // grant
+  output logic                 grant_valid,
+  output logic [7:0]           grant_message,
+  output logic [LANE_BITS-1:0] grant_lane,
+  output logic [7:0]           grant_datatype,
+  output logic [6:0]           grant_quantum,
+
+  // release after writeback
+  input  logic [BANKS-1:0]     release_valid,
+  input  logic [BANKS-1:0]     release_more,
+  input  logic [BANKS*8-1:0]   release_message
+);
+
+  logic                 reset_q;
+  logic [MESSAGES-1:0]  active;
+  logic [MESSAGES-1:0]  in_flight;
+  logic [MESSAGES-1:0]  message_class;
+  logic [7:0]           datatype [MESSAGES];
+  logic [MESSAGES-1:0]  start_select;
+  logic [MESSAGES-1:0]  release_select;
+  logic [MESSAGES-1:0]  release_final;
+  logic [MESSAGES-1:0]  eligible;
+  logic [LANES-1:0]     lane_free;
+  logic                 lane_found;
+  logic [LANE_BITS-1:0] lane_choice;
+  logic                 proceed;
+  logic [15:0]          pointer_group_0;
+  logic [15:0]          pointer_group_1;
+  logic [3:0]           pointer_member_0;
+  logic [3:0]           pointer_member_1;
+  logic                 found_0;
+  logic                 found_1;
+  logic [MESSAGES-1:0]  grant_0;
+  logic [MESSAGES-1:0]  grant_1;
+  logic [15:0]          group_0;
+  logic [15:0]          group_1;
+  logic [3:0]           member_0;
+  logic [3:0]           member_1;
+  logic [MESSAGES-1:0]  grant_select;
+  logic                 pointer_clk_0;
+  logic                 pointer_clk_1;
+  logic [7:0]           chosen_message;
+  logic [7:0]           group_datatype [16];
+  logic [7:0]           chosen_datatype;
+
+  // register the reset near its loads
+  always_ff @(posedge clk)
+    reset_q <= ~reset_n;
+
+  // decode starts and releases
+  for (genvar m = 0; m < MESSAGES; m++) begin : gen_decode
+    assign start_select[m] = start_valid && start_message == 8'(m);
+    assign release_select[m] = release_valid[m % BANKS] && release_message[(m % BANKS)*8 +: 8] == 8'(m);
+    assign release_final[m] = release_select[m] && !release_more[m % BANKS];
+  end
+
+  // store class and datatype
+  for (genvar m = 0; m < MESSAGES; m++) begin : gen_message
+    logic       message_clk;
+    logic       class_q;
+    logic [7:0] datatype_q;
+
+    dts_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (start_select[m]),
+      .test_enable(test_enable),
+      .gated_clk  (message_clk)
+    );
+
+    always_ff @(posedge message_clk) begin
+      class_q <= start_class;
+      datatype_q <= start_datatype;
+    end
+
+    assign message_class[m] = class_q;
+    assign datatype[m] = datatype_q;
+  end
+
+  // select the datatype by group
+  for (genvar g = 0; g < 16; g++) begin : gen_group_datatype
+    always_comb begin
+      group_datatype[g] = '0;
+      for (int i = 0; i < 16; i++)
+        group_datatype[g] |= datatype[16*g + i] & {8{grant_select[16*g + i]}};
+    end
+  end
+
+  // mask in-flight messages and blocked banks
+  for (genvar m = 0; m < MESSAGES; m++) begin : gen_eligible
+    assign eligible[m] = active[m] && !in_flight[m] && !bank_blocked[m % BANKS];
+  end
+
+  // Skip the lane granted last cycle, because its available bit is one cycle stale.
+  always_comb begin
+    lane_free = lane_available;
+    if (grant_valid)
+      lane_free[grant_lane] = 1'b0;
+  end
+
+  // take the lowest free lane
+  always_comb begin
+    lane_choice = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_free[l])
+        lane_choice = LANE_BITS'(l);
+    end
+  end
+
+  assign lane_found = |lane_free;
+  assign proceed = lane_found && !order_full;
+
+  // search both classes at once
+  dts_sched_search u_search_1 (
+    .eligible      (eligible & message_class),
+    .pointer_group (pointer_group_1),
+    .pointer_member(pointer_member_1),
+    .enable        (proceed),
+    .found         (found_1),
+    .grant         (grant_1),
+    .grant_group   (group_1),
+    .grant_member  (member_1)
+  );
+
+  dts_sched_search u_search_0 (
+    .eligible      (eligible & ~message_class),
+    .pointer_group (pointer_group_0),
+    .pointer_member(pointer_member_0),
+    .enable        (proceed && !found_1),
+    .found         (found_0),
+    .grant         (grant_0),
+    .grant_group   (group_0),
+    .grant_member  (member_0)
+  );
+
+  // Merge the classes. The search enables let at most one class grant, class 1 first.
+  assign grant_select = grant_1 | grant_0;
+
+  // encode the granted message
+  always_comb begin
+    chosen_message = found_1 ? {4'd0, member_1} : {4'd0, member_0};
+    for (int g = 0; g < 16; g++) begin
+      if (found_1 ? group_1[g] : group_0[g])
+        chosen_message[7:4] |= 4'(g);
+    end
+  end
+
+  // merge the group datatypes
+  always_comb begin
+    chosen_datatype = '0;
+    for (int g = 0; g < 16; g++)
+      chosen_datatype |= group_datatype[g];
+  end
+
+  // Clear an in-flight bit at the start of its message rather than at reset. A reset
+  // clears every active bit, and a message is granted only after its next start.
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      active <= '0;
+    else
+      active <= (active & ~release_final) | start_select;
+    in_flight <= (in_flight & ~release_select & ~start_select) | grant_select;
+  end
+
+  // move the class pointers
+  dts_clock_gate u_pointer_gate_1 (
+    .clk        (clk),
+    .enable     (reset_q || (proceed && found_1)),
+    .test_enable(test_enable),
+    .gated_clk  (pointer_clk_1)
+  );
+
+  dts_clock_gate u_pointer_gate_0 (
+    .clk        (clk),
+    .enable     (reset_q || (proceed && !found_1 && found_0)),
+    .test_enable(test_enable),
+    .gated_clk  (pointer_clk_0)
+  );
+
+  always_ff @(posedge pointer_clk_1) begin
+    if (reset_q) begin
+      pointer_group_1 <= 16'h8000;
+      pointer_member_1 <= 4'hf;
+    end else begin
+      pointer_group_1 <= group_1;
+      pointer_member_1 <= member_1;
+    end
+  end
+
+  always_ff @(posedge pointer_clk_0) begin
+    if (reset_q) begin
+      pointer_group_0 <= 16'h8000;
+      pointer_member_0 <= 4'hf;
+    end else begin
+      pointer_group_0 <= group_0;
+      pointer_member_0 <= member_0;
+    end
+  end
+
+  // register the grant
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      grant_valid <= 1'b0;
+    else
+      grant_valid <= proceed && (found_1 || found_0);
+  end
+
+  always_ff @(posedge clk) begin
+    grant_message <= chosen_message;
+    grant_lane <= lane_choice;
+    grant_datatype <= chosen_datatype;
+    grant_quantum <= found_1 ? quantum_1 : quantum_0;
+  end
+
+  assign message_active = active;
+
+endmodule
