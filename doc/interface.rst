@@ -199,7 +199,7 @@ Each read requests at most one 64-byte line. Its completion is exactly one
 beat on ``cpl_*`` with the same tag, and completions may return in any order
 and with any latency. The block has 512 tags. With four lanes, lane ``l`` owns
 tags ``128l`` to ``128l+127`` and uses them in order. A tag is not reused
-before its beat has been sent as payload.
+before its completion's beat has been read from the staging memory.
 
 A completion whose tag is not outstanding (never issued, already completed, or
 belonging to a quantum without host data) is dropped and increments

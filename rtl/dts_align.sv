@@ -36,7 +36,7 @@ module dts_align
   localparam int SLICES = 8;
   localparam int BYTES = 64;
 
-  // piece of a beat on its way to the accumulator
+  // describe a piece in the front slots
   typedef struct packed {
     logic [5:0] fill;
     logic [6:0] length;
@@ -46,6 +46,7 @@ module dts_align
     logic       no_read;
   } piece_t;
 
+  // describe a piece after the 16-byte stage
   typedef struct packed {
     logic [5:0] fill;
     logic [6:0] total;
@@ -55,10 +56,12 @@ module dts_align
     logic       no_read;
   } stage_t;
 
+  // rotate a lane's flags down by one tag
   function automatic logic [LANE_TAGS-1:0] rotate_down(input logic [LANE_TAGS-1:0] flags);
     return {flags[0], flags[LANE_TAGS-1:1]};
   endfunction
 
+  // rotate the bytes up by an amount
   function automatic logic [511:0] rotate_bytes(input logic [511:0] data, input int unsigned amount);
     return (data << (8 * amount)) | (data >> (512 - 8 * amount));
   endfunction
@@ -125,6 +128,7 @@ module dts_align
   logic [511:0]       middle_data;
   logic [511:0]       rotated;
   logic [511:0]       accumulator;
+  logic [511:0]       beat_data;
   logic               remainder_q;
   logic               sop_pending;
   logic               emit;
@@ -137,11 +141,11 @@ module dts_align
   logic [SLICES-1:0]  slice_finish;
   logic [SLICES-1:0]  slice_load;
 
-  // reset
+  // register the reset
   always_ff @(posedge clk)
     reset_q <= ~reset_n;
 
-  // quantum order queue
+  // queue the granted lanes
   always_ff @(posedge clk) begin
     if (order_push)
       order_lanes[order_tail] <= order_lane;
@@ -167,7 +171,7 @@ module dts_align
     end
   end
 
-  // last-of-quantum flags
+  // record the last-of-quantum flags
   always_ff @(posedge clk) begin
     if (issue_valid)
       last_of_quantum[issue_tag] <= issue_last_of_quantum;
@@ -219,7 +223,7 @@ module dts_align
   assign front_room = (front_count != 3'(FRONT_DEPTH)) | front_pop;
   assign drain_now = (order_count != '0) & lane_ready[head_lane] & front_room;
 
-  // drain and record requests
+  // register the drain and record requests
   always_ff @(posedge clk) begin
     if (reset_q) begin
       drain_valid_q <= 1'b0;
@@ -269,7 +273,7 @@ module dts_align
       fill_front <= piece_fill + piece.length[5:0];
   end
 
-  // front slots after the 32-byte stage
+  // fill the front slots
   always_ff @(posedge clk) begin
     if (reset_q) begin
       slot_write <= '0;
@@ -304,7 +308,7 @@ module dts_align
     assign slot_data[slot] = held;
   end
 
-  // head slot
+  // read the head slot
   assign slot_waiting = slot_write != slot_read;
   assign head_piece = slot_piece[slot_read[1:0]];
   assign head_shifted = rotate_selected(head_data, 16, select_16);
@@ -396,7 +400,7 @@ module dts_align
     assign select_2[8*slice +: 8] = {8{rotate_low[1]}};
     assign select_1[8*slice +: 8] = {8{rotate_low[0]}};
 
-    // accumulator bytes of this slice
+    // load the accumulator bytes of this slice
     for (genvar offset = 0; offset < 8; offset++) begin : gen_byte
       localparam int INDEX = 8 * slice + offset;
 
@@ -417,7 +421,7 @@ module dts_align
     end
   end
 
-  // beat control
+  // track the beat framing
   always_ff @(posedge clk) begin
     if (reset_q) begin
       remainder_q <= 1'b0;
@@ -432,18 +436,22 @@ module dts_align
     end
   end
 
-  // output beat
+  // build the output beat
   assign beat_valid = middle_valid & (remainder_q | emit);
 
   always_comb begin
     for (int index = 0; index < BYTES; index++) begin
       if (use_accumulator[index])
-        beat.data[8*index +: 8] = accumulator[8*index +: 8];
+        beat_data[8*index +: 8] = accumulator[8*index +: 8];
       else if (use_rotated[index])
-        beat.data[8*index +: 8] = rotated[8*index +: 8];
+        beat_data[8*index +: 8] = rotated[8*index +: 8];
       else
-        beat.data[8*index +: 8] = 8'h00;
+        beat_data[8*index +: 8] = 8'h00;
     end
+  end
+
+  always_comb begin
+    beat.data = beat_data;
     beat.message = middle.message;
     beat.sop = sop_pending | middle.no_read;
     beat.eop = middle.no_read | (middle.last_of_quantum & (remainder_q | ~split));

@@ -116,13 +116,12 @@ module dts_cpl
   logic [TAGS-1:0] drain_select;
   logic [TAGS-1:0] no_read_select;
 
-  // reset
+  // register the reset
   always_ff @(posedge clk)
     reset_q <= ~reset_n;
 
-  // Hold the pin registers while the intake stage holds a beat, so that the
-  // pipeline registers count as storage and ready drops only when all of it
-  // may fill. Ready is low whenever they hold a beat, so no transfer is lost.
+  // Hold the pin registers while the intake stage holds a beat, so that both
+  // count as storage. Ready is low in those cycles, so no transfer is lost.
   logic pin_clock;
 
   dts_clock_gate u_pin_clock_gate (
@@ -132,8 +131,8 @@ module dts_cpl
     .gated_clk  (pin_clock)
   );
 
-  // Register the tag three more times at the pin, one copy for each 512-way
-  // or 256-way lookup, and keep the copies apart in synthesis.
+  // Register the tag once more for each lookup, so that no pin register
+  // drives all three, and keep the copies apart in synthesis.
   (* keep *)
   always_ff @(posedge pin_clock) begin
     cpl_valid_q <= cpl_valid;
@@ -146,8 +145,8 @@ module dts_cpl
   end
 
   // Look up the tag in the pin cycle and place the beat in the next one, so
-  // that the 512-way lookups never drive the staging write. Forward the row
-  // flag of a beat written in this cycle, because it may be the mate.
+  // that the 512-way lookups never drive the staging write. The row flag of
+  // a beat written now is forwarded, because that beat may be the mate.
   assign cpl_row = cpl_tag_q[8:1];
   assign cpl_mate = {cpl_row, ~cpl_tag_q[0]};
   assign accepted = cpl_valid_q & ready_seen_q;
@@ -159,6 +158,7 @@ module dts_cpl
   assign intake_valid_next = intake_hold | expected;
   assign intake_tag_next = intake_hold ? intake_tag : cpl_tag_q;
 
+  // register the intake stage
   always_ff @(posedge clk) begin
     if (reset_q) begin
       intake_valid <= 1'b0;
@@ -177,7 +177,7 @@ module dts_cpl
     end
   end
 
-  // intake data register
+  // clock the intake data
   logic intake_clock;
 
   dts_clock_gate u_intake_clock_gate (
@@ -190,13 +190,12 @@ module dts_cpl
   always_ff @(posedge intake_clock)
     intake_data <= cpl_data_q;
 
-  // buffered write chosen in the last cycle
+  // take the buffered write chosen last cycle
   assign entry_write = ENTRIES'(buffer_write_q) << write_entry_q;
   assign buffer_tag = entry_tag[write_entry_q];
   assign buffer_bank = entry_forced[write_entry_q] ? entry_bank[write_entry_q] : (read_q ? ~read_bank_q : buffer_tag[0]);
 
-  // Place the intake beat: its own bank when its mate is held, otherwise the
-  // bank the drain does not read. Buffered beats go first.
+  // place the intake beat after buffered ones
   assign intake_bank = intake_mate ? intake_flag ^ intake_tag[0] : (read_q ? ~read_bank_q : intake_tag[0]);
   assign intake_write = intake_valid & ~buffer_write_q & ~(read_q & (intake_bank == read_bank_q));
   assign allocate = intake_valid & ~intake_write & ~&entry_valid;
@@ -204,6 +203,7 @@ module dts_cpl
   assign intake_place = intake_valid & ~intake_hold;
   assign pin_hold = accepted & intake_hold;
 
+  // allocate the lowest free entry
   always_comb begin
     entry_allocate = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
@@ -218,7 +218,7 @@ module dts_cpl
       entry_mate[entry] = intake_valid & entry_valid[entry] & (entry_tag[entry] == {intake_tag[8:1], ~intake_tag[0]});
   end
 
-  // staging write port
+  // drive the staging write port
   assign write = buffer_write_q | intake_write;
   assign write_bank = buffer_write_q ? buffer_bank : intake_bank;
   assign write_tag = buffer_write_q ? buffer_tag : intake_tag;
@@ -246,7 +246,7 @@ module dts_cpl
   assign read_next = drain_valid & ~|drain_hit;
   assign read_bank_next = drain_flag ^ drain_tag[0];
 
-  // drain pipeline
+  // register the drain read
   always_ff @(posedge clk) begin
     if (reset_q) begin
       read_q <= 1'b0;
@@ -263,13 +263,13 @@ module dts_cpl
     bypass_entry_q <= hit_entry;
   end
 
-  // row flags
+  // update the row flags
   always_ff @(posedge clk) begin
     if (write)
       even_bank[write_tag[8:1]] <= write_bank ^ write_tag[0];
   end
 
-  // buffer entry state
+  // compute the next entry state
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_valid_next[entry] = entry_allocate[entry] | (entry_valid[entry] & ~entry_write[entry] & ~entry_draining[entry]);
@@ -287,6 +287,7 @@ module dts_cpl
     end
   end
 
+  // register the entry state
   always_ff @(posedge clk) begin
     if (reset_q) begin
       entry_valid <= '0;
@@ -300,10 +301,11 @@ module dts_cpl
   always_ff @(posedge clk) begin
     entry_forced <= entry_forced_next;
     entry_bank <= entry_bank_next;
-    entry_tag <= entry_tag_next;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      entry_tag[entry] <= entry_tag_next[entry];
   end
 
-  // buffer data, loaded only from the intake register
+  // load buffer data from the intake register
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
     logic         entry_clock;
     logic [511:0] held;
@@ -322,10 +324,9 @@ module dts_cpl
   end
 
   // Choose the next buffered write a cycle ahead, so that the 512-bit selects
-  // start from flops. A beat whose bank is still free waits while its mate
+  // start from flops, and take the drain's bank last because its lookup is
+  // the slowest input. A beat whose bank is still free waits while its mate
   // sits in the intake register, since the mate took the row flag as it was.
-  // Pick for each bank the drain may read and select late, because the drain
-  // lookup arrives last.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_ready_next[entry] = entry_valid_next[entry] & ~bypass_q
@@ -336,6 +337,7 @@ module dts_cpl
     end
   end
 
+  // pick the lowest entry for each case
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       write_entry_if[bank] = '0;
@@ -351,6 +353,7 @@ module dts_cpl
     end
   end
 
+  // select by the drain read
   always_comb begin
     if (!read_next) begin
       write_entry_next = write_entry_idle;
@@ -361,6 +364,7 @@ module dts_cpl
     end
   end
 
+  // register the write choice
   always_ff @(posedge clk) begin
     if (reset_q)
       buffer_write_q <= 1'b0;
@@ -371,7 +375,7 @@ module dts_cpl
   always_ff @(posedge clk)
     write_entry_q <= write_entry_next;
 
-  // staging banks
+  // drive the staging banks
   logic [511:0] write_data;
   logic [511:0] bank_data [2];
 
@@ -393,9 +397,9 @@ module dts_cpl
     end
   end
 
-  // Give each 64-bit slice its own copy of the data selects. The buffer read
-  // mux serves the staging write and, two cycles after a drain request that
-  // finds its beat still buffered, the drain.
+  // Give each 64-bit slice its own copy of the data selects, kept apart in
+  // synthesis. The buffer read mux also serves the drain two cycles after a
+  // request that finds its beat still buffered.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
     logic [1:0]  select_q;
     logic        from_buffer_q;
@@ -403,7 +407,6 @@ module dts_cpl
     logic        bank_select_q;
     logic [63:0] buffer_slice;
 
-    // Keep the copies apart, because synthesis would merge equal flops.
     (* keep *)
     always_ff @(posedge clk) begin
       select_q <= bypass_q ? bypass_entry_q : write_entry_next;
@@ -417,6 +420,7 @@ module dts_cpl
     assign drain_data[64*slice +: 64] = bypass_select_q ? buffer_slice : bank_data[bank_select_q][64*slice +: 64];
   end
 
+  // count the next occupancy
   always_comb begin
     occupancy_next = '0;
     for (int entry = 0; entry < ENTRIES; entry++)
@@ -424,13 +428,12 @@ module dts_cpl
   end
 
   // Drop ready when the buffer will be full and both pipeline registers may
-  // hold a beat, because ready cannot look at cpl_valid in the cycle it is
-  // presented.
+  // hold a beat, because ready cannot see cpl_valid in its own cycle.
   always_ff @(posedge clk)
     cpl_ready <= reset_n & ~reset_q
                & ~((occupancy_next == 3'(ENTRIES)) & (intake_hold | accepted) & (pin_hold | cpl_ready));
 
-  // outstanding and arrived bits
+  // update the outstanding and arrived bits
   assign issue_select = (issue_valid & ~issue_no_read) ? TAGS'(1) << issue_tag : '0;
   assign intake_select = intake_place ? TAGS'(1) << intake_tag : '0;
   assign drain_select = drain_valid ? TAGS'(1) << drain_tag : '0;

@@ -31,7 +31,7 @@ module dts_pay
   logic       overflow;
   logic       stall_next;
 
-  // reset and credit pin
+  // register the reset and the credit pin
   always_ff @(posedge clk) begin
     reset_q <= ~reset_n;
     accept_q <= reset_n & ~reset_q;
@@ -45,7 +45,7 @@ module dts_pay
   // take the beat unless stalled
   assign load = beat_valid & ~payload_stall[0];
 
-  // next credit count
+  // compute the next credit count
   always_comb begin
     count_next = credit_count;
     overflow = 1'b0;
@@ -59,7 +59,7 @@ module dts_pay
     end
   end
 
-  // count register
+  // register the count
   always_ff @(posedge clk) begin
     if (reset_q) begin
       credit_count <= '0;
@@ -85,7 +85,7 @@ module dts_pay
     end
   end
 
-  // payload register
+  // load the payload register
   always_ff @(posedge clk) begin
     if (reset_q)
       pay_valid <= 1'b0;
