@@ -170,6 +170,12 @@ for at most 64 cycles while the block computes the jumps between levels. A
 ``START`` is accepted for an inactive message of a registered datatype with a
 nonzero element count.
 
+The scheduler grants one quantum a cycle to a free lane. A waiting message of
+class 1 is always granted before any message of class 0. Within a class the
+next grant is the lowest-numbered waiting message above the message of that
+class granted last, wrapping after 255. After a core reset the search of each
+class starts at message 0.
+
 The quantum limit of a ``START`` and the quantum registers are in units of 64
 bytes. The values 1 to 64 are taken as written, and 0 or any value above 64
 is taken as 64. A granted message sends a quantum of 64 times the smaller of
@@ -380,7 +386,8 @@ credit no earlier than cycle 4, and a ring master must send its first flit no
 earlier than cycle 4 of ``ring_clk``.
 
 A core reset alone clears every message, tag, credit and counter of the core
-domain and drops completions and commands in progress. The quanta that the
+domain, forgets every registered datatype, and drops completions and commands
+in progress. You must register the datatypes again before the next ``START``. The quanta that the
 scheduler uses return to 64 units. The packet builder and the host interface
 share ``rst_n``, so no completion for an earlier read arrives after a core
 reset, and the builder returns its initial credits after it. After the reset

@@ -454,6 +454,9 @@ module dts_tb;
     logic [31:0] value;
     int first_class_0;
     int last_class_1;
+    int candidates [$];
+    int identifier;
+    int mixed_datatypes [4] = '{7, 3, 7, 4};
 
     // last of two quick writes reaches the core
     u_ring.write(REGISTER_QUANTUM_0, 9);
@@ -511,10 +514,110 @@ module dts_tb;
     end
     note("12 messages with limits on both classes started");
     wait_idle(20000);
+
+    // quanta with bits 5 and 6 set reach the core whole
+    for (int round = 0; round < 2; round++) begin
+      set_quanta(round == 0 ? 40 : 65, round == 0 ? 65 : 40);
+      for (int i = 0; i < 4; i++)
+        start_message(52 + i, 1, i[0], 0, 5, 64'h0a00_0000 + i * 64'h10_0000);
+      wait_idle(20000);
+    end
+    note("quanta of 40 and 65 units seen in both classes");
+
+    // round robin within each class over all 256 message ids
+    set_quanta(8, 8);
+    register_datatype(7, make_shape(64, 1, 0, 1, 0, 1, 0, 64));
+    candidates.delete();
+    for (int message = 8; message < 256; message++)
+      candidates.push_back(message);
+    run_round_robin(1'b1, 0, candidates);
+    candidates.delete();
+    for (int message = 0; message < 248; message++)
+      candidates.push_back(message);
+    run_round_robin(1'b0, 248, candidates);
+
+    // every message id active at once, then every one started again
+    set_quanta(1, 2);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 256; i++) begin
+        identifier = round == 0 ? i : 255 - i;
+        start_message(identifier, mixed_datatypes[(identifier + round) % 4],
+                      identifier[1] ^ identifier[5] ^ round[0], (identifier + round) % 3,
+                      1 + (7 * identifier + 3 * round) % 4,
+                      64'h2000_0000 + round * 64'h100_0000 + identifier * 64'h1_0000);
+      end
+      note($sformatf("256 messages started, round %0d", round));
+      wait_idle(40000);
+    end
+
     u_ring.read(REGISTER_BAD_COMMAND, value);
     if (value != 0)
       fail($sformatf("BAD_COMMAND reads %0d", value));
   endtask
+
+  // One quantum for each candidate message of one class. The lanes are held by
+  // eight messages of the other class until every candidate waits, so the
+  // candidates are granted strictly by round robin once the host takes reads.
+  task automatic run_round_robin(input bit message_class, input int first_filler, input int candidates[$]);
+    int previous;
+
+    // fill every lane while the host takes no reads
+    u_host.ready_percent = 0;
+    for (int i = 0; i < 8; i++)
+      start_message(first_filler + i, 2, !message_class, 0, 2, 64'h1900_0000 + i * 64'h1_0000);
+    wait_cycles(200);
+
+    // queue the candidates behind them
+    foreach (candidates[i])
+      start_message(candidates[i], 7, message_class, 0, 1, 64'h1a00_0000 + candidates[i] * 64'h1000);
+    while (!u_command.idle())
+      @(negedge clk);
+    wait_cycles(20);
+
+    // release the lanes and check the grant order
+    previous = u_scoreboard.last_granted[message_class];
+    u_scoreboard.quantum_order.delete();
+    u_host.ready_percent = 100;
+    note($sformatf("%0d class %0d messages waiting, last class %0d grant was message %0d",
+                   candidates.size(), message_class, message_class, previous));
+    wait_idle(20000);
+    check_round_robin(message_class, previous, candidates);
+  endtask
+
+  // Within one class, grants follow increasing message id from the message of
+  // that class granted last, wrapping after 255.
+  function automatic void check_round_robin(input bit message_class, input int previous, input int candidates[$]);
+    int observed [$];
+    int first;
+    int expected;
+
+    // quanta of the class in grant order
+    foreach (u_scoreboard.quantum_order[i])
+      if (u_scoreboard.messages[u_scoreboard.quantum_order[i]].message_class == message_class)
+        observed.push_back(u_scoreboard.quantum_order[i]);
+    if (observed.size() != candidates.size()) begin
+      fail($sformatf("%0d class %0d quanta seen, expected %0d", observed.size(), message_class, candidates.size()));
+      return;
+    end
+
+    // start after the previous grant, or where the design started if none is known
+    candidates.sort();
+    first = 0;
+    for (int i = candidates.size() - 1; i >= 0; i--)
+      if ((previous >= 0 && candidates[i] > previous) || (previous < 0 && candidates[i] == observed[0]))
+        first = i;
+
+    foreach (observed[i]) begin
+      expected = candidates[(first + i) % candidates.size()];
+      if (observed[i] != expected) begin
+        fail($sformatf("class %0d quantum %0d is of message %0d, round robin gives %0d (previous %0d)",
+                       message_class, i, observed[i], expected, i == 0 ? previous : observed[i - 1]));
+        return;
+      end
+    end
+    note($sformatf("%0d class %0d quanta in round-robin order from message %0d", observed.size(), message_class,
+                   observed[0]));
+  endfunction
 
   task automatic test_starve();
     longint unsigned beats_before;
@@ -566,14 +669,14 @@ module dts_tb;
   endtask
 
   task automatic test_inject();
-    // Put every message in context bank 0 with one-unit quanta and short completions.
+    // Put the first messages in context bank 0 with one-unit quanta and short completions.
     // The loads then keep the bank busy, so a regranted message often finds its writeback still queued.
     u_host.latency_min = 1;
     u_host.latency_max = 8;
     register_datatype(1, dense_shape());
 
     // single error
-    start_bank_messages(0);
+    start_bank_messages(0, 8);
     wait_cycles(600);
     inject(32'h8000_0005);
     note("single error injected");
@@ -583,7 +686,7 @@ module dts_tb;
 
     // double errors in one codeword, each ending one message
     u_host.allow_tag_skip = 1'b1;
-    start_bank_messages(6);
+    start_bank_messages(6, 24);
     for (int round = 1; round <= 2; round++) begin
       wait_cycles(600);
       u_scoreboard.errors_allowed = 1;
@@ -604,26 +707,94 @@ module dts_tb;
     wait_idle(10000);
 
     // two adjacent columns fall in two codewords and are both corrected
-    start_bank_messages(12);
+    start_bank_messages(12, 8);
     wait_cycles(600);
     inject(32'h8001_1514);
     note("adjacent double error injected");
     wait_idle(40000);
     expect_counter(REGISTER_CORRECTED, 2);
     u_ring.expect_register(REGISTER_UNCORRECTABLE, 2);
+
+    // Corrupt the initial context of 24 messages while the lanes are held. Their
+    // uncorrectable loads then follow each other as the held quanta drain, so that
+    // their records can meet in the record write buffer.
+    u_host.ready_percent = 0;
+    for (int i = 0; i < 8; i++)
+      start_message(200 + i, 1, 1'b0, 0, 4, 64'h0d80_0000 + i * 64'h10_0000);
+    wait_cycles(200);
+    u_scoreboard.errored.delete();
+    u_scoreboard.errors_allowed = 24;
+    for (int i = 0; i < 24; i++) begin
+      inject(32'h8001_0D09);
+      start_message(208 + i, 1, 1'b0, 0, 2, 64'h0d90_0000 + i * 64'h10_0000);
+      while (!u_command.idle())
+        @(negedge clk);
+    end
+    u_host.ready_percent = 100;
+    note("24 messages started on uncorrectable contexts");
+    wait_idle(20000);
+    u_scoreboard.errored.sort();
+    foreach (u_scoreboard.errored[i])
+      if (u_scoreboard.errored[i] != 208 + i)
+        fail($sformatf("message %0d ended on an error, expected messages 208 to 231", u_scoreboard.errored[i]));
+    if (u_scoreboard.errored.size() != 24)
+      fail($sformatf("%0d messages ended on an error, expected 24", u_scoreboard.errored.size()));
+    expect_counter(REGISTER_UNCORRECTABLE, 2 + 24);
+    u_ring.expect_register(REGISTER_CORRECTED, 2);
     u_ring.expect_register(REGISTER_BAD_COMMAND, 0);
+
+    // Three messages of 64-byte blocks in bank 0 are granted again while their writeback
+    // is still queued, so the loads in this sweep take the bypass.
+    register_datatype(2, make_shape(64, 1, 0, 1, 0, 1, 0, 64));
+    for (int i = 0; i < 3; i++)
+      start_message(72 + 4 * i, 2, 1'b0, 1, 16000, 64'h0e00_0000 + i * 64'h10_0000);
+    sweep_columns();
+    expect_counter(REGISTER_CORRECTED, 2 + 256);
+    u_ring.expect_register(REGISTER_UNCORRECTABLE, 2 + 24);
+    end_sweep(3);
+
+    // With one message in each bank, a writeback reaches the bank before the next load of
+    // that bank, so the loads in this sweep read the bank.
+    register_datatype(1, dense_shape());
+    for (int bank = 0; bank < 4; bank++)
+      start_message(120 + bank, 1, 1'b0, 1, 1000, 64'h0f00_0000 + bank * 64'h10_0000);
+    sweep_columns();
+    expect_counter(REGISTER_CORRECTED, 256);
+    u_ring.expect_register(REGISTER_UNCORRECTABLE, 0);
+    end_sweep(4);
   endtask
 
   // six long messages of one-unit quanta, all in context bank 0
-  task automatic start_bank_messages(input int first);
+  task automatic start_bank_messages(input int first, input int unsigned elements);
     for (int i = first; i < first + 6; i++)
-      start_message(4 * i, 1, 1'b0, 1, 32, 64'h0c00_0000 + i * 64'h10_0000);
+      start_message(4 * i, 1, 1'b0, 1, elements, 64'h0c00_0000 + i * 64'h10_0000);
+  endtask
+
+  // Flip each of the 256 columns once, alone, so that a flip lost on the way shows as a
+  // missing correction. The sweep messages outlast it, so every flipped row is loaded.
+  task automatic sweep_columns();
+    wait_cycles(600);
+    for (int column = 0; column < 256; column++)
+      inject({1'b1, 23'd0, 8'(column)});
+    note("256 columns flipped one at a time");
+  endtask
+
+  // end the long sweep messages with a core reset
+  task automatic end_sweep(input int count);
+    if (u_scoreboard.active_count() != count)
+      fail($sformatf("%0d of %0d sweep messages active after the sweep", u_scoreboard.active_count(), count));
+    core_reset(8);
+    wait_cycles(100);
   endtask
 
   // arm an injection and wait until the core takes it
   task automatic inject(input logic [31:0] setting);
     logic [31:0] value;
     u_ring.write(REGISTER_INJECT, setting);
+
+    // let the request cross before the first poll
+    repeat (2)
+      @(negedge ring_clk);
     for (int poll = 0; poll < 100; poll++) begin
       u_ring.read(REGISTER_INJECT, value);
       if (!value[31])
@@ -640,6 +811,16 @@ module dts_tb;
     logic [31:0] value;
     u_host.latency_min = 16;
     u_host.latency_max = 96;
+
+    // a completion for each of the 512 tags before any read is dropped
+    for (int tag = 0; tag < 512; tag++)
+      u_host.send_unexpected(tag);
+    while (u_host.forced.size() != 0)
+      @(negedge clk);
+    expect_counter(REGISTER_UNEXPECTED, 512);
+    if (u_scoreboard.beats != 0)
+      fail($sformatf("%0d beats sent after completions that were never requested", u_scoreboard.beats));
+
     register_datatype(1, dense_shape());
     dropped = 0;
 
@@ -735,7 +916,7 @@ module dts_tb;
     wait_cycles(100);
     u_builder.hold = 1'b0;
     wait_idle(20000);
-    expect_counter(REGISTER_UNEXPECTED, 3);
+    expect_counter(REGISTER_UNEXPECTED, 512 + 3);
 
     // a datatype registered again under a running message
     register_datatype(23, dense_shape());
@@ -757,6 +938,19 @@ module dts_tb;
     u_ring.read(REGISTER_BAD_COMMAND, value);
     if (value != dropped)
       fail($sformatf("BAD_COMMAND reads %0d at the end, expected %0d", value, dropped));
+
+    // drive three counters past 65,535 at one event a cycle
+    u_builder.give(65536 + 256);
+    for (int i = 0; i < 65536; i++) begin
+      push_dropped(128'h0);
+      u_host.send_unexpected(i % 512);
+    end
+    note("65,536 more dropped commands, unexpected completions and lost credits sent");
+    while (!u_command.idle() || u_host.forced.size() != 0)
+      @(negedge clk);
+    expect_counter(REGISTER_BAD_COMMAND, 65535);
+    u_ring.expect_register(REGISTER_UNEXPECTED, 65535);
+    u_ring.expect_register(REGISTER_CREDIT_OVERFLOW, 65535);
   endtask
 
   task automatic test_core_reset();
@@ -782,7 +976,11 @@ module dts_tb;
     note("core reset in mid-traffic");
     core_reset(12);
     u_command.first_edge = 2;
-    u_host.send_unexpected(5);
+
+    // the reset drops every tag, so a completion for any of them is unexpected
+    for (int tag = 0; tag < 512; tag++)
+      u_host.send_unexpected(tag);
+
     register_datatype(1, dense_shape());
     register_datatype(5, odd_shape());
     wait_cycles(10);
@@ -807,7 +1005,7 @@ module dts_tb;
     u_builder.give(14);
     wait_idle(10000);
     u_ring.expect_register(REGISTER_BAD_COMMAND, 0);
-    u_ring.expect_register(REGISTER_UNEXPECTED, 1);
+    u_ring.expect_register(REGISTER_UNEXPECTED, 512);
 
     // quanta follow the ring registers after the reset
     u_host.latency_min = 32;
@@ -1015,7 +1213,7 @@ module dts_tb;
         test_reload();
       end
       "classes": begin
-        cycle_budget = 30000;
+        cycle_budget = 40000;
         test_classes();
       end
       "random": begin
@@ -1027,11 +1225,11 @@ module dts_tb;
         test_starve();
       end
       "inject": begin
-        cycle_budget = 40000;
+        cycle_budget = 80000;
         test_inject();
       end
       "errors": begin
-        cycle_budget = 40000;
+        cycle_budget = 120000;
         test_errors();
       end
       "core_reset": begin
@@ -1045,6 +1243,12 @@ module dts_tb;
       default:
         fail($sformatf("unknown test %s", test));
     endcase
+
+    // no context error without an injection
+    if (test != "inject") begin
+      expect_counter(REGISTER_CORRECTED, 0);
+      u_ring.expect_register(REGISTER_UNCORRECTABLE, 0);
+    end
 
     finish_run();
   end

@@ -32,6 +32,7 @@ module dts_tb_scoreboard
   longint unsigned quantum_remaining;
 
   int              quantum_order [$];
+  int              last_granted [2];
   int unsigned     errors_allowed;
   int              errored [$];
   int unsigned     started;
@@ -46,6 +47,8 @@ module dts_tb_scoreboard
     allowed[1] = '0;
     allowed[0][64] = 1'b1;
     allowed[1][64] = 1'b1;
+    last_granted[0] = -1;
+    last_granted[1] = -1;
     in_quantum = 1'b0;
     current = 0;
     quantum_beats = 0;
@@ -110,6 +113,8 @@ module dts_tb_scoreboard
         cleared++;
       end
     end
+    last_granted[0] = -1;
+    last_granted[1] = -1;
     in_quantum = 1'b0;
   endfunction
 
@@ -181,6 +186,7 @@ module dts_tb_scoreboard
       quantum_beats = 0;
       quantum_remaining = record.total - record.sent;
       quantum_order.push_back(int'(pay_msg));
+      last_granted[record.message_class] = int'(pay_msg);
       quanta++;
     end else begin
       if (pay_sop)
