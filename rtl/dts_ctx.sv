@@ -100,6 +100,8 @@ module dts_ctx
   logic [DEPTH-1:0]        newest [BANKS];
   logic [BANKS-1:0]        bypass;
   logic [BANKS-1:0]        bypass_busy;
+  logic [ROW_BITS-1:0]     bypass_select;
+  logic                    bypass_clk;
 
   logic                    inject_armed;
   logic [7:0]              inject_first_column;
@@ -110,13 +112,15 @@ module dts_ctx
 
   logic [ROW_BITS-1:0]     bank_data [BANKS];
   logic [BANKS-1:0]        load_from_bank;
-  logic [BANKS-1:0]        load_from_queue;
   logic [ROW_BITS-1:0]     bypass_row;
   logic [ROW_BITS-1:0]     bank_row;
   logic [ROW_BITS-1:0]     load_row;
   logic [CODEWORDS*DATA_BITS-1:0] load_data;
   logic [CODEWORDS-1:0]    corrected;
   logic [CODEWORDS-1:0]    uncorrectable;
+  logic                    checked_valid;
+  logic [CODEWORDS-1:0]    checked_corrected;
+  logic [CODEWORDS-1:0]    checked_uncorrectable;
 
   logic                    table_write;
   logic [7:0]              table_address;
@@ -165,7 +169,17 @@ module dts_ctx
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < SOURCES; s++)
         source_pick[b][s] = source_valid[s] && source_ready[s] && source_bank[s] == 2'(b);
-      enqueue[b] = source_pick[b] != '0;
+    end
+  end
+
+  // Enqueue when some source asks for the bank and it has room. This equals the
+  // claim result, but it does not wait for the claim chain across the sources.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      enqueue[b] = 1'b0;
+      for (int s = 0; s < SOURCES; s++)
+        enqueue[b] |= source_valid[s] && source_bank[s] == 2'(b);
+      enqueue[b] &= room[b];
     end
   end
 
@@ -252,12 +266,11 @@ module dts_ctx
 
   // flip the row entering the lowest-numbered bank
   always_comb begin
-    logic entered;
-    entered = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      inject_bank[b] = inject_armed && enqueue[b] && !entered;
-      entered = entered || enqueue[b];
-      entering_row[b] = encoded_row[b] ^ (inject_bank[b] ? inject_mask : '0);
+      inject_bank[b] = inject_armed && enqueue[b];
+      for (int lower = 0; lower < b; lower++)
+        inject_bank[b] &= !enqueue[lower];
+      entering_row[b] = encoded_row[b] ^ (inject_mask & {ROW_BITS{inject_bank[b]}});
     end
   end
 
@@ -336,23 +349,43 @@ module dts_ctx
     end
   end
 
-  // Point the queue port at the bypass entry for the load cycle, else at the
-  // head. The head then waits one cycle, because the port carries the bypass.
+  // point the queue port at the head
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (bypass[b])
-        entry_select[b] <= newest[b];
-      else
-        entry_select[b] <= DEPTH'(1) << (head[b] + 2'(dequeue[b]));
-    end
+    for (int b = 0; b < BANKS; b++)
+      entry_select[b] <= DEPTH'(1) << (head[b] + 2'(dequeue[b]));
   end
 
+  // Hold the head write in the cycle after a bypass load as well. The registered
+  // bypass row does not need the queue port, but the hold keeps the writeback and
+  // blocking cycles at the ports as the other units expect them.
   always_ff @(posedge clk) begin
     if (!reset_n)
       bypass_busy <= '0;
     else
       bypass_busy <= bypass;
   end
+
+  // Register the bypass row in the grant cycle, so that only the bank data
+  // passes the load mux in front of the decoder.
+  always_comb begin
+    bypass_select = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (bypass[b] && newest[b][e])
+          bypass_select |= entry_data[b][e];
+      end
+    end
+  end
+
+  dts_clock_gate u_bypass_gate (
+    .clk        (clk),
+    .enable     (grant_valid),
+    .test_enable(test_enable),
+    .gated_clk  (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk)
+    bypass_row <= bypass_select;
 
   // read and write the context banks
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
@@ -402,19 +435,9 @@ module dts_ctx
     load_message <= grant_message;
     load_quantum <= grant_quantum;
     load_from_bank <= bank_read & ~bypass;
-    load_from_queue <= bypass;
   end
 
-  // Select the bank data or the queued row. The queued row comes from flops and
-  // joins last, so the macro data passes as few gates as possible.
-  always_comb begin
-    bypass_row = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (load_from_queue[b])
-        bypass_row |= queue_data[b];
-    end
-  end
-
+  // select the bank data or the bypass row
   always_comb begin
     bank_row = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -443,7 +466,23 @@ module dts_ctx
   end
 
   assign load_context = load_data[CONTEXT_BITS-1:0];
-  assign load_uncorrectable = uncorrectable != '0;
+
+  // Register the codeword checks and report an uncorrectable load one cycle after
+  // load_valid. The parity trees are the deepest part of the decoder, and a lane
+  // needs the flag only when it starts the quantum.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      checked_valid <= 1'b0;
+    else
+      checked_valid <= load_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    checked_corrected <= corrected;
+    checked_uncorrectable <= uncorrectable;
+  end
+
+  assign load_uncorrectable = checked_uncorrectable != '0;
 
   // count each load once
   always_ff @(posedge clk) begin
@@ -451,8 +490,8 @@ module dts_ctx
       event_corrected <= 1'b0;
       event_uncorrectable <= 1'b0;
     end else begin
-      event_corrected <= load_valid && corrected != '0 && uncorrectable == '0;
-      event_uncorrectable <= load_valid && uncorrectable != '0;
+      event_corrected <= checked_valid && checked_corrected != '0 && checked_uncorrectable == '0;
+      event_uncorrectable <= checked_valid && checked_uncorrectable != '0;
     end
   end
 

@@ -97,6 +97,7 @@ module dts_lane
   endfunction
 
   logic          load_here;
+  logic          loaded;
   logic          grant_here;
   logic          finish;
   logic          promote;
@@ -109,6 +110,7 @@ module dts_lane
   logic [6:0]    next_quantum;
   logic          next_uncorrectable;
   context_t      next_context;
+  descriptor_t   next_descriptor;
   pattern_t      next_pattern;
   logic [5:0]    next_line_offset;
   logic [6:0]    grant_units;
@@ -173,11 +175,13 @@ module dts_lane
       next_full <= 1'b0;
       current_busy <= 1'b0;
       available <= 1'b0;
+      loaded <= 1'b0;
     end else begin
       pending <= pending_next;
       next_full <= next_full_next;
       current_busy <= promote || (current_busy && !finish);
       available <= !pending_next && !next_full_next;
+      loaded <= load_here;
     end
   end
 
@@ -193,12 +197,19 @@ module dts_lane
   always_ff @(posedge next_clk) begin
     next_message <= load_message;
     next_quantum <= load_quantum;
-    next_uncorrectable <= load_uncorrectable;
     next_context <= load_context;
-    next_pattern <= pattern_of(load_descriptor);
+    next_descriptor <= load_descriptor;
+  end
+
+  // The uncorrectable flag follows its load by one cycle. Take it into the next
+  // slot then, and straight into the current slot if the load is promoted at once.
+  always_ff @(posedge clk) begin
+    if (loaded)
+      next_uncorrectable <= load_uncorrectable;
   end
 
   // precompute the walk values
+  assign next_pattern = pattern_of(next_descriptor);
   assign next_line_offset = next_context.block_address[5:0] + next_context.block_offset[5:0];
   assign grant_units = quantum_units(next_quantum);
   assign limit_units = quantum_units(next_context.quantum_limit);
@@ -233,7 +244,7 @@ module dts_lane
 
   always_ff @(posedge current_clk) begin
     current_message <= next_message;
-    current_uncorrectable <= next_uncorrectable;
+    current_uncorrectable <= loaded ? load_uncorrectable : next_uncorrectable;
     current_datatype <= next_context.datatype;
     current_class <= next_context.message_class;
     current_limit <= next_context.quantum_limit;

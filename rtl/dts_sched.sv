@@ -66,8 +66,7 @@ module dts_sched
   logic                 pointer_clk_0;
   logic                 pointer_clk_1;
   logic [7:0]           chosen_message;
-  logic [7:0]           group_datatype [16];
-  logic [7:0]           chosen_datatype;
+  logic                 grant_class;
 
   // register the reset near its loads
   always_ff @(posedge clk)
@@ -100,15 +99,6 @@ module dts_sched
 
     assign message_class[m] = class_q;
     assign datatype[m] = datatype_q;
-  end
-
-  // select the datatype by group
-  for (genvar g = 0; g < 16; g++) begin : gen_group_datatype
-    always_comb begin
-      group_datatype[g] = '0;
-      for (int i = 0; i < 16; i++)
-        group_datatype[g] |= datatype[16*g + i] & {8{grant_select[16*g + i]}};
-    end
   end
 
   // mask in-flight messages and blocked banks
@@ -170,21 +160,15 @@ module dts_sched
     end
   end
 
-  // merge the group datatypes
-  always_comb begin
-    chosen_datatype = '0;
-    for (int g = 0; g < 16; g++)
-      chosen_datatype |= group_datatype[g];
-  end
-
-  // Clear an in-flight bit at the start of its message rather than at reset. A reset
-  // clears every active bit, and a message is granted only after its next start.
+  // update the active and in-flight sets
   always_ff @(posedge clk) begin
-    if (reset_q)
+    if (reset_q) begin
       active <= '0;
-    else
+      in_flight <= '0;
+    end else begin
       active <= (active & ~release_final) | start_select;
-    in_flight <= (in_flight & ~release_select & ~start_select) | grant_select;
+      in_flight <= (in_flight & ~release_select) | grant_select;
+    end
   end
 
   // move the class pointers
@@ -233,9 +217,14 @@ module dts_sched
   always_ff @(posedge clk) begin
     grant_message <= chosen_message;
     grant_lane <= lane_choice;
-    grant_datatype <= chosen_datatype;
-    grant_quantum <= found_1 ? quantum_1 : quantum_0;
+    grant_class <= found_1;
   end
+
+  // Look the datatype and quantum up behind the grant register, so that the
+  // 256-way datatype select stays out of the grant loop. ctx addresses the
+  // datatype table with them in the same cycle as the context bank.
+  assign grant_datatype = datatype[grant_message];
+  assign grant_quantum = grant_class ? quantum_1 : quantum_0;
 
   assign message_active = active;
 
