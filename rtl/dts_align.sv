@@ -105,7 +105,6 @@ module dts_align
   logic [5:0]   fill_front;
   logic [5:0]   piece_fill;
   logic [5:0]   piece_rotate;
-  logic [511:0] piece_data;
   piece_t       piece;
 
   logic [2:0]             slot_write;
@@ -113,8 +112,9 @@ module dts_align
   logic                   slot_waiting;
   logic [511:0]           slot_data [FRONT_DEPTH];
   piece_t                 slot_piece [FRONT_DEPTH];
-  logic [4:0]             slot_rotate [FRONT_DEPTH];
+  logic [5:0]             slot_rotate [FRONT_DEPTH];
   logic [511:0]           head_data;
+  logic [BYTES-1:0]       select_32;
   logic [BYTES-1:0]       select_16;
   logic [BYTES-1:0]       select_8;
   logic [BYTES-1:0]       select_4;
@@ -251,10 +251,9 @@ module dts_align
   assign tag_free_valid = piece_valid_q;
   assign tag_free_tag = piece_tag_q;
 
-  // place the piece and rotate by 32 bytes
+  // place the piece
   assign piece_fill = record_read_data.first ? '0 : fill_front;
   assign piece_rotate = piece_fill - record_read_data.line_offset;
-  assign piece_data = piece_rotate[5] ? rotate_bytes(drain_data, 32) : drain_data;
 
   always_comb begin
     piece.fill = piece_fill;
@@ -287,10 +286,13 @@ module dts_align
   always_ff @(posedge clk) begin
     if (piece_valid_q) begin
       slot_piece[slot_write[1:0]] <= piece;
-      slot_rotate[slot_write[1:0]] <= piece_rotate[4:0];
+      slot_rotate[slot_write[1:0]] <= piece_rotate;
     end
   end
 
+  // Take the staging read into a front slot unrotated, because the rotate
+  // amount comes from the record read of the same cycle. The 32-byte stage
+  // then runs with the 16-byte one on the slot read.
   for (genvar slot = 0; slot < FRONT_DEPTH; slot++) begin : gen_slot
     logic         slot_clock;
     logic [511:0] held;
@@ -303,15 +305,15 @@ module dts_align
     );
 
     always_ff @(posedge slot_clock)
-      held <= piece_data;
+      held <= drain_data;
 
     assign slot_data[slot] = held;
   end
 
-  // read the head slot
+  // read the head slot and rotate by 32 and 16 bytes
   assign slot_waiting = slot_write != slot_read;
   assign head_piece = slot_piece[slot_read[1:0]];
-  assign head_shifted = rotate_selected(head_data, 16, select_16);
+  assign head_shifted = rotate_selected(rotate_selected(head_data, 32, select_32), 16, select_16);
   assign front_pop = slot_waiting & (~middle_valid | slice_finish[0]);
 
   always_ff @(posedge clk) begin
@@ -363,24 +365,39 @@ module dts_align
   // of the slot pointer and rotate amounts, so that no select spans the
   // datapath.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
-    logic        slice_clock;
-    logic [63:0] held;
-    logic [1:0]  head_slot;
-    logic [3:0]  rotate_low;
+    logic                   slice_clock;
+    logic [63:0]            held;
+    logic [FRONT_DEPTH-1:0] head_slot;
+    logic [63:0]            head_slice;
+    logic [5:0]             head_rotate;
+    logic [3:0]             rotate_low;
 
     assign slice_merge[slice] = middle_valid & ~remainder_q & (~emit | ~payload_stall[slice]);
     assign slice_finish[slice] = (slice_merge[slice] & ~split) | (middle_valid & remainder_q & ~payload_stall[slice]);
     assign slice_load[slice] = slot_waiting & (~middle_valid | slice_finish[slice]);
 
+    // Keep the head slot one-hot, so that each pointer flop drives only its
+    // own slot's bytes of the slice.
     always_ff @(posedge clk) begin
       if (reset_q)
-        head_slot <= '0;
-      else
-        head_slot <= head_slot + 2'(slice_load[slice]);
+        head_slot <= FRONT_DEPTH'(1);
+      else if (slice_load[slice])
+        head_slot <= {head_slot[FRONT_DEPTH-2:0], head_slot[FRONT_DEPTH-1]};
     end
 
-    assign head_data[64*slice +: 64] = slot_data[head_slot][64*slice +: 64];
-    assign select_16[8*slice +: 8] = {8{slot_rotate[head_slot][4]}};
+    // read the head slot of this slice
+    always_comb begin
+      head_slice = '0;
+      head_rotate = '0;
+      for (int slot = 0; slot < FRONT_DEPTH; slot++) begin
+        head_slice = head_slice | ({64{head_slot[slot]}} & slot_data[slot][64*slice +: 64]);
+        head_rotate = head_rotate | ({6{head_slot[slot]}} & slot_rotate[slot]);
+      end
+    end
+
+    assign head_data[64*slice +: 64] = head_slice;
+    assign select_32[8*slice +: 8] = {8{head_rotate[5]}};
+    assign select_16[8*slice +: 8] = {8{head_rotate[4]}};
 
     dts_clock_gate u_clock_gate (
       .clk        (clk),
@@ -391,7 +408,7 @@ module dts_align
 
     always_ff @(posedge slice_clock) begin
       held <= head_shifted[64*slice +: 64];
-      rotate_low <= slot_rotate[head_slot][3:0];
+      rotate_low <= head_rotate[3:0];
     end
 
     assign middle_data[64*slice +: 64] = held;

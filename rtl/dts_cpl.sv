@@ -404,7 +404,7 @@ module dts_cpl
     logic [1:0]  select_q;
     logic        from_buffer_q;
     logic        bypass_select_q;
-    logic        bank_select_q;
+    logic [1:0]  bank_select_q;
     logic [63:0] buffer_slice;
 
     (* keep *)
@@ -412,12 +412,17 @@ module dts_cpl
       select_q <= bypass_q ? bypass_entry_q : write_entry_next;
       from_buffer_q <= buffer_write_next;
       bypass_select_q <= bypass_q;
-      bank_select_q <= read_bank_q;
+      bank_select_q <= bank_read;
     end
 
     assign buffer_slice = entry_data[select_q][64*slice +: 64];
     assign write_data[64*slice +: 64] = from_buffer_q ? buffer_slice : intake_data[64*slice +: 64];
-    assign drain_data[64*slice +: 64] = bypass_select_q ? buffer_slice : bank_data[bank_select_q][64*slice +: 64];
+
+    // Select the drain data in one and-or level, so that the staging read
+    // passes a single gate on its way to the aligner.
+    assign drain_data[64*slice +: 64] = ({64{bypass_select_q}} & buffer_slice)
+                                      | ({64{bank_select_q[0]}} & bank_data[0][64*slice +: 64])
+                                      | ({64{bank_select_q[1]}} & bank_data[1][64*slice +: 64]);
   end
 
   // count the next occupancy
