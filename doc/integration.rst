@@ -12,8 +12,10 @@ Outline and pins
 ----------------
 
 The block is a rectangle of about 1.6:1 with its wide side north. Its outline
-is set at RTL freeze. Until then you can plan with the core estimate of about
-331 x 207 um derived in doc/plan.rst. Pin positions are in the LEF view.
+is fixed at RTL freeze, which has not been declared yet. Until then you can
+plan with the die of 372.6 x 234.9 um, around a core of 367.2 x 229.5 um, that
+the first synthesis gave (runs/synthesis.rst). Pin positions are in the LEF
+view.
 
 =====  ===================  =====================================  =====
 Side   Interface            Ports                                  Pins
@@ -47,6 +49,11 @@ between the pin and the flop, and the port timing is given as budgets against
 the mean clock arrival at those registers. The constraints of each mode are
 delivered as SDC.
 
+``rd_ready`` is the one exception. It drives the enables of the ``rd_*``
+output and skid registers directly, because a registered ready would tell the
+block only a cycle late that a read was taken. Its 550 ps input budget
+therefore ends at those enables rather than at a pin register.
+
 Supplies
 --------
 
@@ -60,8 +67,9 @@ The static IR-drop limit of the block is 2.5% per rail, which is 17.5 mV at
 0.7 V, measured from its M9 pins. In the chip hierarchy the IR-drop limit is
 shared between the levels, since their drops add. The chip grid must therefore
 keep the drop up to the block pins within what the chip budget leaves after the
-share of the block. The block draws about 107 mW (about 153 mA at 0.7 V), which
-is an estimate until the workload run gives the activity.
+share of the block. The block draws about 107 mW (about 153 mA at 0.7 V). This
+is an estimate for the planned cell count, and no power analysis with the
+activity of the workload run has been made yet.
 
 Receive-bus stage
 -----------------
@@ -69,7 +77,7 @@ Receive-bus stage
 The MAC-to-DMA receive bus (544 bits on ``clk``) crosses the block from west to
 east through one register stage. The 544 flops belong to the receiving side of
 the NIC, and the block team places and times them. They stand in one column in
-bit order between the read records and the completion staging, about 150 um
+bit order between the read records and the completion staging, about 190 um
 from the west edge. The bus keeps its bit order on both sides, with bit 0
 southmost, and runs on M6 over the macros.
 
@@ -122,8 +130,9 @@ Port           Dir  Width  Function
 In ``func`` both ``scan_en`` and ``scan_mode`` are 0, ``clk`` runs at 1.25 ns
 and ``ring_clk`` at 10 ns. In ``shift`` both are 1 and both clocks run at
 10 ns. Capture runs at the functional timing. Chains 0 to 14 are on ``clk``,
-with about 1,070 flops each, and chain 15 is on ``ring_clk``. The scan flops
-have inverting outputs, and a chain can therefore invert its data between
+with 1,565 or 1,566 flops each, and chain 15 holds the 222 flops on
+``ring_clk`` (runs/global_place_scan_enable.rst). The scan flops have
+inverting outputs, and a chain can therefore invert its data between
 ``scan_in`` and ``scan_out``. The chains are stitched in the netlist, which
 gives their order. In ``shift`` the scan ports have 40% of the 10 ns period on
 each side.

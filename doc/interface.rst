@@ -235,8 +235,8 @@ then becomes inactive. Other messages are not affected.
 Register ring
 -------------
 
-The ring carries 32-bit flits with one register stage a node. A header flit
-has ``ring_in_sop`` set. Every access is two flits, the header and one data
+The ring carries 32-bit flits, and each node has two register stages. A header
+flit has ``ring_in_sop`` set. Every access is two flits, the header and one data
 flit.
 
 .. list-table::

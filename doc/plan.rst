@@ -11,7 +11,7 @@ register ring on a separate clock sets the quantum of each class and reads the
 error counters.
 
 The block is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros and about
-50,000 standard cells at four lanes. The NIC places two copies, one per port,
+110,000 standard cells at four lanes. The NIC places two copies, one per port,
 and nothing in the block depends on which copy it is. The ports, command
 formats, ring protocol, registers and reset cycles are specified in
 doc/interface.rst, and the chip-level view is in doc/integration.rst.
@@ -22,36 +22,43 @@ Data flow
 Units
 ~~~~~
 
-The number of gather lanes is the parameter ``LANES``. Four lanes are planned,
-and the value is set to 4 or 5 from the first synthesis count. Three lanes are
-not enough for the throughput goal (see `Throughput`_).
+The number of gather lanes is the parameter ``LANES``, which is 4. Four and
+five lanes meet the throughput goal and three do not (see `Throughput`_). Of
+the two, four lanes come nearer to the intended size of about 48,000
+instances, and the first synthesis was made at that value.
 
-================  ==============================================  ==========
-Module            Function                                        Cells
-                                                                  (estimate)
-================  ==============================================  ==========
-``dts_cmd``       Decodes commands, registers datatypes, starts   2,500
+================  ==============================================  ==========  ============
+Module            Function                                        Cells       Cells (first
+                                                                  (estimate)  synthesis)
+================  ==============================================  ==========  ============
+``dts_cmd``       Decodes commands, registers datatypes, starts   2,500       5,239
                   messages
-``dts_sched``     Active, in-flight and class bits and datatype   8,500
+``dts_sched``     Active, in-flight and class bits and datatype   8,500       11,740
                   ids of the 256 messages, round-robin grant in
                   two classes
-``dts_ctx``       Bank arbitration, context load with SEC-DED     7,500
+``dts_ctx``       Bank arbitration, context load with SEC-DED     7,500       20,118
                   decode, writeback queue per bank, bypass
-``dts_lane``      Current and next context, walker, line and      2,600 each
-                  quantum split, coalescer, writeback
-``dts_rdq``       Read arbiter, tags, read records and their      2,500
+``dts_lane``      Current and next context, walker, line and      2,600 each  5,065 to
+                  quantum split, coalescer, writeback                         5,187 each
+``dts_rdq``       Read arbiter, tags, read records and their      2,500       2,841
                   write buffer, ``rd_*`` skid buffer
-``dts_cpl``       Completion intake, staging bank choice, write   5,000
+``dts_cpl``       Completion intake, staging bank choice, write   5,000       21,930
                   buffer, arrived bits, unexpected tags
-``dts_align``     Quantum order queue, in-order drain, byte       9,500
+``dts_align``     Quantum order queue, in-order drain, byte       9,500       23,117
                   rotator, output accumulator
-``dts_pay``       Payload register, credit counter, stall enable  1,500
-``dts_ring``      Ring node, registers, handshakes to ``clk``     1,800
-``dts_rx_stage``  544 flops of the receive bus                    600
-================  ==============================================  ==========
+``dts_pay``       Payload register, credit counter, stall enable  1,500       1,185
+``dts_ring``      Ring node, registers, handshakes to ``clk``     1,800       2,034
+``dts_rx_stage``  544 flops of the receive bus                    600         1,088
+================  ==============================================  ==========  ============
 
-At four lanes the units add up to about 49,800 cells, of which 15,000 to 17,500
-are flops.
+At four lanes the estimates add up to about 49,800 cells, of which 15,000 to
+17,500 are flops. The first synthesis (runs/synthesis.rst) gave 109,906 cells
+and 23,700 flops, about 2.3 times the intended 48,000 instances. Its counts
+include the macros, wrappers and clock gates of each unit. Most of the growth
+is storage that this plan names, in the completion, alignment and context
+units. The rest comes from the ASAP7 mapping: every flop is a ``DFFHQN``, whose
+only output is inverted, so many flops need an inverter, and the library has
+no 2:1 mux cell.
 
 Starting a message
 ~~~~~~~~~~~~~~~~~~
@@ -74,15 +81,31 @@ In each cycle the scheduler grants one active message that is not in flight to
 a lane whose next-context slot is empty, and marks the message in flight. The
 grant searches both classes at once in parallel round robin, masked by the
 in-flight set, and then takes class 1 when it has a candidate. The search and
-the in-flight update form a single-cycle loop over 256 messages.
+the in-flight update form a single-cycle loop over 256 messages. The datatype
+id and the quantum of the granted message are looked up behind the grant
+register, so the 256-way datatype select is not in that loop.
 
-The grant register addresses the context bank and, through the datatype id held
-in the scheduler, the datatype table in the next cycle. In the cycle after
-that, the context is corrected and both reads are registered into the lane. The
-lane emits its first segment three cycles after the grant. A lane requests its
-next context when it starts the current one, and an idle lane loads straight
-into its current slot. Without contention a lane is reloaded within five cycles
-of its last segment.
+Every load lands in the next slot of its lane and is promoted to the current
+slot a cycle later, also when the lane is idle. A lane emits the first segment
+of a quantum four cycles after the grant decision:
+
+=====  ===============================================================
+Cycle  Step
+=====  ===============================================================
+c      Grant decision, loaded into the grant register
+c+1    Context bank and datatype table read, addressed by the grant
+       register and the looked-up datatype id
+c+2    Context corrected and registered into the next slot with the
+       descriptor
+c+3    Next slot promoted to the current slot
+c+4    First segment
+=====  ===============================================================
+
+The uncorrectable flag of a load is registered one cycle after the corrected
+context. The lane needs it only at promotion. A lane requests its next context
+when it starts the current one. Without contention a lane must be reloaded
+within five cycles of its last segment (R4 in doc/design_review.rst), and with
+one-segment messages the gap between two segments of a lane is four cycles.
 
 Walking and reads
 ~~~~~~~~~~~~~~~~~
@@ -116,14 +139,24 @@ Completions and payload
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A completion is one 512-bit beat with the requested bytes in their own byte
-lanes. It is written into staging and sets the arrived bit of its tag. The
-aligner keeps the granted quanta in grant order in a queue of 32 entries, and
-the scheduler stops granting while that queue is full. The aligner drains the
-tags of the head quantum in the order in which its lane used them. The rotator
-moves the wanted bytes to the fill position of the accumulator in six 2:1
-byte-mux stages, with a register after the 32-byte and the 16-byte stages. Each
-beat of a quantum carries its message id, and the builder receives each quantum
-whole, from ``pay_sop`` to ``pay_eop``.
+lanes. It passes the pin register and an intake register, where its tag is
+looked up and its staging bank chosen, before it is written into staging and
+sets the arrived bit of its tag. The intake register is needed because the
+512-way outstanding and arrived lookups, the bank choice and the row-flag
+update do not fit one cycle. The arrived bit is visible three cycles after the
+completion is accepted.
+
+The aligner keeps the granted quanta in grant order in a queue of 32 entries,
+and the scheduler stops granting while that queue is full. The aligner drains
+the tags of the head quantum in the order in which its lane used them. The
+rotator moves the wanted bytes to the fill position of the accumulator in six
+2:1 byte-mux stages. A front slot of the aligner takes the staging beat
+unrotated, together with its six rotate bits. The 32-byte and 16-byte stages
+run together when the slot is read, and the 8, 4, 2 and 1-byte stages follow
+in the next cycle. The rotator therefore has registers after the staging read
+and after the 16-byte stage, and the bytes reach the accumulator three cycles
+after the staging read data. Each beat of a quantum carries its message id,
+and the builder receives each quantum whole, from ``pay_sop`` to ``pay_eop``.
 
 The payload register sends a beat only while the credit count is at least 2.
 The stall register is loaded from a compare of the next count (the count, less
@@ -155,9 +188,16 @@ Errors and special cases
 A quantum with no host data, such as one whose context is uncorrectable, still
 takes a tag and writes a read record marked "no read". Its arrived bit is set
 only after that record has been written to the record memory, not when the
-record enters the write buffer. Its beat then leaves in order with ``pay_err``
-asserted and ``pay_bytes`` at 0. Otherwise ``pay_bytes`` is below 64 only on
-the last beat of a message.
+record enters the write buffer (S1 in doc/design_review.rst). Its beat then
+leaves in order with ``pay_err`` asserted and ``pay_bytes`` at 0. Otherwise
+``pay_bytes`` is below 64 only on the last beat of a message.
+
+Rule 1 of doc/models.rst lets the aligner drain a tag only while no entry of
+the record write buffer holds it. The RTL meets that rule in another way. A
+record read whose tag is still in the write buffer is answered from the buffer,
+with the same latency as a read of the record memory, so a completion that
+returns before its record reaches the memory is drained with the right record.
+The arrived bit of a "no read" record is still set only at the memory write.
 
 The command unit drops and counts unknown opcodes, a start on an active
 message, a start with a zero element count or an unregistered datatype, and a
@@ -227,9 +267,11 @@ Clocks, resets and modes
 ------------------------
 
 The core runs on ``clk`` (1.25 ns). The ring node and its registers run on
-``ring_clk`` (10 ns), which is asynchronous to ``clk``. Quanta and injection
-requests cross to ``clk`` by a request and acknowledge handshake with the data
-held stable, and the counters cross back in the same way.
+``ring_clk`` (10 ns), which is asynchronous to ``clk``. The ring passes one
+node in the block, with two register stages (the pin register and the output
+register). Quanta and injection requests cross to ``clk`` by a request and
+acknowledge handshake with the data held stable, and the counters cross back in
+the same way.
 
 Both resets (``rst_n`` and ``ring_rst_n``) are active low and asynchronous at
 the pins. Each is synchronized in its domain by a two-flop synchronizer, and
@@ -242,10 +284,11 @@ logic behind it is in reset.
 Reset alone     Effect
 ==============  ==============================================================
 ``rst_n``       Clears all messages, tags, credits and counters of the core
-                domain. The core copy of the quanta returns to 64 units. The
-                "core ready" level to the ring side stays low for at least 32
-                ``clk`` cycles after the reset ends, and the ring side sends
-                both quanta again when it rises.
+                domain and forgets the registered datatypes. The core copy of
+                the quanta returns to 64 units. The "core ready" level to the
+                ring side stays low for at least 32 ``clk`` cycles after the
+                reset ends, and the ring side sends both quanta again when it
+                rises.
 ``ring_rst_n``  Returns the ring registers to their defaults and drops an
                 access in progress. The node takes an access only from the
                 next header flit and forwards any fragment untouched. The ring
@@ -272,10 +315,11 @@ Mode       ``scan_en``  ``scan_mode``  ``clk``      ``ring_clk``
 =========  ===========  =============  ===========  ================
 
 Capture is timed as ``func``. There are 16 scan chains. Chains 0 to 14 are on
-``clk`` and chain 15 is on ``ring_clk``, so no chain mixes clocks. About 16,000
-flops give about 1,070 flops in each chain on ``clk``. Scan flops are swapped
-in by a script on the database (DFFHQN to SDFH, whose chains invert), and the
-chains are stitched by placement after global placement.
+``clk`` and chain 15 is on ``ring_clk``, so no chain mixes clocks. The 23,700
+flops of the first synthesis gave chains of 1,565 or 1,566 flops on ``clk``
+and 222 flops on chain 15 (runs/global_place_scan_enable.rst). Scan flops are
+swapped in by a script on the database (DFFHQN to SDFH, whose chains invert),
+and the chains are stitched by placement after global placement.
 
 Clock tree
 ~~~~~~~~~~
@@ -299,7 +343,7 @@ Floorplan
 ---------
 
 The core is a rectangle of about 1.6:1 with its wide side north. The sketch is
-roughly to scale, at about 4.7 um a character across and 15 um a line down::
+roughly to scale, at about 5.2 um a character across and 16 um a line down::
 
                   cmd              rd                         cpl
            +----------------------------------------------------------------------+
@@ -346,7 +390,7 @@ mouths of the channels.
 The receive bus runs west to east on M6 over everything, because the macros
 block only M1 to M4. Its 544 flops stand in one column in bit order, with bit 0
 southmost, in the gap between the record pair and the staging pairs. This
-splits the path into two halves of about 150 and 180 um. Signals use M1 to M7,
+splits the path into two parts of about 190 and 180 um. Signals use M1 to M7,
 and M8 and M9 carry only power.
 
 Sizes and margins
@@ -364,34 +408,48 @@ fakeram_256x64     16.72 x 42.0     702.2       2      1,404.5
 All macros                                      16     21,673.7
 =================  ===============  ==========  =====  ==========
 
-The standard cells come to about 9,800 um2 after scan insertion, hold fixing
-and repair (an estimate), which includes about 300 um2 of taps and end caps.
-Utilization counts cells, taps and macros over the core area. At 46% the core
-needs (21,674 + 9,800) / 0.46 = 68,420 um2. At 1.6:1 its height is
-sqrt(68,420 / 1.6) = 207 um and its width 1.6 x 207 = 331 um.
+Utilization counts cells, taps and macros over the core area. The plan
+estimated the standard cells at about 9,800 um2 after scan insertion, hold
+fixing and repair, which gave a core of (21,674 + 9,800) / 0.46 = 68,420 um2,
+or about 331 x 207 um at 1.6:1.
+
+The first synthesis replaced that estimate. The floorplan stage sizes the core
+from the synthesized cells (15,362 um2), the area that the scan flops add
+(1,728 um2) and the macros, at 46% and an aspect of 1.6. This gives
+(15,362 + 1,728 + 21,674) / 0.46 = 84,270 um2, which the stage rounds to rows
+and sites (see `Outline`_).
 
 The macros fit this outline with room for their channels. A mirrored pair with
 a 10 um channel is 2 x 16.72 + 10 = 43.4 um wide. Along the north edge the
 datatype pair, the record pair and four staging pairs take 6 x 43.4 = 261 um of
-the 331 um. The context block is 2 x 33.25 + 24 = 90.5 um wide and 2 x
+the 367 um. The context block is 2 x 33.25 + 24 = 90.5 um wide and 2 x
 46.8 = 93.6 um tall. With the datatype pair above it, the west side holds
-84 + 93.6 = 178 um of macros out of 207 um. The receive bus takes 544 M6 tracks
-at a pitch of 0.064 um, which is 35 um or 17% of the height.
+84 + 93.6 = 178 um of macros out of 229.5 um. The receive bus takes 544 M6
+tracks at a pitch of 0.064 um, which is 35 um or 15% of the height.
 
 Outline
 ~~~~~~~
 
-The outline above is an estimate until the first synthesis replaces the cell
-area, and it is fixed at RTL freeze, when it joins the limits of the
+The measured figures come from the first synthesis and its floorplan
+(runs/synthesis.rst), except the last row, which comes from the first
+placement (runs/first_placement.rst). The outline is fixed at RTL freeze,
+which has not been declared yet, and then joins the limits of the
 specification.
 
-================  ============  ============================
-Quantity          Estimate      Measured at RTL freeze
-================  ============  ============================
-Cell area         9,800 um2     not yet measured
-Core              331 x 207 um  not yet measured
-Utilization       46%           not yet measured
-================  ============  ============================
+========================  ============================  =============================
+Quantity                  Estimate                      Measured
+========================  ============================  =============================
+Cells                     about 49,800                  109,906, of which 16 macros
+Flops                     15,000 to 17,500              23,700
+Standard-cell area        about 9,800 um2 after scan,   15,362 um2, and 17,090 um2
+                          hold fixing and repair        with scan flops
+Core                      331 x 207 um                  367.2 x 229.5 um
+Die                                                     372.6 x 234.9 um, aspect 1.59
+Utilization               46%                           46.3% with scan flops, taps
+                                                        and macros
+Cells after placement                                   17,705 um2, utilization 47.1%
+repair
+========================  ============================  =============================
 
 Timing budgets at SS
 ~~~~~~~~~~~~~~~~~~~~
@@ -421,11 +479,19 @@ Register ring      4,000     5,905        4,000      5,855
 
 All figures are in ps. The delay of an interface applies to all its signals,
 the handshake in the other direction included. Each data port is registered
-next to its pin, with no logic between the pin and the flop. Port flops are
-placed within about 40 um of their pins, which uses a small part of these
-margins. The receive bus is the one exception, because its flop column lies
-about 150 um from ``rx_in`` and 180 um from ``rx_out``. In ``shift`` the scan
-ports have 40% of the 10 ns period (4 ns) on each side.
+next to its pin, with no logic between the pin and the flop.
+
+``rd_ready`` is the one port input that is not registered at its pin. It
+drives the enables of the ``rd_*`` output and skid registers directly, because
+a registered ready would tell the block only a cycle late that a read was
+taken. Its path from the pin to those enables must fit the 605 ps of the read
+request row. The room check for new reads uses flops only, so ``rd_ready``
+reaches no other logic.
+
+Port flops are placed within about 40 um of their pins, which uses a small
+part of these margins. The receive bus is the one exception, because its flop
+column lies about 190 um from ``rx_in`` and 180 um from ``rx_out``. In
+``shift`` the scan ports have 40% of the 10 ns period (4 ns) on each side.
 
 A path between flops has 1,250 - 35 - 30 = 1,185 ps, and a path that starts at
 a macro spends 218 x 1.1 = 240 ps of that in the read.
@@ -433,17 +499,19 @@ a macro spends 218 x 1.1 = 240 ps of that in the read.
 ==========================  =====================================  ============
 Path                        Estimate or rule (ps)                  Margin (ps)
 ==========================  =====================================  ============
-Context read into the lane  about 890 (macro 240, bank mux,        about 295
-                            SEC-DED, bypass and wire 650)
+Context read into the next  about 890 (macro 240, bank and         about 295
+slot                        bypass select, SEC-DED and wire 650)
 Datatype read into the      about 380 (macro 240, wire 140)        about 805
-lane
+next slot
 Grant loop                  at most 1,085 in one cycle             100
-Walker loop                 at most 1,185 in one cycle             at synthesis
-Rotator, first cycle        staging read, bank select and          at synthesis
-                            32-byte stage (87 um span)
-Rotator, second cycle       16-byte stage (43 um span)             at synthesis
-Rotator, third cycle        8, 4, 2 and 1-byte stages and the      at synthesis
-                            accumulator
+Walker loop                 at most 1,185 in one cycle             not yet
+                                                                   measured
+Rotator, first cycle        staging read and bank select into a    not yet
+                            front slot                             measured
+Rotator, second cycle       32-byte and 16-byte stages on the      not yet
+                            slot read (87 and 43 um spans)         measured
+Rotator, third cycle        8, 4, 2 and 1-byte stages and the      not yet
+                            accumulator                            measured
 ==========================  =====================================  ============
 
 The 100 ps of grant-loop slack is kept in the base layout for ECO 1, which adds
@@ -455,6 +523,13 @@ period (-62 ps).
 
 Hold is checked at FF with 8 ps of uncertainty. SLVT cells stay at or below 28%
 of instances, and RVT and LVT are used first.
+
+The first placement (runs/first_placement.rst) reached a worst setup slack of
+-2.07 ps at SS after repair, with ideal clocks, and used 17.8% SLVT cells. Its
+grant loop had 28.7 ps of slack, short of the 100 ps. That netlist is the first
+synthesis, made before the datatype lookup moved behind the grant register, and
+the next placement run gives the grant loop of the current RTL. The run record
+gives no separate figure for the walker and rotator paths.
 
 ECO provisions
 ~~~~~~~~~~~~~~
@@ -474,7 +549,8 @@ The Liberty of each macro gives 2.28 mW at an ungated 800 MHz clock. The limits
 add 0.72 mW to each 64x256 and 256x128 macro to reach the 3 mW of the
 specification. The 256x64 macros are specified at 2 mW, which their Liberty
 figure already exceeds, and nothing is added to them. The logic figure is an
-estimate until the workload run gives the activity.
+estimate for the planned cell count, and it stands until a power analysis with
+the activity of the workload run has been made.
 
 ==========================  =====  ===========  ===========
 Item                        Count  Each (mW)    Total (mW)
@@ -502,7 +578,8 @@ payload beats per cycle, times 100, over a window after warm-up. The workload
 uses 16-byte blocks laid contiguously from 64-byte-aligned bases, 4 KB quanta,
 completion latencies of 64 to 256 cycles in random order, and credits that are
 always returned. The goal is at least 95, and sign-off reads the figure as
-``bench_payload_rate_pct``.
+``bench_payload_rate_pct``. The measured figures are given under
+`Verification`_.
 
 At 16-byte blocks a lane emits 16 bytes a cycle, and four lanes issue 64 bytes
 a cycle, which is one payload beat. From an unaligned base the block that
@@ -535,5 +612,27 @@ and ``+test=ring_reset``. The message protocol and the context load and
 writeback pipeline with its bypass are model-checked in Murphi
 (model/dts_message.m and model/dts_context.m), as described in
 doc/models.rst. The cases that each run covers are listed in
-doc/design_review.rst. None of these runs has been made yet, and all of them
-are planned.
+doc/design_review.rst.
+
+The bench results below come from ``signoff run --only design,bench`` on the
+RTL of commit ff90c36 and later, and the model results from ``make model``.
+All eleven testbench runs pass.
+
+=========================  ==============================================
+Run or check               Result
+=========================  ==============================================
+``+test=workload``         ``payload_rate_pct`` 97.2 (goal at least 95)
+``+test=unaligned``        ``unaligned_rate_pct`` 79.4 (walker limit of
+                           about 80)
+``+test=parity``           ``parity_rate_pct`` 97.7 (at least 90)
+``+test=reload``           ``reload_read_rate_pct`` 100 (at least 80)
+Other seven runs           pass
+Mutants, default draw      28 of 30 caught, 20 of 20 in control logic
+Coverage                   99.8% of lines, 98.6% of branches
+``make model``             both models pass, about 80 s
+=========================  ==============================================
+
+The context model follows the load timing of the first plan, in which an idle
+lane takes a load straight into its current slot and emits its first segment
+three cycles after the grant. The RTL adds the promotion cycle of
+`Grant and context load`_, and the model has not been changed for it.

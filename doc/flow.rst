@@ -1,0 +1,193 @@
+Physical flow
+=============
+
+The block is synthesized by OpenROAD-flow-scripts and then taken through
+floorplan, power grid and placement by the project's own OpenROAD scripts.
+Each stage reads the database of the stage before it from ``build/dts/`` and
+writes its own, so you can rerun any stage alone.
+
+Running the flow
+----------------
+
+Run every command from the top of the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Script
+   * - ``make synth``
+     - ``build/dts/1_synth.v``
+     - ``flow/config.mk``
+   * - ``make floorplan``
+     - ``build/dts/2_floorplan.odb``, ``build/dts/2_power.odb``
+     - ``flow/floorplan.tcl``, ``scripts/scan_swap.tcl``, ``flow/power.tcl``
+   * - ``make build/dts/3_global_place.odb``
+     - global placement
+     - ``flow/global_place.tcl``
+   * - ``make build/dts/3_scan.odb``
+     - the scan chains, stitched by placement
+     - ``flow/scan.tcl``, ``scripts/scan_stitch.tcl``
+   * - ``make place``
+     - ``build/dts/3_place.odb``
+     - ``flow/place.tcl``
+   * - ``make ci-flow``
+     - synthesis through the scan chains, then the checks below
+     - ``flow/check_design.tcl``, ``scripts/check_floorplan.py``
+
+OpenROAD runs on six threads by default. Set ``NUM_CORES`` on the make
+command line to change that. Logs are written to ``build/dts/logs/``.
+
+Synthesis
+---------
+
+Synthesis keeps the module hierarchy, so every cell name starts with its
+unit's instance name (``u_sched/``, ``u_ctx/``). The adder map is left empty
+and Yosys's own coarse ABC pass is skipped, because the stock full-adder
+mapping was too slow for the 48-bit adds and the grant search at 1.25 ns.
+The flops and the clock tree take LVT cells, and ABC chooses among LVT, RVT
+and SLVT for the logic. ``DFFHQx4`` has no scan twin and is barred on make's
+command line, so every flop is mapped to ``DFFHQN``.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``constraints/dts_func.sdc``
+     - functional mode, and the flow's own timing
+   * - ``constraints/dts_shift.sdc``
+     - scan shift at 100 MHz on both clocks
+   * - ``constraints/dts_common.sdc``
+     - drivers, loads, derates and the exceptions of both modes
+
+Times are in ps and loads in fF. Port budgets count from the mean clock
+arrival at the registers, so the port delays follow the clock tree once it
+is built. The flow reads the functional file with ``dts_scan_free`` set,
+which leaves ``scan_en`` and ``scan_mode`` free, so that the shift paths also
+get hold repair. Both change only between shift and capture, so the flow
+gives paths from them eight core cycles (the 10 ns shift period) by a
+multicycle path. Sign-off holds them by case analysis in each mode, and the
+multicycle path is not read there.
+
+The only exceptions are the crossings between ``clk`` and ``ring_clk`` and
+the two reset pins. Each is bounded by ``set_max_delay -ignore_clock_latency``
+to one core period and has no hold check, because every crossing is a
+handshake with its data held stable and both resets meet a two-flop
+synchronizer.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area and the macros at 46%
+utilization (cells, taps and macros over the core), at an aspect of 1.6 with
+the wide side north. The stage prints the figures. Where the macro column on
+the west side needs more height than that, the core is raised and the stage
+says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+   * - datatype table (2 x ``fakeram_256x128``)
+     - north-west corner, under the command pins
+   * - context banks (4 x ``fakeram7_64x256``)
+     - 2 x 2 block at the west, under the datatype pair, 24 um channel
+   * - read records (2 x ``fakeram_256x64``)
+     - north edge, under the read pins
+   * - completion staging (8 x ``fakeram_256x128``)
+     - four pairs along the north edge at the east, slice k under
+       ``cpl_data[128k+127:128k]``
+
+Macro pins are all on one vertical edge, so each pair is mirrored (``MY`` on
+the west, ``R0`` on the east) with the pins facing a 10 um channel. Macros
+are found by master and hierarchy name, placed flush with the core edges
+that they touch, and fixed. Rows are cut 2 um around every macro, and soft
+placement blockages cover the open end of every channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``cmd_*``
+     - north, over the datatype pair
+   * - ``rd_*``
+     - north, over the record pair
+   * - ``cpl_*``
+     - north, over the staging pairs, in bit order west to east
+   * - ``pay_*``
+     - south, under the staging pairs, in bit order west to east
+   * - ``crd_valid``
+     - south, east end
+   * - ``clk``, ``rst_n``
+     - south, west of the payload pins
+   * - ``rx_in[543:0]``, ``rx_out[543:0]``
+     - west and east, bit 0 southmost, each bit at the same height on both edges
+   * - ``ring_*``
+     - west, south part
+   * - ``scan_*``
+     - east, south part
+
+North and south pins are on M5, west and east pins on M4. Signals are routed
+on M2 to M7, and M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
+macros, M7 straps every 21.6 um and an M8 and M9 mesh at the same pitch. The
+M9 straps are the block's supply pins. The macros' M4 rails join the M5
+straps through a macro grid. The M6 to M7 and M8 to M9 vias use a cut pitch
+of 0.078 um and 0.114 um, because pdngen's default arrays break the via
+spacing rules there. The stage ends with ``check_power_grid`` on both nets.
+
+Scan
+----
+
+After the floorplan, ``scripts/scan_swap.tcl`` rebuilds every ``DFFHQN`` as
+the ``SDFH`` of the same drive and flavour. ``SDFH`` has only ``QN``, so the
+chains invert. After global placement, ``scripts/scan_stitch.tcl`` sorts the
+flops by clock, orders them along a serpentine of 10 um bands and cuts them
+into 15 chains on ``clk``. Chain 15
+holds the ``ring_clk`` flops. A flop whose data comes from the other clock or
+a reset pin is a synchronizer's first stage and never ends a chain. Each
+chain starts and ends with a buffer at its scan port, and the stage prints
+the chain lengths.
+
+The scan enable joins the flops only at this point, because the repairs
+inside timing-driven global placement stalled on a net that reaches every
+flop. Each run of 32 flops along a chain gets a ``BUFx4f`` for its ``SE``
+pins, and one ``BUFx12f`` for each chain drives those from the port buffer
+of ``scan_en``.
+
+Placement
+---------
+
+Global placement is timing driven, with one timing iteration at 64%
+overflow in place of the default two, to shorten CI. The placement stage
+repairs slew,
+capacitance and fanout, legalizes, repairs setup with both corners loaded
+and legalizes again. It reports setup at the slow corner, the grant loop and
+the share of each threshold voltage.
+
+Checks
+------
+
+``make ci-flow`` fails when any of these fails:
+
+* ``flow/check_design.tcl``: an object query in the constraints that
+  matches nothing, ``check_setup`` (unconstrained endpoints, unclocked
+  registers, missing delays, loops), a macro outside the core, not fixed or
+  overlapping another, and ``check_power_grid`` on ``VDD`` and ``VSS``.
+* ``scripts/check_floorplan.py`` on ``3_scan.odb``: the settings in
+  ``flow/settings.tcl``, the utilization at the floorplan, outline, macro orientation, channels,
+  flush edges and keep-outs, pin sides and bit order, pin and routing
+  layers, the 16 chains and their clocks, and the SLVT share.
+* ``tests/check_floorplan_test.sh``: the check must miss on a settings file
+  that routes on M8 and on a database with ``rx_out[0]`` moved north.
