@@ -52,6 +52,16 @@ module dts_sched
   logic                 proceed;
   logic [15:0]          pointer_group_0;
   logic [15:0]          pointer_group_1;
+  logic [15:0]          pointer_after_0;
+  logic [15:0]          pointer_after_1;
+
+  // The group pointer is kept twice, so that the copy that selects the pointer
+  // group's messages drives only that select.
+  (* keep *)
+  logic [15:0]          pointer_select_0;
+  (* keep *)
+  logic [15:0]          pointer_select_1;
+  logic [BANKS-1:0]     blocked_q [4];
   logic [3:0]           pointer_member_0;
   logic [3:0]           pointer_member_1;
   logic                 found_0;
@@ -67,6 +77,15 @@ module dts_sched
   logic                 pointer_clk_1;
   logic [7:0]           chosen_message;
   logic                 grant_class;
+
+  // groups above a one-hot group
+  function automatic logic [15:0] after_group(input logic [15:0] group);
+    logic [15:0] result;
+    result[0] = 1'b0;
+    for (int g = 1; g < 16; g++)
+      result[g] = |(group & ((16'd1 << g) - 16'd1));
+    return result;
+  endfunction
 
   // register the reset near its loads
   always_ff @(posedge clk)
@@ -101,9 +120,22 @@ module dts_sched
     assign datatype[m] = datatype_q;
   end
 
+  // Register the blocked banks in four copies, so that the flag from ctx does
+  // not cross the die inside the grant loop. A grant made on a one-cycle-old
+  // flag is safe, because ctx raises it with a queue entry still free.
+  for (genvar copy = 0; copy < 4; copy++) begin : gen_blocked
+    (* keep *)
+    logic [BANKS-1:0] blocked_copy;
+
+    always_ff @(posedge clk)
+      blocked_copy <= bank_blocked;
+
+    assign blocked_q[copy] = blocked_copy;
+  end
+
   // mask in-flight messages and blocked banks
   for (genvar m = 0; m < MESSAGES; m++) begin : gen_eligible
-    assign eligible[m] = active[m] && !in_flight[m] && !bank_blocked[m % BANKS];
+    assign eligible[m] = active[m] && !in_flight[m] && !blocked_q[(m / BANKS) % 4][m % BANKS];
   end
 
   // Skip the lane granted last cycle, because its available bit is one cycle stale.
@@ -129,6 +161,8 @@ module dts_sched
   dts_sched_search u_search_1 (
     .eligible      (eligible & message_class),
     .pointer_group (pointer_group_1),
+    .pointer_select(pointer_select_1),
+    .groups_after  (pointer_after_1),
     .pointer_member(pointer_member_1),
     .enable        (proceed),
     .found         (found_1),
@@ -140,6 +174,8 @@ module dts_sched
   dts_sched_search u_search_0 (
     .eligible      (eligible & ~message_class),
     .pointer_group (pointer_group_0),
+    .pointer_select(pointer_select_0),
+    .groups_after  (pointer_after_0),
     .pointer_member(pointer_member_0),
     .enable        (proceed && !found_1),
     .found         (found_0),
@@ -189,9 +225,13 @@ module dts_sched
   always_ff @(posedge pointer_clk_1) begin
     if (reset_q) begin
       pointer_group_1 <= 16'h8000;
+      pointer_select_1 <= 16'h8000;
+      pointer_after_1 <= 16'h0000;
       pointer_member_1 <= 4'hf;
     end else begin
       pointer_group_1 <= group_1;
+      pointer_select_1 <= group_1;
+      pointer_after_1 <= after_group(group_1);
       pointer_member_1 <= member_1;
     end
   end
@@ -199,9 +239,13 @@ module dts_sched
   always_ff @(posedge pointer_clk_0) begin
     if (reset_q) begin
       pointer_group_0 <= 16'h8000;
+      pointer_select_0 <= 16'h8000;
+      pointer_after_0 <= 16'h0000;
       pointer_member_0 <= 4'hf;
     end else begin
       pointer_group_0 <= group_0;
+      pointer_select_0 <= group_0;
+      pointer_after_0 <= after_group(group_0);
       pointer_member_0 <= member_0;
     end
   end

@@ -5,6 +5,8 @@ module dts_sched_search
 (
   input  logic [MESSAGES-1:0] eligible,
   input  logic [15:0]         pointer_group,
+  input  logic [15:0]         pointer_select,
+  input  logic [15:0]         groups_after,
   input  logic [3:0]          pointer_member,
   input  logic                enable,
   output logic                found,
@@ -47,7 +49,6 @@ module dts_sched_search
   logic [15:0] group_any;
   logic [15:0] group_lowest [16];
   logic [3:0]  group_position [16];
-  logic [15:0] groups_after;
   logic [15:0] members_after;
   logic [15:0] pointer_members;
   logic [15:0] later_members;
@@ -65,20 +66,14 @@ module dts_sched_search
     assign group_position[g] = position(group_lowest[g]);
   end
 
-  // mark positions after the pointer
-  always_comb begin
-    groups_after[0] = 1'b0;
-    for (int g = 1; g < 16; g++)
-      groups_after[g] = |(pointer_group & ((16'd1 << g) - 16'd1));
-  end
-
+  // mark members after the pointer
   assign members_after = 16'hfffe << pointer_member;
 
   // extract the pointer group
   always_comb begin
     pointer_members = '0;
     for (int g = 0; g < 16; g++)
-      pointer_members |= eligible[16*g +: 16] & {16{pointer_group[g]}};
+      pointer_members |= eligible[16*g +: 16] & {16{pointer_select[g]}};
   end
 
   // search the pointer group
