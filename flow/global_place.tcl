@@ -1,0 +1,29 @@
+# dts global placement
+
+source flow/load.tcl
+open_stage 2_power
+
+# Buffer the ports
+buffer_ports
+
+# Give every constant input a tie cell of its own
+# Synthesis leaves one tie cell for each module, and the one in u_ctx drives
+# 777 encoder inputs, which no repair buffers.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# Place cells with timing
+# One timing iteration, at 64% overflow, in place of the default two. Each
+# iteration repairs and rebuffers every net, and the second added over two
+# minutes to a stage of about twenty.
+global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow {64}
+
+# Release the receive bus flops
+# They were fixed in their column only to keep the placer from moving them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+write_db $build_dir/3_global_place.odb

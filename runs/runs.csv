@@ -1,0 +1,8 @@
+run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),note
+synthesis,synthesis,,,,,,15816,"114,046 cells, 24,095 flops; standard cells only"
+global_place_scan_enable before,global placement,,,,,,,stopped after 20 minutes with scan_en on 23408 pins
+global_place_scan_enable after,scan chains,,,,0.0988,,18309,one timing iteration; 16 chains; placed cell area
+first_placement scan_en at core speed,placement (stopped),-714,-3630469,,,,,21817 violating endpoints at the start of setup repair
+first_placement,placement,-2.07,-2.23,-7.21,,,17705,grant loop +28.7 ps; utilization 47.1%; slew left on a 777-load tie net
+ci_flow,scan chains,,,,,,,make ci-flow passed in 28.5 minutes; 20.9 of them in global placement
+placement,placement,-3.28,-6.79,-8.77,0.0987,,18165,grant loop +96.8 ps; utilization 47.0%; SLVT 13.6%
