@@ -16,11 +16,28 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 RTL = $(wildcard rtl/*.sv)
 
+# Content stamps
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stamp holds the checksums of a stage's inputs and is rewritten only when
+# they differ, so the stage's output depends on the stamp alone.
+STAMPS = $(BUILD)/stamps
+
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan place ci-flow
 
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: $(RTL) flow/config.mk constraints/dts_func.sdc
+$(eval $(call stamp,1_synth,$(RTL) flow/config.mk constraints/dts_func.sdc constraints/dts_common.sdc))
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.sum
 	mkdir -p $(BUILD)/logs
 	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -33,21 +50,26 @@ FLOW_COMMON = flow/settings.tcl flow/load.tcl constraints/dts_func.sdc constrain
 
 floorplan: $(BUILD)/2_power.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl scripts/scan_swap.tcl $(FLOW_COMMON)
+$(eval $(call stamp,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl scripts/scan_swap.tcl $(FLOW_COMMON)))
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sum
 	$(STAGE) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/2_power.odb: $(BUILD)/2_floorplan.odb flow/power.tcl $(FLOW_COMMON)
+$(eval $(call stamp,2_power,$(BUILD)/2_floorplan.odb flow/power.tcl $(FLOW_COMMON)))
+$(BUILD)/2_power.odb: $(STAMPS)/2_power.sum
 	$(STAGE) flow/power.tcl 2>&1 | tee $(BUILD)/logs/2_power.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/3_global_place.odb: $(BUILD)/2_power.odb flow/global_place.tcl $(FLOW_COMMON)
+$(eval $(call stamp,3_global_place,$(BUILD)/2_power.odb flow/global_place.tcl $(FLOW_COMMON)))
+$(BUILD)/3_global_place.odb: $(STAMPS)/3_global_place.sum
 	$(STAGE) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/3_global_place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/3_scan.odb: $(BUILD)/3_global_place.odb flow/scan.tcl scripts/scan_stitch.tcl $(FLOW_COMMON)
+$(eval $(call stamp,3_scan,$(BUILD)/3_global_place.odb flow/scan.tcl scripts/scan_stitch.tcl $(FLOW_COMMON)))
+$(BUILD)/3_scan.odb: $(STAMPS)/3_scan.sum
 	$(STAGE) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log; test $${PIPESTATUS[0]} -eq 0
 
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.odb: $(BUILD)/3_scan.odb flow/place.tcl $(FLOW_COMMON)
+$(eval $(call stamp,3_place,$(BUILD)/3_scan.odb flow/place.tcl $(FLOW_COMMON)))
+$(BUILD)/3_place.odb: $(STAMPS)/3_place.sum
 	$(STAGE) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log; test $${PIPESTATUS[0]} -eq 0
 	openroad -no_init -no_splash -exit -python scripts/layout_image.py $@ $(BUILD)/placed.png
 
@@ -60,3 +82,23 @@ ci-flow: $(BUILD)/3_scan.odb
 
 # Protocol models, run outside CI
 include model/model.mk
+
+# Sign-off
+SIGNOFF = signoff run signoff/dts.toml -j $(SIGNOFF_CORES)
+SIGNOFF_CORES ?= 8
+
+.PHONY: test ci bench function early
+
+bench:
+	$(SIGNOFF) --only design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+early: $(BUILD)/3_scan.odb
+	$(SIGNOFF) --early $(BUILD)/3_scan.odb
+
+# Continuous integration
+test: ci
+
+ci: function ci-flow early
