@@ -87,19 +87,24 @@ module dts_pay
 
   // load the payload register
   always_ff @(posedge clk) begin
-    if (reset_q)
+    if (reset_q) begin
       pay_valid <= 1'b0;
-    else
+      pay_sop <= 1'b0;
+      pay_eop <= 1'b0;
+      pay_last <= 1'b0;
+      pay_err <= 1'b0;
+    end else begin
       pay_valid <= load;
+      pay_sop <= load & beat.sop;
+      pay_eop <= load & beat.eop;
+      pay_last <= load & beat.last;
+      pay_err <= load & beat.error;
+    end
   end
 
   always_ff @(posedge clk) begin
     pay_data <= beat.data;
     pay_msg <= {8{load}} & beat.message;
-    pay_sop <= load & beat.sop;
-    pay_eop <= load & beat.eop;
-    pay_last <= load & beat.last;
-    pay_err <= load & beat.error;
     pay_bytes <= {7{load}} & beat.bytes;
   end
 
