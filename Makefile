@@ -102,3 +102,6 @@ early: $(BUILD)/3_scan.odb
 test: ci
 
 ci: function ci-flow early
+
+# Own sign-off checks
+include scripts/checks.mk
