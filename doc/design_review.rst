@@ -154,8 +154,8 @@ the workload run or makes an estimate wrong.
      - 15,000 to 17,500 flops and about 9,800 um2 of cells as estimates, and
        a core sized by the floorplan stage from the synthesized cell area.
      - runs/synthesis.rst: 23,700 flops and 15,362 um2 of cells, above both
-       estimates. The core grew to 367.2 x 229.5 um at 46.3%. The outline is
-       fixed at RTL freeze, which has not been declared.
+       estimates. The core grew to 367.2 x 229.5 um at 46.3%. At RTL freeze
+       (commit ccee8df) the outline is fixed at a core of 369.20 x 231.12 um.
    * - R14
      - Adding the specified 3 mW to the 2.28 mW that the Liberty of each
        macro already gives counted it twice (5.28 mW).

@@ -11,11 +11,9 @@ in doc/plan.rst, and the port behaviour in doc/interface.rst.
 Outline and pins
 ----------------
 
-The block is a rectangle of about 1.6:1 with its wide side north. Its outline
-is fixed at RTL freeze, which has not been declared yet. Until then you can
-plan with the die of 372.6 x 234.9 um, around a core of 367.2 x 229.5 um, that
-the first synthesis gave (runs/synthesis.rst). Pin positions are in the LEF
-view.
+The block is a rectangle of 1.58:1 with its wide side north. Its outline was
+fixed at RTL freeze (commit ccee8df): a die of 374.60 x 236.52 um around a core
+of 369.20 x 231.12 um. Pin positions are in the LEF view.
 
 =====  ===================  =====================================  =====
 Side   Interface            Ports                                  Pins

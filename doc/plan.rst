@@ -430,25 +430,26 @@ tracks at a pitch of 0.064 um, which is 35 um or 15% of the height.
 Outline
 ~~~~~~~
 
-The measured figures come from the first synthesis and its floorplan
-(runs/synthesis.rst), except the last row, which comes from the first
-placement (runs/first_placement.rst). The outline is fixed at RTL freeze,
-which has not been declared yet, and then joins the limits of the
-specification.
+RTL freeze is declared at commit ccee8df. The outline below is the one that
+the floorplan derived from the synthesis of that commit (run ``dts_r4`` in
+runs/runs.csv), and it is now fixed: it joins the limits of the
+specification, and a later change of the RTL needs a reason from a report, a
+review finding or a failing test, named in its commit. The estimates of the
+plan are kept beside the measured figures. The first synthesis
+(runs/synthesis.rst) and the first placement (runs/first_placement.rst) were
+made on earlier RTL.
 
 ========================  ============================  =============================
-Quantity                  Estimate                      Measured
+Quantity                  Estimate                      Measured at RTL freeze
 ========================  ============================  =============================
-Cells                     about 49,800                  109,906, of which 16 macros
-Flops                     15,000 to 17,500              23,700
-Standard-cell area        about 9,800 um2 after scan,   15,362 um2, and 17,090 um2
+Cells                     about 49,800                  113,846, of which 16 macros
+Flops                     15,000 to 17,500              about 24,100
+Standard-cell area        about 9,800 um2 after scan,   15,815 um2, and 17,574 um2
                           hold fixing and repair        with scan flops
-Core                      331 x 207 um                  367.2 x 229.5 um
-Die                                                     372.6 x 234.9 um, aspect 1.59
+Core                      331 x 207 um                  369.20 x 231.12 um
+Die                                                     374.60 x 236.52 um, aspect 1.58
 Utilization               46%                           46.3% with scan flops, taps
                                                         and macros
-Cells after placement                                   17,705 um2, utilization 47.1%
-repair
 ========================  ============================  =============================
 
 Timing budgets at SS
