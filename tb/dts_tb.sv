@@ -455,6 +455,8 @@ module dts_tb;
     int first_class_0;
     int last_class_1;
     int candidates [$];
+    int fillers [$];
+    int member;
     int identifier;
     int mixed_datatypes [4] = '{7, 3, 7, 4};
 
@@ -527,14 +529,40 @@ module dts_tb;
     // round robin within each class over all 256 message ids
     set_quanta(8, 8);
     register_datatype(7, make_shape(64, 1, 0, 1, 0, 1, 0, 64));
+    fillers.delete();
     candidates.delete();
-    for (int message = 8; message < 256; message++)
-      candidates.push_back(message);
-    run_round_robin(1'b1, 0, candidates);
+    for (int message = 0; message < 256; message++) begin
+      if (message < 8)
+        fillers.push_back(message);
+      else
+        candidates.push_back(message);
+    end
+    run_round_robin(1'b1, fillers, candidates);
+    fillers.delete();
     candidates.delete();
-    for (int message = 0; message < 248; message++)
-      candidates.push_back(message);
-    run_round_robin(1'b0, 248, candidates);
+    for (int message = 0; message < 256; message++) begin
+      if (message >= 248)
+        fillers.push_back(message);
+      else
+        candidates.push_back(message);
+    end
+    run_round_robin(1'b0, fillers, candidates);
+
+    // Class 0 groups of 16 whose lowest waiting message sits at member 4k+3, so
+    // that the search enters every group at each of the four nibble tops.
+    for (int round = 0; round < 4; round++) begin
+      fillers.delete();
+      candidates.delete();
+      for (int group = 0; group < 16; group++) begin
+        member = 4 * ((group + round) % 4) + 3;
+        candidates.push_back(16 * group + member);
+        if (member < 12)
+          candidates.push_back(16 * group + member + 4);
+        if (group % 2 == round % 2)
+          fillers.push_back(16 * group + 1);
+      end
+      run_round_robin(1'b0, fillers, candidates);
+    end
 
     // every message id active at once, then every one started again
     set_quanta(1, 2);
@@ -556,15 +584,15 @@ module dts_tb;
   endtask
 
   // One quantum for each candidate message of one class. The lanes are held by
-  // eight messages of the other class until every candidate waits, so the
+  // eight filler messages of the other class until every candidate waits, so the
   // candidates are granted strictly by round robin once the host takes reads.
-  task automatic run_round_robin(input bit message_class, input int first_filler, input int candidates[$]);
+  task automatic run_round_robin(input bit message_class, input int fillers[$], input int candidates[$]);
     int previous;
 
     // fill every lane while the host takes no reads
     u_host.ready_percent = 0;
-    for (int i = 0; i < 8; i++)
-      start_message(first_filler + i, 2, !message_class, 0, 2, 64'h1900_0000 + i * 64'h1_0000);
+    foreach (fillers[i])
+      start_message(fillers[i], 2, !message_class, 0, 2, 64'h1900_0000 + i * 64'h1_0000);
     wait_cycles(200);
 
     // queue the candidates behind them
@@ -669,6 +697,8 @@ module dts_tb;
   endtask
 
   task automatic test_inject();
+    localparam int CORRUPTED = 40;
+
     // Put the first messages in context bank 0 with one-unit quanta and short completions.
     // The loads then keep the bank busy, so a regranted message often finds its writeback still queued.
     u_host.latency_min = 1;
@@ -715,31 +745,33 @@ module dts_tb;
     expect_counter(REGISTER_CORRECTED, 2);
     u_ring.expect_register(REGISTER_UNCORRECTABLE, 2);
 
-    // Corrupt the initial context of 24 messages while the lanes are held. Their
-    // uncorrectable loads then follow each other as the held quanta drain, so that
-    // their records can meet in the record write buffer.
+    // Corrupt the initial context of 40 messages while 1 KB quanta hold the lanes.
+    // Two of those quanta take an odd number of tags, so that lanes of both tag
+    // parities load the uncorrectable contexts and their no-read records meet in
+    // both banks of the record write buffer while the drain reads the held quanta.
     u_host.ready_percent = 0;
     for (int i = 0; i < 8; i++)
-      start_message(200 + i, 1, 1'b0, 0, 4, 64'h0d80_0000 + i * 64'h10_0000);
+      start_message(200 + i, 1, 1'b0, 0, 1, 64'h0d80_0000 + i * 64'h10_0000 + (i == 1 || i == 3 ? 8 : 0));
     wait_cycles(200);
     u_scoreboard.errored.delete();
-    u_scoreboard.errors_allowed = 24;
-    for (int i = 0; i < 24; i++) begin
+    u_scoreboard.errors_allowed = CORRUPTED;
+    for (int i = 0; i < CORRUPTED; i++) begin
       inject(32'h8001_0D09);
       start_message(208 + i, 1, 1'b0, 0, 2, 64'h0d90_0000 + i * 64'h10_0000);
       while (!u_command.idle())
         @(negedge clk);
     end
     u_host.ready_percent = 100;
-    note("24 messages started on uncorrectable contexts");
+    note($sformatf("%0d messages started on uncorrectable contexts", CORRUPTED));
     wait_idle(20000);
     u_scoreboard.errored.sort();
     foreach (u_scoreboard.errored[i])
       if (u_scoreboard.errored[i] != 208 + i)
-        fail($sformatf("message %0d ended on an error, expected messages 208 to 231", u_scoreboard.errored[i]));
-    if (u_scoreboard.errored.size() != 24)
-      fail($sformatf("%0d messages ended on an error, expected 24", u_scoreboard.errored.size()));
-    expect_counter(REGISTER_UNCORRECTABLE, 2 + 24);
+        fail($sformatf("message %0d ended on an error, expected messages 208 to %0d", u_scoreboard.errored[i],
+                       207 + CORRUPTED));
+    if (u_scoreboard.errored.size() != CORRUPTED)
+      fail($sformatf("%0d messages ended on an error, expected %0d", u_scoreboard.errored.size(), CORRUPTED));
+    expect_counter(REGISTER_UNCORRECTABLE, 2 + CORRUPTED);
     u_ring.expect_register(REGISTER_CORRECTED, 2);
     u_ring.expect_register(REGISTER_BAD_COMMAND, 0);
 
@@ -750,7 +782,7 @@ module dts_tb;
       start_message(72 + 4 * i, 2, 1'b0, 1, 16000, 64'h0e00_0000 + i * 64'h10_0000);
     sweep_columns();
     expect_counter(REGISTER_CORRECTED, 2 + 256);
-    u_ring.expect_register(REGISTER_UNCORRECTABLE, 2 + 24);
+    u_ring.expect_register(REGISTER_UNCORRECTABLE, 2 + CORRUPTED);
     end_sweep(3);
 
     // With one message in each bank, a writeback reaches the bank before the next load of
