@@ -107,6 +107,23 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 # Give the ring clock flops chain 15
 set chains [linsert $chains $ring_chain [serpentine [dict get $domains ring_clk]]]
 
+# End each chain at the flop nearer its scan_out pin
+# Serpentine chains end anywhere on the die, and a tail far from the east edge
+# left scan_out short of its budget in the functional mode.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flops [lindex $chains $chain]
+  set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [[lindex $flops 0] getLocation] head_x head_y
+  lassign [[lindex $flops end] getLocation] tail_x tail_y
+  set head_distance [expr {abs($head_x - $pin_x) + abs($head_y - $pin_y)}]
+  set tail_distance [expr {abs($tail_x - $pin_x) + abs($tail_y - $pin_y)}]
+  if {$head_distance < $tail_distance} {
+    lset chains $chain [lreverse $flops]
+  }
+}
+
 # Move a first stage off the end of its chain
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lindex $chains $chain]
