@@ -80,6 +80,9 @@ ci-flow: $(BUILD)/3_scan.odb
 		--floorplan $(BUILD)/2_floorplan.odb --placed $(BUILD)/3_scan.odb
 	DTS_BUILD=$(BUILD) tests/check_floorplan_test.sh
 
+# Clock tree, routing, final views and sign-off
+include flow/backend.mk
+
 # Protocol models, run outside CI
 include model/model.mk
 

@@ -6,3 +6,7 @@ first_placement scan_en at core speed,placement (stopped),-714,-3630469,,,,,2181
 first_placement,placement,-2.07,-2.23,-7.21,,,17705,grant loop +28.7 ps; utilization 47.1%; slew left on a 777-load tie net
 ci_flow,scan chains,,,,,,,make ci-flow passed in 28.5 minutes; 20.9 of them in global placement
 placement,placement,-3.28,-6.79,-8.77,0.0987,,18165,grant loop +96.8 ps; utilization 47.0%; SLVT 13.6%
+cts,clock tree,-26.4,-490,-102.7,,,20049,"skew 228 ps at slow corner; 14,070 hold buffers; hold repair incomplete (RSZ-0064); 1,780 port registers outside 30 ps"
+route reserve 0.25,global route (stopped),,,,47634,,,"earlier placement; 3 iterations; overflow over context banks 2 and 3"
+route reserve 0.2 and 0,global route (trial),,,,45,,,"8 iterations; M2 to M4 keep 20%, M5 to M7 none"
+route,global route (stopped),-696,-681930,-215,0,,,"13 iterations in 23.5 minutes; worst on the context read into a lane; stopped in setup repair to add the cut for scan_en into ring_clk"

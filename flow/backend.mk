@@ -1,0 +1,71 @@
+# dts clock tree, routing, final views and sign-off
+
+# Runs repeat exactly only at one thread count, so the back end pins its own.
+BACKEND_CORES := 8
+BACKEND_STAGE = DTS_BUILD=$(BUILD) NUM_CORES=$(BACKEND_CORES) openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+
+.PHONY: cts route final gds views signoff
+
+# Clock tree
+cts: $(BUILD)/4_cts.odb
+
+$(eval $(call stamp,4_cts,$(BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON)))
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sum
+	$(BACKEND_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+	-SKEW_DATABASE=$@ SKEW_OUT=$(BUILD)/logs/4_cts_port_skew DTS_BUILD=$(BUILD) \
+		openroad -no_init -no_splash -exit -threads 4 scripts/port_clock_skew.tcl 2>&1 | tee $(BUILD)/logs/4_cts_port_skew.log
+
+# Global and detailed routing
+route: $(BUILD)/5_route.odb
+
+$(eval $(call stamp,5_route,$(BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON)))
+$(BUILD)/5_route.odb: $(STAMPS)/5_route.sum
+	QT_QPA_PLATFORM=offscreen $(BACKEND_STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log; test $${PIPESTATUS[0]} -eq 0
+
+# Fill, final database, netlist, parasitics, abstract and constraints
+final: $(BUILD)/6_final.odb
+
+$(eval $(call stamp,6_final,$(BUILD)/5_route.odb flow/final.tcl $(FLOW_COMMON)))
+$(BUILD)/6_final.odb: $(STAMPS)/6_final.sum
+	QT_QPA_PLATFORM=offscreen $(BACKEND_STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# GDS, streamed from the final DEF with the platform's layer map
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written there. The fakeram macros have no layout and stay empty cells.
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+			$(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+		--reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dts \
+		-rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(BUILD)/klayout.lyt \
+		-rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Timing views, one session a corner, and the layout
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dts_$(corner).lib) $(VIEWS)/dts.gds
+
+$(VIEWS)/dts_%.lib: $(BUILD)/6_final.odb flow/final.tcl
+	DTS_VIEW_CORNER=$* $(BACKEND_STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_view_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(VIEWS)/dts.gds: $(BUILD)/6_final.gds
+	cp $< $@
+
+# Full sign-off
+# It reads the committed configuration and writes under build/signoff/dts.
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/dts.toml -j $(BACKEND_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log; \
+	status=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

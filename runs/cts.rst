@@ -1,0 +1,175 @@
+Clock tree
+==========
+
+This run took the placed database (``make place``, 126,033 cells) through
+``flow/cts.tcl`` on eight threads, in 21 minutes. The clk tree starts at
+the south-middle pin and ring_clk at the south-west pin, both built from
+``BUFx12f_ASAP7_75t_L`` with the clock wire estimated on M5. The 16 macro
+clock pins were taken off clk before the tree was built and hung afterwards
+on one leaf buffer per mirrored pair. After the tree, the stage reads the
+functional constraints again with ``clock_tree_built`` set, so that the port
+budgets count from the mean arrival, repairs setup and hold with both
+corners loaded, legalizes, and gives the 1,079 trunk nets (clock nets that
+drive only tree buffers) a rule of double width and spacing.
+
+The tree
+--------
+
+The tree builder made 454 clock buffers, 121 delay buffers that balance the
+gated branches against the free ones, and 962 dummy loads. Its own report
+and the stage's summary of every register clock pin read::
+
+   Clock clk: 23873 registers, late insertion 521.7 ps (421.1 to 649.2), skew 228.1 ps late and 147.5 ps early, worst clock pin slew 187.2 ps
+   Clock ring_clk: 222 registers, late insertion 113.0 ps (111.8 to 114.6), skew 2.8 ps late and 2.0 ps early, worst clock pin slew 21.5 ps
+
+"Late" is the slow corner with the 5% late derate, and "early" the fast
+corner with the early derate. The skew of clk is far above the 30 ps that
+the plan aims at. Its extremes are registers behind the 400 clock gates,
+which the tree builder balances only coarsely against the free branches:
+the worst hold path after repair runs from a free register at 259 ps to a
+gated one at 401 ps, both at the fast corner.
+
+Only 23 clock pins had more than 60 ps of slew at the slow corner. Sixteen
+were the macro pins on their ``BUFx6f`` leaves (86 to 94 ps), and seven
+were single registers far from their leaf, the worst at 187 ps
+(``u_ctx/event_uncorrectable``). The script now gives the macro leaves a
+``BUFx12f``. The typical corner, where the limit of 60 ps applies, was not
+timed in this stage.
+
+Macro leaves
+------------
+
+Each pair is measured against its channel registers, found by following
+the fan-in of the macro inputs through up to four gates to the first
+flops. A leaf buffer is hung on the tree net whose arrival brings the pair
+about 45 ps ahead of those registers, taken as the mean of the fast and
+slow leads. Six passes try taps within 100 um and keep the best one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Channel registers
+     - Lead, fast corner
+     - Lead, slow corner
+   * - datatype table
+     - 264
+     - 24 ps
+     - 55 ps
+   * - staging slice 0
+     - 143
+     - 20 ps
+     - 40 ps
+   * - staging slice 1
+     - 140
+     - 47 ps
+     - 102 ps
+   * - staging slice 2
+     - 133
+     - 34 ps
+     - 91 ps
+   * - staging slice 3
+     - 132
+     - 32 ps
+     - 99 ps
+   * - context banks 0 and 2
+     - 2,082
+     - 28 ps
+     - 60 ps
+   * - context banks 1 and 3
+     - 2,103
+     - 30 ps
+     - 60 ps
+   * - read records
+     - 158
+     - 34 ps
+     - 72 ps
+
+A first version balanced 45 ps at the fast corner alone. The slow-corner
+lead then reached 87 ps, and the staging write data missed setup by
+149 ps, so the target became the mean of both corners. The staging slices
+1 to 3 still came out 90 to 100 ps ahead at the slow corner, because the
+nearest tap in the north-east corner of the die that is not behind a clock
+gate is over 100 um away.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - After repair
+   * - worst setup slack, slow corner
+     - -186.2 ps
+     - -26.4 ps
+   * - total negative slack, slow corner
+     - -62,516 ps
+     - -490 ps
+   * - worst hold slack, fast corner
+     - -132.2 ps
+     - -102.7 ps
+   * - endpoints with setup or hold misses
+     - 1,927 and 12,644
+     -
+   * - hold buffers
+     -
+     - 14,070 (1,026 um2)
+   * - cells
+     - 126,033
+     - 143,965
+   * - utilization
+     - 47.0%
+     - 49.2%
+
+Setup repair ended at -10.4 ps on ``scan_out[8]``, and legalization moved
+it to -26.4 ps. Hold repair stopped with ``RSZ-0064`` (unable to repair all
+hold checks within margin). Most of what is left are scan-in paths between
+neighbours in a chain whose clocks differ by 90 to 140 ps at the fast
+corner, such as::
+
+   259.48  clock network delay (propagated)   u_ctx/gen_queue[1].gen_entry[1].data_q[232]/CLK
+   401.37  clock network delay (propagated)   u_ring/u_core/counter[2][6]/CLK
+   -87.40  slack (VIOLATED)
+
+The flow's own check of the port registers (``scripts/port_clock_skew.tcl``)
+found them outside the 30 ps window at both corners::
+
+   Corner slow, clk: 23873 registers, insertion delay 314.9 ps (217.6 to 400.7), skew 183.1 ps
+     1851 port registers: mean 321.0 ps, spread 151.4 ps, furthest -97.3 ps from the domain mean
+     MISS 1780 port registers lie more than 30.0 ps from the mean
+
+The registers of ``cpl_*`` are 65 to 97 ps early, and those of every other
+interface 20 to 53 ps late.
+
+Faults found
+------------
+
+* ``insert_buffer`` stops with ``EST-0104`` (inconsistent parasitics
+  state) after any netlist edit that has had no new estimate. The script
+  estimates again before each insertion.
+* With the tree in, the flow's free ``scan_en`` and ``scan_mode`` reach
+  ring_clk flops under the one-period bound of the core to ring crossings,
+  and setup repair started on them at -498 ps. Both modes of sign-off hold
+  these inputs constant, so the script cuts those paths for setup after it
+  reads the constraints.
+
+Changes for the next run
+------------------------
+
+After this run, ``flow/cts.tcl`` gives the macro leaves a ``BUFx12f`` and
+moves the port registers towards the mean before timing repair. Early port
+registers get a ``BUFx2`` on their leaf net through
+``insert_buffer -load_pins``, and a leaf whose port registers are late is
+moved up one level of the tree. On the earlier placement this brought the
+early port registers from 196 to 70 in three passes. Neither change has
+been through a whole stage yet.
+
+What was not checked
+--------------------
+
+The clock-pin slew at the typical corner, the spread of the port registers
+after the changes above, and the effect of the trunk rule on routing were
+not measured in this run. The figures rest on placement estimates of the
+wires.
