@@ -177,15 +177,17 @@ module dts_sched
     .pointer_select(pointer_select_0),
     .groups_after  (pointer_after_0),
     .pointer_member(pointer_member_0),
-    .enable        (proceed && !found_1),
+    .enable        (proceed),
     .found         (found_0),
     .grant         (grant_0),
     .grant_group   (group_0),
     .grant_member  (member_0)
   );
 
-  // Merge the classes. The search enables let at most one class grant, class 1 first.
-  assign grant_select = grant_1 | grant_0;
+  // Select the class after both searches, class 1 first. Gating the class-0
+  // search with found_1 put the 256-input OR of class 1 in series with the
+  // whole class-0 search. Now found_1 meets the class-0 grant only at the end.
+  assign grant_select = grant_1 | (grant_0 & {MESSAGES{!found_1}});
 
   // encode the granted message
   always_comb begin
