@@ -1,0 +1,82 @@
+# Murmanite-DTS
+
+Murmanite-DTS is the datatype gather scheduler (`dts`) of a 400 Gb/s HPC NIC,
+one per port. It holds up to 256 concurrent MPI messages, walks each
+message's derived datatype of up to three nested levels, issues tagged host
+reads of at most one 64-byte line, and packs the completions, which return out
+of order, into an in-order 512-bit credited payload stream for the packet
+builder. A register ring on its own clock sets the quantum of each class. The
+block is one flat level in ASAP7 at 800 MHz with 16 SRAM macros and four
+gather lanes.
+
+<img src="runs/placed.png" width="480" alt="Placed layout of dts">
+
+The picture is the placed design of run `placement` (macros grey, cells
+coloured by unit, receive-bus flop column in green). RTL freeze was declared
+at commit ccee8df.
+
+**The design is not signed off.** The open items are listed in
+`signoff/pending` and in the table below.
+
+## Targets and measured results
+
+Every figure names its run (a row of `runs/runs.csv` or a sign-off run) and
+the commit it was made on. Clocks are ideal in placement figures. The design
+is flat, so its timing is already flat: there is no hierarchy to time across.
+
+| Target (specification) | Measured | Run, commit | Status |
+|---|---|---|---|
+| Core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS -5.87 ps, TNS -10.0 ps after placement | `dts_r4` second pass, RTL ccee8df, stitch c63fc62 | placement target (-62 ps) met; not routed, so not signed off |
+| Same, after the clock tree | WNS -26.4 ps, skew 228 ps at SS | `cts` (runs/cts.rst), RTL 4898126 | open: gated branches unbalanced |
+| Same, on global routes | WNS -696 ps before repair | `route` (runs/route.rst), RTL 4898126 | open: context-bank wires cross the macros |
+| Hold at FF, 8 ps uncertainty | -102.7 ps after repair, 14,070 hold buffers | `cts`, RTL 4898126 | open |
+| Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
+| Modes func and shift (100 MHz), full scan, clock gating | 16 chains (1,591 to 1,594 flops on clk, 222 on ring_clk), scan shift simulation passes on every chain, about 400 ICGx1 gates | `placement` and scripts/scan_shift.py, RTL 4898126 | shift timing not signed off |
+| Port budgets (commands 450 ps, completions 500, credits 500, receive bus 600, reads 550, payload 650, ring 4 ns) | in constraints/ from the mean clock arrival; early sign-off sdc passes | CI, commit e01a434 | port skew open (runs/cts.rst) |
+| Outline about 1.6:1, wide side north, 46% at RTL freeze | die 374.60 x 236.52 um, core 369.20 x 231.12 um, 46.3% | `dts_r4`, RTL freeze ccee8df | met, outline fixed |
+| Pin sides and bit order, receive bus west to east | scripts/check_floorplan.py passes | CI, commit e01a434 | met |
+| Signals on M1 to M7 | flow settings, checked by scripts/check_floorplan.py | CI, commit e01a434 | met in settings; no routed database yet |
+| SLVT at most 28% of instances | 12.9% | `dts_r4` second pass | met at placement |
+| Static IR drop 2.5% per rail, macro powers as locked | not measured | none | open |
+| Payload rate, `payload_rate_pct` at least 95 | 97.2 | bench, commit 4ec29a7 | met |
+| Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.4 | bench, commit 4ec29a7 | as planned |
+| Grant loop at least 100 ps of slack for ECO 1 | +8.2 ps | `dts_r4` second pass | open; commit be3c6a4 answers it, its placement `dts_r5` is not recorded yet |
+| Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434 | met |
+| Equivalence, DRC, LVS, power, full sign-off | not run | none | open |
+| ECO 1 and ECO 2 | not started | none | open |
+
+Cell counts are well above the plan's estimate of about 48,000 instances:
+synthesis of the frozen RTL gives 113,846 cells (runs/synthesis.rst gives
+the count by unit). The storage that the plan names and the ASAP7 mapping
+(flops with only an inverted output, no 2:1 mux cell) account for it; no
+function was cut to meet the estimate.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make test` | The CI checks: lock, design, bench and mutants, the flow through scan stitching with the floorplan check, and the early sign-off run on the placed database |
+| `make bench` | `signoff run signoff/dts.toml --only design,bench` |
+| `make synth`, `make floorplan`, `make place` | Synthesis (ORFS) and the project's own floorplan, power grid, placement and scan stages |
+| `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make own-checks` | The project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, utilization, port-register clock arrival |
+| `make model` | The Murphi models of the message protocol and the context pipeline (outside CI) |
+| `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks |
+
+The project needs these tools, all installed on the build machine: the
+`signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
+with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog,
+KLayout, Python 3, and rumur (Debian package `rumur`, for `make model` only).
+`build/` holds every generated file and is never committed.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | The specification: units, pipeline, memories, floorplan, clocking, sizes and margins |
+| `doc/interface.rst` | Ports, commands, ring protocol, registers, reset cycles, and the outcome where requests meet |
+| `doc/integration.rst` | Notes for chip integration |
+| `doc/design_review.rst` | The plan's review findings and the runs that cover them |
+| `doc/models.rst` | The protocol models, what they cover and leave out |
+| `doc/flow.rst` | The physical flow and its stages |
+| `runs/` | The table of runs and a record of each run that decided something |
