@@ -270,6 +270,25 @@ and each counterexample below breaks one of them.
    context. Of several rows that enter one queue in one cycle, the first in
    queue order is taken.
 
+Where the RTL differs from the models
+-------------------------------------
+
+The RTL keeps the rules above with three differences of mechanism. They were
+checked by the testbench, not by the models.
+
+* The aligner may ask for a tag whose record is still in the read-record
+  write buffer. The record read then returns the buffer's copy with the usual
+  latency, which gives the outcome of rule 1. The arrived bit of a "no read"
+  record is still set only when the record is written to the memory.
+* Every load lands in the lane's next slot and is promoted a cycle later,
+  where the context model loads an idle lane's current slot directly. The
+  reload gap of one-segment messages is four cycles in both, as the reload
+  run of the testbench measures.
+* The scheduler sees ``bank_blocked`` a cycle after the context unit raises
+  it. The context unit raises it while one queue entry is still free, and a
+  writeback that finds its queue full waits (rule 5), so the late flag costs
+  no data.
+
 Counterexamples
 ---------------
 
