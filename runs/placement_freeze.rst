@@ -79,6 +79,40 @@ Results
      - 50.2%, 36.9%, 12.9%
      - 50.2%, 36.9%, 12.9%
 
-The remaining misses are the datatype-table address pins, which the
+Run ``dts_r5`` placed commit be3c6a4 through the same flow. The class-0
+search now ends in parallel with the class-1 OR, and the worst loop path
+starts at the same registered ``bank_blocked`` copy::
+
+   loop in_flight: 25.599855 from u_sched/gen_blocked[3].blocked_copy[1]$_DFF_P_/QN
+   loop pointer: 80.477959 from u_sched/gen_blocked[3].blocked_copy[1]$_DFF_P_/QN
+   worst slack max 3.49
+   tns max 0.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dts_r4`` second pass
+     - ``dts_r5``
+   * - worst setup slack, slow corner
+     - -5.87 ps
+     - +3.49 ps
+   * - grant loop
+     - +8.2 ps
+     - +25.6 ps
+   * - SLVT
+     - 12.9%
+     - 13.4%
+
+Three attempts have now missed the 100 ps kept for ECO 1: selecting the
+datatype by group (measured worse and withdrawn before commit), registering
+``bank_blocked`` with copies of the group pointer (63b756b), and the class
+select after both searches (be3c6a4). What limits the loop is the search
+itself: a registered flag fans out to 87 eligibility gates, and the search
+then takes four OR4 levels over 256 messages before the grant and the
+in-flight update, across the area that the scheduler's 256-message state
+covers. The item stays open at +25.6 ps.
+
+In ``dts_r4`` the remaining misses were the datatype-table address pins, which the
 granted message's datatype reaches through a 256-way select behind the
 grant register. Clocks are ideal in every figure here.

@@ -26,7 +26,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 
 | Target (specification) | Measured | Run, commit | Status |
 |---|---|---|---|
-| Core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS -5.87 ps, TNS -10.0 ps after placement | `dts_r4` second pass, RTL ccee8df, stitch c63fc62 | placement target (-62 ps) met; not routed, so not signed off |
+| Core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS +3.49 ps, TNS 0 after placement | `dts_r5`, commit be3c6a4 | placement target (-62 ps) met; not routed, so not signed off |
 | Same, after the clock tree | WNS -26.4 ps, skew 228 ps at SS | `cts` (runs/cts.rst), RTL 4898126 | open: gated branches unbalanced |
 | Same, on global routes | WNS -696 ps before repair | `route` (runs/route.rst), RTL 4898126 | open: context-bank wires cross the macros |
 | Hold at FF, 8 ps uncertainty | -102.7 ps after repair, 14,070 hold buffers | `cts`, RTL 4898126 | open |
@@ -36,11 +36,11 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Outline about 1.6:1, wide side north, 46% at RTL freeze | die 374.60 x 236.52 um, core 369.20 x 231.12 um, 46.3% | `dts_r4`, RTL freeze ccee8df | met, outline fixed |
 | Pin sides and bit order, receive bus west to east | scripts/check_floorplan.py passes | CI, commit e01a434 | met |
 | Signals on M1 to M7 | flow settings, checked by scripts/check_floorplan.py | CI, commit e01a434 | met in settings; no routed database yet |
-| SLVT at most 28% of instances | 12.9% | `dts_r4` second pass | met at placement |
+| SLVT at most 28% of instances | 13.4% | `dts_r5`, commit be3c6a4 | met at placement |
 | Static IR drop 2.5% per rail, macro powers as locked | not measured | none | open |
 | Payload rate, `payload_rate_pct` at least 95 | 97.2 | bench, commit 4ec29a7 | met |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.4 | bench, commit 4ec29a7 | as planned |
-| Grant loop at least 100 ps of slack for ECO 1 | +8.2 ps | `dts_r4` second pass | open; commit be3c6a4 answers it, its placement `dts_r5` is not recorded yet |
+| Grant loop at least 100 ps of slack for ECO 1 | +25.6 ps | `dts_r5`, commit be3c6a4 | open after three attempts; the 256-message search itself limits it (runs/placement_freeze.rst) |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434 | met |
 | Equivalence, DRC, LVS, power, full sign-off | not run | none | open |
 | ECO 1 and ECO 2 | not started | none | open |
