@@ -91,6 +91,12 @@ set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_widt
 puts [format "Core for %.0f%% utilization: %.2f x %.2f um (%.0f um2)" \
   [expr {100 * $core_utilization}] $core_width $core_height [expr {$core_width * $core_height}]]
 
+# Hold the outline of the RTL freeze
+# Later netlists differ by a few cells, which would move the die by a site.
+set core_width [expr {$frozen_core_sites * $site_width}]
+set core_height [expr {$frozen_core_rows * $row_height}]
+puts [format "Core held at the frozen outline: %.3f x %.2f um" $core_width $core_height]
+
 # Check that the macro columns fit
 # The west side stacks the datatype pair over the context block, and the
 # north edge holds the datatype, record and staging pairs side by side.

@@ -8,6 +8,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 # Floorplan
 set core_utilization 0.46
 set aspect_ratio 1.6
+
+# Outline fixed at RTL freeze (commit ccee8df), in sites and rows
+set frozen_core_sites 6837
+set frozen_core_rows 856
 set core_margin 2.7
 set pair_channel 10.0
 set context_channel 24.0
