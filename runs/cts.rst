@@ -173,3 +173,30 @@ The clock-pin slew at the typical corner, the spread of the port registers
 after the changes above, and the effect of the trunk rule on routing were
 not measured in this run. The figures rest on placement estimates of the
 wires.
+
+The frozen RTL
+--------------
+
+The same stage ran on the second pass of run ``dts_r4`` (RTL ccee8df,
+stitch c63fc62), at a lower priority than the other runs of the day::
+
+   Clock clk: 23905 registers, late insertion 526.9 ps (411.3 to 654.3), skew 243.0 ps late and 112.3 ps early, worst clock pin slew 135.2 ps
+   Clock ring_clk: 222 registers, late insertion 142.2 ps (108.0 to 214.6), skew 106.6 ps late and 50.1 ps early, worst clock pin slew 78.7 ps
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 13478 hold buffers.
+   worst slack max -22.08
+   worst slack min -111.58
+   tns max -228.36
+
+scripts/port_clock_skew.tcl on the result::
+
+   1848 port registers: mean 324.1 ps, spread 173.7 ps, furthest -108.9 ps from the domain mean at u_cpl/cpl_data_q[469]$_DFF_P_
+   MISS 1094 port registers lie more than 30.0 ps from the mean
+   PORT CLOCK SKEW FAIL: 4 domain and corner misses
+
+The macro leaves did not settle: after five passes one staging pair was
+80 ps behind its channel registers and another 116 ps ahead. The picture is
+the one of the earlier run. The gated branches set the skew, and the hold
+misses and the port-register spread follow from it, so the next tree needs
+the gated branches balanced (clock gates moved to their tree level, or the
+tree built per gated net), not more repair.
