@@ -27,9 +27,9 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Target (specification) | Measured | Run, commit | Status |
 |---|---|---|---|
 | Core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS +3.49 ps, TNS 0 after placement | `dts_r5`, commit be3c6a4 | placement target (-62 ps) met; not routed, so not signed off |
-| Same, after the clock tree | WNS -26.4 ps, skew 228 ps at SS | `cts` (runs/cts.rst), RTL 4898126 | open: gated branches unbalanced |
+| Same, after the clock tree | WNS -22.1 ps, skew 243 ps at SS | `dts_r4` clock tree (runs/cts.rst), RTL ccee8df | open: gated branches unbalanced |
 | Same, on global routes | WNS -696 ps before repair | `route` (runs/route.rst), RTL 4898126 | open: context-bank wires cross the macros |
-| Hold at FF, 8 ps uncertainty | -102.7 ps after repair, 14,070 hold buffers | `cts`, RTL 4898126 | open |
+| Hold at FF, 8 ps uncertainty | -111.6 ps after repair, 13,478 hold buffers | `dts_r4` clock tree, RTL ccee8df | open |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
 | Modes func and shift (100 MHz), full scan, clock gating | 16 chains (1,591 to 1,594 flops on clk, 222 on ring_clk), scan shift simulation passes on every chain, about 400 ICGx1 gates | `placement` and scripts/scan_shift.py, RTL 4898126 | shift timing not signed off |
 | Port budgets (commands 450 ps, completions 500, credits 500, receive bus 600, reads 550, payload 650, ring 4 ns) | in constraints/ from the mean clock arrival; early sign-off sdc passes | CI, commit e01a434 | port skew open (runs/cts.rst) |
