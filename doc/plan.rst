@@ -527,10 +527,12 @@ of instances, and RVT and LVT are used first.
 
 The first placement (runs/first_placement.rst) reached a worst setup slack of
 -2.07 ps at SS after repair, with ideal clocks, and used 17.8% SLVT cells. Its
-grant loop had 28.7 ps of slack, short of the 100 ps. That netlist is the first
-synthesis, made before the datatype lookup moved behind the grant register, and
-the next placement run gives the grant loop of the current RTL. The run record
-gives no separate figure for the walker and rotator paths.
+grant loop had 28.7 ps of slack, short of the 100 ps. The placement of the
+current RTL (run ``dts_r5``, runs/placement_freeze.rst) reaches +3.49 ps worst
+setup slack with no negative slack, and the grant loop +25.6 ps. Three changes
+of the scheduler have not brought the loop to 100 ps, because the search over
+256 messages itself sets its length, so the margin for ECO 1 is open. The run
+records give no separate figure for the walker and rotator paths.
 
 ECO provisions
 ~~~~~~~~~~~~~~
