@@ -97,7 +97,8 @@ says so.
    * - datatype table (2 x ``fakeram_256x128``)
      - north-west corner, under the command pins
    * - context banks (4 x ``fakeram7_64x256``)
-     - 2 x 2 block at the west, under the datatype pair, 24 um channel
+     - 2 x 2 block at the west, under the datatype pair, all in ``MY``
+       with pins east; the west column faces a 24 um channel
    * - read records (2 x ``fakeram_256x64``)
      - north edge, under the read pins
    * - completion staging (8 x ``fakeram_256x128``)
@@ -105,7 +106,8 @@ says so.
        ``cpl_data[128k+127:128k]``
 
 Macro pins are all on one vertical edge, so each pair is mirrored (``MY`` on
-the west, ``R0`` on the east) with the pins facing a 10 um channel. Macros
+the west, ``R0`` on the east) with the pins facing a 10 um channel; the
+context banks all face east (doc/plan.rst, Floorplan). Macros
 are found by master and hierarchy name, placed flush with the core edges
 that they touch, and fixed. Rows are cut 2 um around every macro, and soft
 placement blockages cover the open end of every channel.

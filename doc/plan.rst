@@ -353,13 +353,13 @@ roughly to scale, at about 5.2 um a character across and 16 um a line down::
            |    :   |                        #|    :   |    :   |    :   |    :    |
            |    :   |  read issue            #|    :   |    :   |    :   |    :    |
            |----:---+------+                 #+--------+--------+--------+---------|
-           |CTX   :     :   CTX|             #  completion intake                  |
-     rx_in |      :     :      |  lanes      #                                     | rx_out
-           |      :     :      |  0 to 3     #  aligner and rotator                |
-           |------:     :------|             #                                     |
-           |CTX   :     :   CTX|             #  accumulator                        |
-           |      :     :      |             #                                     |
-           |------:-----:------+             #                                     |
+           |CTX   :     |   CTX:             #  completion intake                  |
+     rx_in |      :     |      :  lanes      #                                     | rx_out
+           |      :     |      :  0 to 3     #  aligner and rotator                |
+           |------:     |------:             #                                     |
+           |CTX   :     |   CTX:             #  accumulator                        |
+           |      :     |      :             #                                     |
+           |------:-----+------+             #                                     |
       ring |ring                             #  payload register row               | scan
            +----------------------------------------------------------------------+
                             clk, rst_n                     pay                  crd
@@ -380,10 +380,17 @@ pair stands at the north-west corner under the command pins, and the record
 pair at the middle of the north edge beside the read pins.
 
 The four context banks form a 2 x 2 block at the west side, under the datatype
-pair. Its central channel of about 24 um holds only the address and write-data
-registers and the hold buffers of the 1,056 macro inputs. The bank muxes,
-SEC-DED decoders and writeback encoders stand at the east end of the block
-beside the lanes. Macros are placed flush with the core edge where they touch
+pair. All four stand in ``MY`` with their pins on the east side. The west
+column (banks 0 and 1) faces the central channel of about 24 um, which holds
+only their address and write-data registers and the hold buffers of their
+528 macro inputs. The east column (banks 2 and 3) faces the bank muxes,
+SEC-DED decoders and writeback encoders, which stand east of the block beside
+the lanes, together with the east column's own address and write-data
+registers. The first floorplan mirrored the east column to face the channel
+as well; global routing then overflowed over it by 47,634 at the platform's
+reserves, because the 1,040 data wires of both columns crossed it on M6
+beside the receive bus (runs/route.rst). Facing east, only the west column's
+wires cross the east column. Macros are placed flush with the core edge where they touch
 it and on the manufacturing grid, with halos and placement blockages in the
 mouths of the channels.
 

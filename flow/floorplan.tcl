@@ -162,12 +162,34 @@ set datatype_x $core_left
 set datatype_y [expr {$core_top - $tall_height}]
 place_pair {*}$datatype_macros $datatype_x $datatype_y $pair_channel
 
+# Place a macro with its pins on its east side
+proc place_facing_east {inst x y} {
+  global core_top
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+  if {[lindex [$inst getLocation] 1] / double($dbu) + $height > $core_top + 0.0005} {
+    $inst setPlacementStatus UNPLACED
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y - 0.048}]] -orientation MY
+  }
+  puts [format "Placed %s (MY) at %.3f %.3f" [$inst getName] $x [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
+}
+
 # Place the context block at the west middle
-# Banks 0 and 1 form the west column, 2 and 3 the east one.
+# Banks 0 and 1 form the west column and face the central channel, which
+# holds their address and write-data registers. Banks 2 and 3 form the east
+# column and face east, towards the bank muxes, decoders and lanes. In the
+# first floorplan the east column faced the channel as well, and global
+# routing overflowed over it by 47,634 at the platform's reserves, because
+# both columns' 1,040 data wires had to cross it on M6 beside the receive
+# bus (runs/route.rst). Facing east, only the west column's wires cross it.
 set context_y [expr {$datatype_y - $stack_gap - 2 * $bank_height}]
 lassign $context_banks bank_0 bank_1 bank_2 bank_3
-place_pair $bank_0 $bank_2 $core_left $context_y $context_channel
-place_pair $bank_1 $bank_3 $core_left [expr {$context_y + $bank_height}] $context_channel
+set context_east_x [expr {$core_left + $bank_width + $context_channel}]
+place_facing_east $bank_0 $core_left $context_y
+place_facing_east $bank_2 $context_east_x $context_y
+place_facing_east $bank_1 $core_left [expr {$context_y + $bank_height}]
+place_facing_east $bank_3 $context_east_x [expr {$context_y + $bank_height}]
 
 # Place the staging pairs along the north edge at the east
 # Pair k holds bits 128k to 128k+127 of both banks, so the pairs go west to

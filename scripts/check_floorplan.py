@@ -131,10 +131,12 @@ def check_macros(check, block, halo):
         check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} fixed")
 
     # Pins face a mirrored partner across a channel
+    # The context banks stand apart: all four face east, and the west column
+    # faces the east column across the central channel.
     for inst in macros:
         box = inst.getBBox()
         orient = inst.getOrient()
-        if orient != "MY":
+        if orient != "MY" or inst.getMaster().getName() == "fakeram7_64x256":
             continue
         partner = None
         for other in macros:
@@ -149,6 +151,18 @@ def check_macros(check, block, halo):
         channel = microns(block, partner.getBBox().xMin() - box.xMax())
         limits = CONTEXT_CHANNEL_RANGE if inst.getMaster().getName() == "fakeram7_64x256" else PAIR_CHANNEL_RANGE
         check.expect(limits[0] <= channel <= limits[1], f"channel {channel:.2f} um to {partner.getName()}")
+    banks = [inst for inst in macros if inst.getMaster().getName() == "fakeram7_64x256"]
+    for inst in banks:
+        check.expect(inst.getOrient() == "MY", f"context bank {inst.getName()} faces east (MY)")
+    west_edge = min(inst.getBBox().xMin() for inst in banks)
+    west_column = [inst for inst in banks if inst.getBBox().xMin() == west_edge]
+    east_column = [inst for inst in banks if inst.getBBox().xMin() != west_edge]
+    check.expect(len(west_column) == 2 and len(east_column) == 2, "context banks in two columns of two")
+    if west_column and east_column:
+        channel = microns(block, min(inst.getBBox().xMin() for inst in east_column)
+                          - max(inst.getBBox().xMax() for inst in west_column))
+        check.expect(CONTEXT_CHANNEL_RANGE[0] <= channel <= CONTEXT_CHANNEL_RANGE[1],
+                     f"context channel {channel:.2f} um")
     for inst in macros:
         check.expect(inst.getOrient() in ("MY", "R0"), f"{inst.getName()} orientation {inst.getOrient()}")
 
