@@ -37,6 +37,13 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the leaves of clk
+# Early branches are delayed towards the 98% point of the register arrivals
+# (flow/clock_balance.tcl), in up to five passes of at most two buffers.
+source flow/clock_balance.tcl
+set added [balance_leaves $clock_net 6 8.0 20.0 0.98 BUFx4f_ASAP7_75t_L]
+puts "Added $added leaf buffers to clk"
+
 # Find the registers that launch into a macro input
 # The search follows the fan-in for a few gates, since write data and
 # enables pass through muxes on their way to the macro.
@@ -195,10 +202,15 @@ foreach pair $pairs {
   incr pair_index
 }
 
-# Hang each pair on the tree near its target
-# A leaf buffer adds about 12 ps at the fast corner.
+# Hang each pair on the tree ahead of its target
+# A leaf buffer adds about 12 ps at the fast corner. Each pair is hung on a
+# tap about 40 ps earlier than it needs, and delay buffers in front of its
+# leaf buffer then bring it to the target. Moving the leaves between taps
+# alone did not converge: a macro leaf changes the arrival of the tap that
+# it loads, and in run dts_r6 two pairs ended 70 to 82 ps ahead.
+set macro_margin 40.0
 dict for {index data} $pair_data {
-  set tap [nearest_tap [expr {[dict get $data target] - 12.0}] [dict get $data x] [dict get $data y] 100.0]
+  set tap [nearest_tap [expr {[dict get $data target] - 12.0 - $macro_margin}] [dict get $data x] [dict get $data y] 100.0]
   dict set pair_data $index tap $tap
   set tap_net [[lindex [dict get $tap_arrivals $tap] 4] getNet]
   foreach pin [dict get $data clock_pins] {
@@ -232,12 +244,13 @@ dict for {index data} $pair_data {
   }
 }
 
-# Move the leaves to the taps that correct their measured errors
-# Every pair is measured on one estimate, and a tap is judged by its result,
-# since the wire to a far tap adds delay that its own arrival does not show.
-for {set pass 0} {$pass < 6} {incr pass} {
+# Delay each pair to its lead
+# A BUFx4f in front of the leaf buffer adds about 13 ps, averaged over both
+# corners. A pair that is still late moves to an earlier tap.
+set macro_buffers 0
+for {set pass 0} {$pass < 10} {incr pass} {
   estimate_parasitics -placement
-  set moved 0
+  set changed 0
   dict for {index data} $pair_data {
     if {[dict exists $data done]} continue
     set tap [dict get $data tap]
@@ -245,27 +258,43 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set lead [expr {([dict get $data register_early] - $macro_early + [dict get $data register_late] - $macro_late) / 2}]
     set error [expr {$macro_lead - $lead}]
     puts [format "Pass %d, pair %d: macros at %.1f / %.1f ps from %s, %.1f ps ahead on average" $pass $index $macro_early $macro_late $tap $lead]
-    dict lappend data tried $tap
-    dict lappend data results [list [expr {abs($error)}] $tap]
-
-    # Take the fast corner's share of the error, about two thirds
-    set tap_early [lindex [dict get $tap_arrivals $tap] 0]
-    set better [nearest_tap [expr {$tap_early - $error / 1.5}] [dict get $data x] [dict get $data y] 100.0 [dict get $data tried]]
-    if {abs($error) < 5.0 || $better eq "" || $pass == 5} {
-      set better [lindex [lsort -real -index 0 [dict get $data results]] 0 1]
+    set leaf [dict get $data leaf]
+    if {$error < -7.0} {
+      insert_pin_buffer [[$block findInst $leaf] findITerm A] BUFx4f_ASAP7_75t_L macro_$macro_buffers
+      incr macro_buffers
+      incr changed
+    } elseif {$error > 10.0} {
+      set tap_early [lindex [dict get $tap_arrivals $tap] 0]
+      dict lappend data tried $tap
+      set better [nearest_tap [expr {$tap_early - $error / 1.5 - $macro_margin}] [dict get $data x] [dict get $data y] 100.0 [dict get $data tried]]
+      if {$better eq ""} {
+        dict set data done 1
+      } else {
+        set input [[$block findInst $leaf] findITerm A]
+        # Take off any delay buffers in front of the leaf
+        set driver [leaf_driver [$input getNet]]
+        while {$driver ne "NULL" && [string match clkbal_macro_* [$driver getName]]} {
+          set upstream [[$driver findITerm A] getNet]
+          set old_net [$input getNet]
+          $input disconnect
+          $input connect $upstream
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $old_net
+          set driver [leaf_driver $upstream]
+        }
+        $input disconnect
+        $input connect [[lindex [dict get $tap_arrivals $better] 4] getNet]
+        dict set data tap $better
+        incr changed
+      }
+    } else {
       dict set data done 1
-    }
-    if {$better ne $tap} {
-      set leaf [dict get $data leaf]
-      disconnect_pin [get_nets [[[[$block findInst $leaf] findITerm A] getNet] getName]] [get_pins $leaf/A]
-      connect_pin [get_nets [[[lindex [dict get $tap_arrivals $better] 4] getNet] getName]] [get_pins $leaf/A]
-      dict set data tap $better
-      incr moved
     }
     dict set pair_data $index $data
   }
-  if {!$moved} break
+  if {!$changed} break
 }
+puts "Added $macro_buffers delay buffers in front of the macro leaves"
 
 # Find the registers behind the ports
 # Only buffers and inverters stand between a data port and its register.
