@@ -395,6 +395,13 @@ ends, a "core ready" level stays low for 32 ``clk`` cycles and then rises. The
 ring side sees it rise and sends both quantum registers again, so the
 scheduler uses the ring's values from about 150 ns after the reset ends.
 
+At power-up, when both pins are low together, ``rst_n`` must stay low until
+``ring_rst_n`` has been low for at least three ``ring_clk`` edges, so that the
+ring flops have taken their reset behind their synchronizer. Until then the
+ring's handshake registers hold whatever they powered up with, and a request
+released into a running core domain is taken as an access (an injection, for
+example) that nobody made.
+
 A ring reset alone returns the ring registers to their reset values and drops
 an access in progress. After it, the node passes every flit on unchanged until
 the next header, and takes accesses only from that header on. The ring side

@@ -1220,7 +1220,11 @@ module dts_tb;
         repeat (4) @(negedge ring_clk);
         ring_rst_n = 1'b1;
       end
+      // Hold the core reset until the ring flops have taken theirs, which behind the
+      // two-flop synchronizer is the third ring_clk edge. An unreset ring handshake
+      // can otherwise pass the core a request, such as an injection, from no access.
       begin
+        repeat (3) @(posedge ring_clk);
         repeat (10) @(negedge clk);
         rst_n = 1'b1;
       end
