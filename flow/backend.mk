@@ -7,7 +7,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 
-.PHONY: cts route final gds views signoff
+.PHONY: cts groute route final gds views signoff
 
 # Clock tree
 cts: $(BUILD)/4_cts.odb
@@ -18,10 +18,17 @@ $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sum
 	-SKEW_DATABASE=$@ SKEW_OUT=$(BUILD)/logs/4_cts_port_skew DTS_BUILD=$(BUILD) \
 		openroad -no_init -no_splash -exit -threads 4 scripts/port_clock_skew.tcl 2>&1 | tee $(BUILD)/logs/4_cts_port_skew.log
 
-# Global and detailed routing
+# Global routing and repair on the global routes
+groute: $(BUILD)/5_1_grt.odb
+
+$(eval $(call stamp,5_1_grt,$(BUILD)/4_cts.odb flow/groute.tcl $(FLOW_COMMON)))
+$(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum
+	QT_QPA_PLATFORM=offscreen $(BACKEND_STAGE) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+# Detailed routing
 route: $(BUILD)/5_route.odb
 
-$(eval $(call stamp,5_route,$(BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,5_route,$(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON)))
 $(BUILD)/5_route.odb: $(STAMPS)/5_route.sum
 	QT_QPA_PLATFORM=offscreen $(BACKEND_STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log; test $${PIPESTATUS[0]} -eq 0
 

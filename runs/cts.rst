@@ -200,3 +200,71 @@ the one of the earlier run. The gated branches set the skew, and the hold
 misses and the port-register spread follow from it, so the next tree needs
 the gated branches balanced (clock gates moved to their tree level, or the
 tree built per gated net), not more repair.
+
+Leaf balancing, run dts_r6
+--------------------------
+
+Run ``dts_r6`` (commit eed67c0, RTL be3c6a4, context banks facing east)
+balances the tree after the tree builder (``flow/clock_balance.tcl``). On
+its placed database the builder left the clk registers between 461.4 and
+627.1 ps at the slow corner. Early branches are delayed towards the 98%
+point of that spread, 597.3 ps: a free leaf by ``BUFx4f`` buffers between
+its driver and its registers, and the registers behind a clock gate by
+buffers in front of the gate's clock pin, so that the gate keeps its place
+in time. The first version put every buffer behind the gates and moved
+late leaves up a level of the tree. The moves loaded the upper nets so much
+that the whole tree arrived later (95% point from 573.5 to 711.6 ps), so
+late leaves are now left alone::
+
+   Balance pass 0: 1990 leaves, 23905 registers, 461.4 to 627.1 ps (5% 505.4, 95% 576.7), target 597.3 ps
+   Balance pass 5: 1990 leaves, 23905 registers, 545.5 to 650.8 ps (5% 583.6, 95% 616.3), target 597.3 ps
+   Added 1454 leaf buffers to clk
+
+The macro leaves no longer move between taps. Each pair is hung on a tap
+about 40 ps earlier than it needs and delayed by ``BUFx4f`` buffers in
+front of its leaf. All eight pairs reached 39 to 48 ps of lead in the
+stage's estimate, with 14 buffers. The stage's own report at its end, after
+the port-register moves, timing repair and legalization, reads them
+further ahead (fast corner 8 to 56 ps, slow corner 43 to 158 ps), so the
+leads drift after they are set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dts_r4 (frozen RTL)
+     - dts_r6
+   * - clk insertion, slow corner, late
+     - 526.9 ps (411.3 to 654.3)
+     - 574.7 ps (514.0 to 668.1)
+   * - clk skew, slow and fast corner
+     - 243.0 and 112.3 ps
+     - 154.2 and 96.7 ps
+   * - hold buffers
+     - 13,478
+     - 15,015
+   * - worst setup slack after repair
+     - -22.08 ps
+     - -14.91 ps
+   * - worst hold slack after repair
+     - -111.58 ps
+     - -80.59 ps
+   * - port registers beyond 30 ps of the mean, slow corner (clk)
+     - 1,094
+     - 672
+
+The skew is balanced at the slow corner only. At the fast corner the
+buffers shrink more than the wires, so neighbours in a scan chain still
+differ by up to 100 ps there, and hold repair again stopped with
+``RSZ-0064`` on scan-in pins (worst ``gen_lane[3].u_lane/next_context[75]``).
+The worst setup path after repair is the datatype table address
+(``u_ctx/u_table_upper/u_macro/addr_in[5]``, -14.9 ps), which the macro
+lead takes from.
+
+The port-register step measures every port register against the mean of
+clk, the ring_clk registers too. It put four ``BUFx2`` delay buffers in
+front of the leaf of ring_clk's receive registers
+(``u_ring/u_node/access_write_data``), which then arrived 110 ps after
+the rest of ring_clk. The closing stage on the routed database
+(``flow/eco.tcl``) takes them out. The stage itself keeps the fault until
+the tree is built again.

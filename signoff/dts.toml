@@ -4,10 +4,15 @@ include = "signoff/dts.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder is a variable, so that a trial on another database can
+# be run with -D build=FOLDER.
+[vars]
+build = "build/dts"
+
 [files]
-synth = "build/dts/1_synth.v"
-odb = "build/dts/6_final.odb"
-gds = "build/dts/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,79 @@
+# dts global routing and timing repair on the global routes
+
+source flow/load.tcl
+set ::clock_tree_built 1
+open_stage 4_cts
+set_propagated_clock [all_clocks]
+
+# Drop the scan enable paths into ring_clk
+# As in the clock tree stage, the flow's free scan_en and scan_mode would
+# otherwise reach ring_clk flops under the one-period bound of the core to
+# ring crossings, which sign-off never times.
+set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
+
+# Set the routing layers
+# Signals take M2 to M7 and the clock trees M4 to M7. M1 holds only the
+# cells' own pins, and M8 and M9 carry power only.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+
+# Reserve capacity on each layer
+# Over the macros only M5 to M7 are free, and the data of the context banks
+# 2 and 3, whose pins face the west channel, cross them eastward on M6 with
+# the receive bus. At the platform's 0.25 on every layer the first global
+# route overflowed by 47,634 there, so M5 to M7 keep no reserve. The region
+# form of the adjustment is not used, because over the macros it raised M6
+# to more than twice its real capacity.
+set_global_routing_layer_adjustment M2-M4 0.2
+set_global_routing_layer_adjustment M5-$max_signal_layer 0.0
+
+# Route globally
+global_route -congestion_iterations 100 \
+  -congestion_report_file $build_dir/logs/5_1_congestion.rpt -verbose
+
+# Report timing on the global routes
+# The worst hold path is printed with its clock paths expanded, since the
+# hold misses at this point come from the clock arrivals on routed wires
+# rather than from the data paths.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay min -corner fast -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -format end -group_path_count 10
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+
+# Repair timing on the global routes
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -verbose
+# Hold is not repaired on the global routes
+# On the first full global route (run dts_r6) hold repair found 8,199
+# endpoints and was still at -180.6 ps after 7,000 iterations in 3 hours 20
+# minutes; -max_iterations did not stop it. The worst misses sit behind
+# clock gates whose registers lie on both sides of a context-bank column, so
+# that a gated subtree net crosses the macros (runs/route.rst). Repair
+# did not reach them with buffers; the cause belongs to the tree and the
+# placement.
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/logs/5_1_congestion_repair.rpt
+
+# Check antennas
+# The kit's technology LEF has no antenna rules and no diode cell, so the
+# check is run only to confirm that nothing is found.
+check_antennas -report_file $build_dir/logs/5_1_antennas.rpt
+
+# Report timing after repair
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+report_checks -path_delay max -corner slow -fields {slew cap fanout}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Connect the supplies of the new cells
+global_connect
+
+write_db $build_dir/5_1_grt.odb
