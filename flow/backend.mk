@@ -24,6 +24,8 @@ groute: $(BUILD)/5_1_grt.odb
 $(eval $(call stamp,5_1_grt,$(BUILD)/4_cts.odb flow/groute.tcl $(FLOW_COMMON)))
 $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum
 	QT_QPA_PLATFORM=offscreen $(BACKEND_STAGE) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+	openroad -no_init -no_splash -exit -python scripts/congestion_image.py $@ $(BUILD)/congestion.png \
+		2>&1 | tee $(BUILD)/logs/5_1_congestion_image.log; test $${PIPESTATUS[0]} -eq 0
 
 # Detailed routing
 route: $(BUILD)/5_route.odb
@@ -38,6 +40,7 @@ final: $(BUILD)/6_final.odb
 $(eval $(call stamp,6_final,$(BUILD)/5_route.odb flow/final.tcl $(FLOW_COMMON)))
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sum
 	QT_QPA_PLATFORM=offscreen $(BACKEND_STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log; test $${PIPESTATUS[0]} -eq 0
+	openroad -no_init -no_splash -exit -python scripts/layout_image.py $@ $(BUILD)/final_units.png
 
 # GDS, streamed from the final DEF with the platform's layer map
 # The technology file names its LEFs relative to the DEF's folder, so it is

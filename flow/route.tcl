@@ -5,9 +5,9 @@ set ::clock_tree_built 1
 open_stage 5_1_grt
 set_propagated_clock [all_clocks]
 
-# Route in detail
+# Route in detail on the layers of the global routes
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 detailed_route -output_drc $build_dir/logs/5_route_drc.rpt \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -drc_report_iter_step 5 -verbose 1
 
 # Check the routed design

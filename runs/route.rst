@@ -1,11 +1,12 @@
 Routing
 =======
 
-``flow/route.tcl`` routes the clock tree database globally with signals on
+``flow/groute.tcl`` routes the clock tree database globally with signals on
 M2 to M7 and clocks on M4 to M7, reports timing on the global routes,
-repairs setup and hold between incremental global routes, checks antennas
-and saves ``5_1_grt.odb``. It then routes in detail and saves
-``5_route.odb``. The stage stops at global routing if any overflow is left,
+repairs setup between incremental global routes, checks antennas and saves
+``5_1_grt.odb``. ``flow/route.tcl`` then routes it in detail and saves
+``5_route.odb``. (Until run ``dts_r6`` one stage did both, and repaired hold
+on the global routes as well.) The stage stops at global routing if any overflow is left,
 so the detailed router never starts on a congested database.
 
 Congestion over the context banks
@@ -91,6 +92,116 @@ them were timed against the one-period bound of the core to ring
 crossings. The run was stopped there, the cut was added to
 ``flow/route.tcl`` and ``flow/final.tcl``, and the stage was started again
 from ``4_cts.odb``.
+
+Run dts_r6: context banks facing east
+-------------------------------------
+
+Run ``dts_r6`` (RTL be3c6a4, floorplan 93f4d35, tree eed67c0) routes the
+database whose context banks face east. Its global route reached no
+overflow in 20 minutes 40 seconds with the reserves above, and every layer
+below 51% of its capacity::
+
+   M2             1817944        577510           31.77%             0 /  0 /  0
+   M3             2361701       1186298           50.23%             0 /  0 /  0
+   M4             1795813        591353           32.93%             0 /  0 /  0
+   M5             2649206       1131887           42.73%             0 /  0 /  0
+   M6             2133036        659093           30.90%             0 /  0 /  0
+   M7             2288574        631383           27.59%             0 /  0 /  0
+   Total         13046274       4777524           36.62%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 3008225 um
+   worst slack max -510.46
+   worst slack min -196.80
+   tns max -227725.20
+
+Setup repair on the global routes brought the worst setup slack from
+-510.5 ps to -0.18 ps (2,213 endpoints; 935 cells resized, 652 of them by
+threshold voltage, 71 buffers inserted, 5 gates cloned). Hold repair then
+found 8,199 endpoints. In 6,990 iterations and 3 hours 20 minutes it took
+the hold TNS from -86,816 ps to -32,530 ps for 1.9% of area, but the worst
+endpoint stayed at -180.6 ps, and the session ended before it finished.
+A second start with ``-max_iterations 800`` was still running past
+iteration 990 and was stopped.
+
+Diagnosis
+~~~~~~~~~
+
+The stage now prints the worst hold path with its clock paths expanded
+(``flow/groute.tcl``). Both clock paths run through the same trunk; they
+part at the clock gates of two context-queue entries. The capture side
+reads::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        7   91.2   18.4   21.3  299.7 ^ clkbuf_1_0__f_u_ctx/gen_queue[3].gen_entry[1].entry_clk/Y
+       20   23.0   29.2  243.3  543.0 ^ clkbuf_leaf_12_u_ctx/gen_queue[3].gen_entry[1].entry_clk/Y
+                                -196.8   slack (VIOLATED)
+
+On the placement estimates after the tree the same stage took 18.9 ps
+and the net before it carried 46.9 fF, and the path met hold by 43.4 ps.
+The net ``clknet_1_0__leaf_u_ctx/gen_queue[3].gen_entry[1].entry_clk``
+drives seven leaves of one clock gate. Three of them stand in the channel
+between the two context-bank columns (x = 49 to 53 um), the others east of
+bank column 2 (x = 97 to 114 um), so the net crosses banks 2 and 3
+(x = 59.95 to 93.20 um), where only M5 to M7 are free. On the global
+routes it carries twice the estimated capacitance, and the leaf behind it
+arrives 243 ps late at the fast corner. The worst ten hold endpoints all
+sit behind such gates (``gen_queue[3].gen_entry[1]``,
+``gen_queue[0].gen_entry[0]``, ``gen_queue[2].gen_entry[2]``).
+
+Buffers on the data side cannot follow a clock that moves by 240 ps on one
+net, so hold repair is no longer run on the global routes. The cause lies
+in the tree and the placement: a gated subtree whose registers lie on
+both sides of a macro column. The next tree should keep each gate's
+registers on one side (a gate cloned for each side, or the entry's
+registers held together by a region), and balance the tree on the global
+routes rather than on the placement estimates. The global route of
+``dts_r6`` itself was not kept, so the detour of the net was not drawn.
+
+Second global route of dts_r6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With hold repair left out, ``flow/groute.tcl`` ran on the same tree
+database in 36 minutes on eight threads (global route 18 minutes, repair,
+legalization and reports 18). The global route and the timing before repair equal the first
+ones (the router repeats exactly at eight threads), and setup repair again
+ended at -0.18 ps. After legalization and the incremental global route of
+the repaired nets, the stage's own report reads::
+
+   worst slack max -280.07
+   worst slack min -207.05
+   tns max -19647.04
+
+The worst setup path (``u_sched/grant_message[7]`` to
+``u_ctx/bypass_row[139]``) loses 416 ps on one wire behind a ``BUFx10``
+that drives 69 loads (103.8 fF), and 114 ps more on the last net; the
+incremental route of the repaired nets took longer paths than the
+estimate repair had used. The clock skew report shows the gated entries
+again: at the fast corner two registers of
+``u_ctx/gen_queue[3].gen_entry[1]`` arrive at 297.0 and 546.0 ps, and at
+the slow corner one of them is 816.7 ps late against 455.8 ps at a context
+bank's clock pin. Check_antennas found no violation (the kit's LEF has no
+antenna rules).
+
+``runs/congestion_r6.png`` is the congestion map of this global route,
+drawn by ``scripts/congestion_image.py`` from the usage and capacity that
+the database keeps for each global-route cell (summed over M2 to M7;
+white empty, yellow half, orange 80%, red full; macros outlined). Its
+shares count differently from the router's report, which gives 31.8% on
+M2; the database's grid gives::
+
+   M2: usage  69.0% of capacity, 97734 grid cells above 90%, 0 above 100%
+   M3: usage  72.6% of capacity, 113137 grid cells above 90%, 0 above 100%
+   M4: usage  62.8% of capacity, 87258 grid cells above 90%, 0 above 100%
+   M5: usage  52.2% of capacity, 54126 grid cells above 90%, 0 above 100%
+   M6: usage  38.9% of capacity, 11006 grid cells above 90%, 0 above 100%
+   M7: usage  31.4% of capacity, 11677 grid cells above 90%, 0 above 100%
+
+No cell is over capacity. The densest region is the context and scheduler
+logic between the context banks and the lanes, and the channel east of
+bank column 2.
+
+The first start of ``flow/route.tcl`` stopped at once with ``DRT-0509``
+(``-bottom_routing_layer`` is no longer accepted by ``detailed_route``);
+the stage now sets the layers by ``set_routing_layers``.
 
 What was not checked
 --------------------

@@ -1,4 +1,5 @@
-# Placed layout picture
+# Layout picture: cells coloured by unit, macros, blockages and pins
+# Fill cells and taps are left out.
 
 import struct
 import sys
@@ -65,7 +66,7 @@ for inst in block.getInsts():
     if inst.getMaster().isBlock():
         fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), MACRO)
         continue
-    if inst.getMaster().getType() in ("CORE_WELLTAP", "ENDCAP_PRE", "ENDCAP"):
+    if inst.getMaster().getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP"):
         continue
     name = inst.getName()
     unit = name.split("/")[0] if "/" in name else "top"
