@@ -14,6 +14,7 @@ dts_r4 (RTL ccee8df),placement,-80.22,-90.37,-7.06,,,18146,"frozen RTL, 113,846 
 dts_r4 second pass (stitch c63fc62),placement,-5.87,-10.01,-8.16,,,18148,"grant loop +8.2 ps; SLVT 12.9%; utilization 47.0%"
 dts_r5 (RTL be3c6a4),placement,3.49,0.00,-7.84,,,18172,"grant loop +25.6 ps; SLVT 13.4%; utilization 47.0%"
 dts_r4 clock tree (RTL ccee8df),clock tree,-22.08,-228.36,-111.58,,,,"skew 243 ps at SS; 13,478 hold buffers, hold repair incomplete (RSZ-0064); 1,094 clk port registers beyond 30 ps"
+dts_r6 (RTL be3c6a4),placement,1.78,0.00,-6.05,,,,"context banks facing east (floorplan 93f4d35); grant loop +83.39 ps; SLVT 13.4%; utilization 47.1%"
 dts_r6 clock tree (RTL be3c6a4),clock tree,-14.91,-197.5,-80.59,,,,"context banks facing east; leaf balancing; skew 154.2 ps SS, 96.7 ps FF; 15,015 hold buffers (RSZ-0064); 672 clk port registers beyond 30 ps"
 dts_r6 global route (first),global route,-510.46,-227725.2,-196.80,0,,,"3,008,225 um; setup repair reached -0.18 ps; hold repair at -180.6 ps after 6,990 iterations, stopped by the session end"
 dts_r6 global route (second),global route,-280.07,-19647.04,-207.05,0,,,"hold not repaired; the incremental reroute of repaired nets lost the -0.18 ps that setup repair had reached"

@@ -26,21 +26,21 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 
 | Target (specification) | Measured | Run, commit | Status |
 |---|---|---|---|
-| Core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS +3.49 ps, TNS 0 after placement | `dts_r5`, commit be3c6a4 | placement target (-62 ps) met; not routed, so not signed off |
-| Same, after the clock tree | WNS -22.1 ps, skew 243 ps at SS | `dts_r4` clock tree (runs/cts.rst), RTL ccee8df | open: gated branches unbalanced |
-| Same, on global routes | WNS -696 ps before repair | `route` (runs/route.rst), RTL 4898126 | open: context-bank wires cross the macros |
-| Hold at FF, 8 ps uncertainty | -111.6 ps after repair, 13,478 hold buffers | `dts_r4` clock tree, RTL ccee8df | open |
+| Core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS +1.78 ps, TNS 0 after placement | `dts_r6` placement, commit 93f4d35 (RTL be3c6a4) | placement target (-62 ps) met |
+| Same, after the clock tree | WNS -14.9 ps; clk skew 154.2 ps at SS, 96.7 ps at FF | `dts_r6` clock tree (runs/cts.rst), commit eed67c0 | open: skew balanced at SS only |
+| Same, on global routes | WNS -510.5 ps before repair, -0.18 ps after setup repair, -280.1 ps after the incremental reroute of the repaired nets | `dts_r6` global route (runs/route.rst), commit b8e651d | open |
+| Hold at FF, 8 ps uncertainty | -80.6 ps after the tree's repair (15,015 hold buffers); -207.1 ps on the global routes, not repaired there | `dts_r6` clock tree and global route, commits eed67c0 and b8e651d | open: gated subtrees that cross a context-bank column arrive up to 250 ps late (runs/route.rst) |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
 | Modes func and shift (100 MHz), full scan, clock gating | 16 chains (1,591 to 1,594 flops on clk, 222 on ring_clk), scan shift simulation passes on every chain, about 400 ICGx1 gates | `placement` and scripts/scan_shift.py, RTL 4898126 | shift timing not signed off |
 | Port budgets (commands 450 ps, completions 500, credits 500, receive bus 600, reads 550, payload 650, ring 4 ns) | in constraints/ from the mean clock arrival; early sign-off sdc passes | CI, commit e01a434 | port skew open (runs/cts.rst) |
 | Outline about 1.6:1, wide side north, 46% at RTL freeze | die 374.60 x 236.52 um, core 369.20 x 231.12 um, 46.3% | `dts_r4`, RTL freeze ccee8df | met, outline fixed |
 | Pin sides and bit order, receive bus west to east | scripts/check_floorplan.py passes | CI, commit e01a434 | met |
 | Signals on M1 to M7 | flow settings, checked by scripts/check_floorplan.py | CI, commit e01a434 | met in settings; no routed database yet |
-| SLVT at most 28% of instances | 13.4% | `dts_r5`, commit be3c6a4 | met at placement |
+| SLVT at most 28% of instances | 13.4% | `dts_r6` placement, commit 93f4d35 | met at placement |
 | Static IR drop 2.5% per rail, macro powers as locked | not measured | none | open |
-| Payload rate, `payload_rate_pct` at least 95 | 97.2 | bench, commit 4ec29a7 | met |
-| Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.4 | bench, commit 4ec29a7 | as planned |
-| Grant loop at least 100 ps of slack for ECO 1 | +25.6 ps | `dts_r5`, commit be3c6a4 | open after three attempts; the 256-message search itself limits it (runs/placement_freeze.rst) |
+| Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
+| Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
+| Grant loop at least 100 ps of slack for ECO 1 | +83.4 ps after placement | `dts_r6` placement, commit 93f4d35 | open after three attempts; the 256-message search itself limits it (runs/placement_freeze.rst) |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434 | met |
 | Equivalence, DRC, LVS, power, full sign-off | not run | none | open |
 | ECO 1 and ECO 2 | not started | none | open |
@@ -58,7 +58,7 @@ function was cut to meet the estimate.
 | `make test` | The CI checks: lock, design, bench and mutants, the flow through scan stitching with the floorplan check, and the early sign-off run on the placed database |
 | `make bench` | `signoff run signoff/dts.toml --only design,bench` |
 | `make synth`, `make floorplan`, `make place` | Synthesis (ORFS) and the project's own floorplan, power grid, placement and scan stages |
-| `make cts`, `make route`, `make final`, `make gds`, `make views` | Clock tree, routing, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make cts`, `make groute`, `make route`, `make final`, `make gds`, `make views` | Clock tree, global routing with setup repair and the congestion map, detailed routing, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make own-checks` | The project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, utilization, port-register clock arrival |
 | `make model` | The Murphi models of the message protocol and the context pipeline (outside CI) |
 | `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks |
