@@ -203,10 +203,37 @@ The first start of ``flow/route.tcl`` stopped at once with ``DRT-0509``
 (``-bottom_routing_layer`` is no longer accepted by ``detailed_route``);
 the stage now sets the layers by ``set_routing_layers``.
 
+Detailed routing of dts_r6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/route.tcl`` started on ``5_1_grt.odb`` (136,134 placed cells) on
+eight threads. Pin access took 5.6 minutes and track assignment under one.
+The first iteration of the detailed router then slowed as it went::
+
+   Completing 10% with 0 violations.       elapsed time = 00:05:15, memory = 20300.44 (MB)
+   Completing 20% with 76263 violations.   elapsed time = 00:09:59, memory = 34019.29 (MB)
+   Completing 30% with 83196 violations.   elapsed time = 00:15:08, memory = 34105.91 (MB)
+   Completing 40% with 83196 violations.   elapsed time = 00:34:26, memory = 36039.66 (MB)
+   Completing 50% with 144784 violations.  elapsed time = 00:40:07, memory = 38550.98 (MB)
+
+With 38.6 GB of the machine's 48 in use and about 90 minutes still to go
+for the first of up to 64 iterations, the run was stopped; there is no
+routed database, fill, GDS or full sign-off run of this design yet. The
+router writes its violation report only at the end of an iteration, so
+the kinds and places of the 144,784 violations were not read. The
+database's global-route grid puts M2 and M3 at 69% and 73% of their
+capacity, with about 100,000 grid cells above 90% on each, in the context
+and scheduler region; pin access there is the likely cause, but that was
+not shown. Before the next detailed route: more reserve on M2 and M3 at
+global routing, fewer cells (the tree stage's 15,015 hold buffers follow
+from the skew of the gated subtrees), and a trial of the router on a
+window of the dense region before the whole block.
+
 What was not checked
 --------------------
 
-Repair on the global routes, antenna checks, detailed routing, the DRC
-count and timing on the detailed routes had not been reached when this
-record was written. Neither the context read path at -696 ps nor
-the hold figure of -215 ps on the global routes was analysed further.
+For run ``dts_r6``: hold repair on the global routes (left out), the
+detailed route (stopped), antennas and timing on detailed routes, fill,
+the GDS and the full sign-off run. For the earlier ``route`` run, neither
+the context read path at -696 ps nor its hold figure of -215 ps was
+analysed further.
