@@ -14,6 +14,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Split the clock gates at macro columns (flow/gate_split.tcl)
+# The clones stand at the centre of their registers and are legalized here.
+source flow/gate_split.tcl
+split_clock_gates $block ICG*
+detailed_placement
+global_connect
+
 # Take the macro clock pins off the net
 # The tree builder would give the macros a tree of their own, clocked far
 # ahead of their registers, so they are hung on leaves of their own below.
@@ -330,8 +337,23 @@ puts "Found [dict size $port_registers] registers behind the data ports"
 # Measure the port registers against the mean of clk
 # Each register is judged at both corners, early at the fast one and late
 # at the slow one.
+# Only registers on clk are measured: the ports of ring_clk have budgets of
+# their own clock, and in run dts_r6 measuring them against the mean of clk
+# put four delay buffers in front of the ring's receive registers, which
+# then arrived 110 ps after the rest of ring_clk.
+set clk_registers {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set clk_registers [get_full_name [$pin instance]] 1
+}
+set clk_port_registers 0
+foreach name [dict keys $port_registers] {
+  if {[dict exists $clk_registers $name]} {
+    incr clk_port_registers
+  }
+}
+puts "Of these, $clk_port_registers are clocked by clk"
 proc port_offsets {} {
-  global port_registers
+  global port_registers clk_registers
   set early_sum 0.0
   set late_sum 0.0
   set count 0
@@ -348,6 +370,7 @@ proc port_offsets {} {
   set late_mean [expr {$late_sum / $count}]
   set offsets {}
   foreach name [dict keys $port_registers] {
+    if {![dict exists $clk_registers $name]} continue
     set pin [get_pins $name/CLK]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -441,7 +464,15 @@ report_tns
 # The hold margin covers the difference between placement estimates and
 # extracted wires at the fast corner.
 repair_timing -setup -repair_tns 100 -verbose
+# The platform bars every *xp* cell, the delay cells HB1xp67 to HB4xp67
+# among them, so hold repair would build its delay from chains of buffers.
+# They are freed for hold repair alone: each gives several buffers' delay
+# on one site's width, which cuts the number of hold cells that detailed
+# routing has to reach.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use $delay_cells
 
 # Legalize the repaired placement
 detailed_placement

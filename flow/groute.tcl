@@ -23,8 +23,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 # route overflowed by 47,634 there, so M5 to M7 keep no reserve. The region
 # form of the adjustment is not used, because over the macros it raised M6
 # to more than twice its real capacity.
-set_global_routing_layer_adjustment M2-M4 0.2
-set_global_routing_layer_adjustment M5-$max_signal_layer 0.0
+foreach {layer share} $route_reserve {
+  set_global_routing_layer_adjustment $layer $share
+}
+puts "Global-route reserve: $route_reserve"
 
 # Route globally
 global_route -congestion_iterations 100 \
@@ -45,8 +47,23 @@ report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 
 # Repair timing on the global routes
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -verbose
+# In run dts_r6 one round reached -0.18 ps, and the incremental route of
+# the repaired nets then lost 280 ps on one net of 69 loads whose new route
+# was far longer than the estimate that repair had used. A second round
+# repairs on the routes of the first.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -verbose
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $build_dir/logs/5_1_congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  puts "After repair round $round:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
 # Hold is not repaired on the global routes
 # On the first full global route (run dts_r6) hold repair found 8,199
 # endpoints and was still at -180.6 ps after 7,000 iterations in 3 hours 20
@@ -55,8 +72,6 @@ repair_timing -setup -repair_tns 100 -verbose
 # that a gated subtree net crosses the macros (runs/route.rst). Repair
 # did not reach them with buffers; the cause belongs to the tree and the
 # placement.
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/logs/5_1_congestion_repair.rpt
 
 # Check antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so the

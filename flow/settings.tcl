@@ -27,6 +27,24 @@ set pin_layer_vertical M5
 set min_signal_layer M2
 set max_signal_layer M7
 
+# Global-route reserve, the share of each layer's tracks kept back
+# M5 to M7 keep none, since only they cross the macros (runs/route.rst). A
+# trial may give other figures in DTS_ROUTE_RESERVE, as layer and share pairs.
+set route_reserve {M2 0.2 M3 0.2 M4 0.2 M5 0.0 M6 0.0 M7 0.0}
+if {[info exists ::env(DTS_ROUTE_RESERVE)]} {
+  set route_reserve $::env(DTS_ROUTE_RESERVE)
+}
+
+# Rounds of setup repair on the global routes, each closed by an
+# incremental global route of the changed nets
+set route_repair_rounds 2
+
+# Last iteration of the detailed router (its own default is 64)
+set droute_end_iter 64
+if {[info exists ::env(DTS_DROUTE_END_ITER)]} {
+  set droute_end_iter $::env(DTS_DROUTE_END_ITER)
+}
+
 # Scan
 set scan_chains 16
 set ring_chain 15
