@@ -343,7 +343,7 @@ puts "Found [dict size $port_registers] registers behind the data ports"
 # then arrived 110 ps after the rest of ring_clk.
 set clk_registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
-  dict set clk_registers [get_full_name [$pin instance]] 1
+  dict set clk_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
 }
 set clk_port_registers 0
 foreach name [dict keys $port_registers] {

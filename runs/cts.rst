@@ -268,3 +268,63 @@ front of the leaf of ring_clk's receive registers
 the rest of ring_clk. The closing stage on the routed database
 (``flow/eco.tcl``) takes them out. The stage itself keeps the fault until
 the tree is built again.
+
+Run dts_r7: clock gates split at macro columns
+----------------------------------------------
+
+Run ``dts_r7`` rebuilt the design from a clean checkout (RTL be3c6a4); its
+placement equals that of ``dts_r6``. Its tree stage (commit 048b515 with
+the register-name fix that followed it) differs in three ways:
+
+* ``flow/gate_split.tcl`` clones every clock gate whose registers stand on
+  both sides of a macro column before the tree is built. It split 95 of
+  the 400 gates with 148 clones. Signoff's ``equiv`` check, run on the
+  placed database with the clones, proved it equal to the synthesised
+  netlist (7 of 7 items, the stale pending row aside).
+* Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
+  the platform's ``*xp*`` pattern bars elsewhere.
+* The port-register step measures only registers on clk against the mean
+  of clk (1,838 of the 1,908 port registers), so ring_clk's receive
+  registers keep their place in ring_clk's tree.
+
+The stage took 32 minutes on eight threads. Its own figures::
+
+   Clock clk: 23905 registers, late insertion 514.8 ps (469.7 to 541.3), skew 71.6 ps late and 41.8 ps early, worst clock pin slew 75.5 ps
+   Clock ring_clk: 222 registers, late insertion 117.7 ps (113.9 to 120.0), skew 6.2 ps late and 3.9 ps early, worst clock pin slew 22.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dts_r6
+     - dts_r7
+   * - clk skew, slow and fast corner (stage summary)
+     - 154.2 and 96.7 ps
+     - 71.6 and 41.8 ps
+   * - hold endpoints before repair
+     - 12,644 (dts_r4)
+     - 10,861
+   * - hold buffers
+     - 15,015
+     - 10,623
+   * - worst setup slack after repair
+     - -14.91 ps
+     - -16.22 ps
+   * - worst hold slack after repair
+     - -80.59 ps
+     - -30.17 ps
+   * - port registers beyond 30 ps of the mean, slow corner (clk)
+     - 672
+     - 172
+   * - cells after the stage
+     - 136,134
+     - 132,479
+
+``scripts/port_clock_skew.tcl`` (no derate) reads clk at 98.4 ps of skew
+at the slow corner and 58.7 ps at the fast one, with every port register
+within 30 ps of the mean at the fast corner and 172 beyond it at the slow
+corner (worst -37.2 ps, ``u_cpl/gen_entry[0].held[375]``); ring_clk's
+registers spread by 0.1 ps. The context-bank clock pins keep 50 to 66 ps
+of lead at the slow corner but only 12.5 to 23.5 ps at the fast one, and
+their leaves reach 83 to 87 ps of slew at the slow corner. Hold repair
+again ended with ``RSZ-0064``.

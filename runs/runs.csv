@@ -19,3 +19,4 @@ dts_r6 clock tree (RTL be3c6a4),clock tree,-14.91,-197.5,-80.59,,,,"context bank
 dts_r6 global route (first),global route,-510.46,-227725.2,-196.80,0,,,"3,008,225 um; setup repair reached -0.18 ps; hold repair at -180.6 ps after 6,990 iterations, stopped by the session end"
 dts_r6 global route (second),global route,-280.07,-19647.04,-207.05,0,,,"hold not repaired; the incremental reroute of repaired nets lost the -0.18 ps that setup repair had reached"
 dts_r6 detailed route,detailed route (stopped),,,,0,"144,784 at 50% of iteration 0",,"stopped after 40 minutes at 38.6 GB; no routed database"
+dts_r7 (RTL be3c6a4),placement,1.78,0.00,-6.05,,,18199,"rebuilt from a clean checkout on a new machine; equal to dts_r6 (grant loop +83.39 ps; SLVT 13.4%; utilization 47.1%)"
