@@ -28,11 +28,14 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum
 		2>&1 | tee $(BUILD)/logs/5_1_congestion_image.log; test $${PIPESTATUS[0]} -eq 0
 
 # Detailed routing
+# The router runs on twelve threads, pinned like the other stages.
+ROUTE_CORES := 12
+ROUTE_STAGE = DTS_BUILD=$(BUILD) NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
 route: $(BUILD)/5_route.odb
 
 $(eval $(call stamp,5_route,$(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON)))
 $(BUILD)/5_route.odb: $(STAMPS)/5_route.sum
-	QT_QPA_PLATFORM=offscreen $(BACKEND_STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log; test $${PIPESTATUS[0]} -eq 0
+	QT_QPA_PLATFORM=offscreen $(ROUTE_STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Fill, final database, netlist, parasitics, abstract and constraints
 final: $(BUILD)/6_final.odb

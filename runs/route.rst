@@ -237,3 +237,61 @@ detailed route (stopped), antennas and timing on detailed routes, fill,
 the GDS and the full sign-off run. For the earlier ``route`` run, neither
 the context read path at -696 ps nor its hold figure of -215 ps was
 analysed further.
+
+Run dts_r7: global route of the split clock gates
+-------------------------------------------------
+
+Run ``dts_r7`` (RTL be3c6a4, tree of commit d684a37, ``flow/groute.tcl``
+of commit 048b515 with the reserve of 20% on M2 to M4 and none above)
+routed globally with no overflow after 12 rip-up iterations, in 21 minutes
+on eight threads; the whole stage, with two rounds of setup repair, took
+43 minutes::
+
+   M2             1817334        569190           31.32%             0 /  0 /  0
+   M3             2361701       1168407           49.47%             0 /  0 /  0
+   M4             1795813        578171           32.20%             0 /  0 /  0
+   M5             2649206       1104817           41.70%             0 /  0 /  0
+   M6             2133036        651079           30.52%             0 /  0 /  0
+   M7             2288574        642495           28.07%             0 /  0 /  0
+   Total         13045664       4714159           36.14%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2966942 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the stage
+     - Worst setup
+     - Setup TNS
+     - Worst hold
+   * - global routes, before repair
+     - -592.95 ps
+     - -355,548.9 ps
+     - -30.25 ps
+   * - after repair round 1 and its incremental route
+     - -298.53 ps
+     - -23,333.6 ps
+     - -26.40 ps
+   * - after repair round 2 and its incremental route
+     - -23.14 ps
+     - -23.14 ps
+     - -26.40 ps
+
+Hold on the global routes now reads -30.3 ps against -196.8 ps in run
+``dts_r6``: with the clock gates split at the macro columns
+(``flow/gate_split.tcl``), no gated subtree crosses the context banks.
+Round 1 reached -9.1 ps on the routes it started from, and its
+incremental route lost 290 ps again; round 2, on those routes, left one
+endpoint at -23.14 ps, the context-bank input
+``u_ctx/gen_bank[0].u_bank/u_macro`` from ``u_ctx/entry_select[0][1]``.
+Check_antennas found no violation. Open from the stage's own report: the
+enable of the clock gate ``u_ctx/gen_queue[2].gen_entry[1].u_gate`` has
+1,025.6 ps of slew against the 320 ps limit (its net now reaches the gate's
+clone across the bank column, and design repair has not run since the
+split), and ``place10668/Y`` drives 115.2 fF against 92.2 fF.
+
+The database grid of this route (``runs/congestion_r7.png``) gives M2
+69.0% and M3 72.4% of capacity, with 97,533 and 111,515 grid cells above
+90%, close to run ``dts_r6``. A trial with 35% kept on M2 and M3 and 25%
+on M4 was still removing overflow after 19 iterations (the run that was
+kept had finished at 12) and was stopped, so its effect on detailed
+routing was not measured.

@@ -20,3 +20,5 @@ dts_r6 global route (first),global route,-510.46,-227725.2,-196.80,0,,,"3,008,22
 dts_r6 global route (second),global route,-280.07,-19647.04,-207.05,0,,,"hold not repaired; the incremental reroute of repaired nets lost the -0.18 ps that setup repair had reached"
 dts_r6 detailed route,detailed route (stopped),,,,0,"144,784 at 50% of iteration 0",,"stopped after 40 minutes at 38.6 GB; no routed database"
 dts_r7 (RTL be3c6a4),placement,1.78,0.00,-6.05,,,18199,"rebuilt from a clean checkout on a new machine; equal to dts_r6 (grant loop +83.39 ps; SLVT 13.4%; utilization 47.1%)"
+dts_r7 clock tree (RTL be3c6a4),clock tree,-16.22,-148.04,-30.17,,,,"clock gates split at macro columns (95 gates, 148 clones); HB delay cells for hold; skew 71.6 ps SS, 41.8 ps FF; 10,623 hold buffers (RSZ-0064); 172 clk port registers beyond 30 ps at SS"
+dts_r7 global route,global route,-23.14,-23.14,-26.40,0,,,"2,966,942 um; 12 iterations; two setup repair rounds (-593 before, -298.5 after round 1); ICG enable slew 1,025.6 ps open"
