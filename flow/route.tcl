@@ -5,6 +5,14 @@ set ::clock_tree_built 1
 open_stage 5_1_grt
 set_propagated_clock [all_clocks]
 
+# Bound the router
+# The first iteration of run dts_r6 had reached half its area after 40
+# minutes on eight threads, so the router stops after its eighth iteration
+# (its own default is 64), and any violations left are reported by
+# sign-off's routing and drc checks. The bound is set here rather than in
+# flow/settings.tcl, which every stage reads.
+set droute_end_iter 8
+
 # Route in detail on the layers of the global routes
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 detailed_route -output_drc $build_dir/logs/5_route_drc.rpt \

@@ -40,10 +40,7 @@ if {[info exists ::env(DTS_ROUTE_RESERVE)]} {
 set route_repair_rounds 2
 
 # Last iteration of the detailed router (its own default is 64)
-# The first iteration of run dts_r6 had reached half its area after 40
-# minutes on eight threads, so the router is bounded to eight iterations
-# and any violations left are reported by sign-off's routing and drc checks.
-set droute_end_iter 8
+set droute_end_iter 64
 if {[info exists ::env(DTS_DROUTE_END_ITER)]} {
   set droute_end_iter $::env(DTS_DROUTE_END_ITER)
 }
