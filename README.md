@@ -27,9 +27,9 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Target (specification) | Measured | Run, commit | Status |
 |---|---|---|---|
 | Core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS +1.78 ps, TNS 0 after placement | `dts_r6` placement, commit 93f4d35 (RTL be3c6a4) | placement target (-62 ps) met |
-| Same, after the clock tree | WNS -14.9 ps; clk skew 154.2 ps at SS, 96.7 ps at FF | `dts_r6` clock tree (runs/cts.rst), commit eed67c0 | open: skew balanced at SS only |
-| Same, on global routes | WNS -510.5 ps before repair, -0.18 ps after setup repair, -280.1 ps after the incremental reroute of the repaired nets | `dts_r6` global route (runs/route.rst), commit b8e651d | open |
-| Hold at FF, 8 ps uncertainty | -80.6 ps after the tree's repair (15,015 hold buffers); -207.1 ps on the global routes, not repaired there | `dts_r6` clock tree and global route, commits eed67c0 and b8e651d | open: gated subtrees that cross a context-bank column arrive up to 250 ps late (runs/route.rst) |
+| Same, after the clock tree | WNS -16.2 ps; clk skew 71.6 ps at SS, 41.8 ps at FF, with the clock gates split at macro columns | `dts_r7` clock tree (runs/cts.rst), commit d684a37 | open: 172 clk port registers beyond 30 ps at SS |
+| Same, on global routes | WNS -593.0 ps before repair; -23.14 ps (one endpoint) after two rounds of setup repair, each closed by an incremental route | `dts_r7` global route (runs/route.rst), commit 048b515 | open |
+| Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there | `dts_r7` clock tree and global route, commits d684a37 and 048b515 | open (RSZ-0064 in the tree's repair) |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
 | Modes func and shift (100 MHz), full scan, clock gating | 16 chains (1,591 to 1,594 flops on clk, 222 on ring_clk), scan shift simulation passes on every chain, about 400 ICGx1 gates | `placement` and scripts/scan_shift.py, RTL 4898126 | shift timing not signed off |
 | Port budgets (commands 450 ps, completions 500, credits 500, receive bus 600, reads 550, payload 650, ring 4 ns) | in constraints/ from the mean clock arrival; early sign-off sdc passes | CI, commit e01a434 | port skew open (runs/cts.rst) |
