@@ -295,3 +295,44 @@ The database grid of this route (``runs/congestion_r7.png``) gives M2
 on M4 was still removing overflow after 19 iterations (the run that was
 kept had finished at 12) and was stopped, so its effect on detailed
 routing was not measured.
+
+Run dts_r7: detailed route (stopped)
+------------------------------------
+
+``flow/route.tcl`` (commit 91ab96a, bound of eight iterations) ran on
+twelve threads from ``5_1_grt.odb`` of run ``dts_r7``. Pin access took
+3.4 minutes, track assignment 40 seconds. The first iteration took
+1 hour 33 minutes and ended with 273,487 violations, at a peak of
+47.8 GB (a swap file had to be added half-way through so that it was not
+stopped for memory). The router's own progress and summary::
+
+    Completing 10% with 0 violations.        elapsed 00:03:25, memory 20878 MB
+    Completing 50% with 135201 violations.   elapsed 00:25:09, memory 38370 MB
+    Completing 100% with 259611 violations.  elapsed 01:32:55, memory 45262 MB
+   [INFO DRT-0199]   Number of violations = 273487.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      4      0      0      0      2      0      1      0      0      0      0
+   Cut Spacing          0      0      0      2      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0   5816      0  10345      0   1100      0    810      0
+   EOL                  0      0   6758      0   5717      0   3417      0   1929      0    483      0    270
+   Metal Spacing      462      0   5384      0  20270      0  14427      0  12623      0   1223      0    444
+   NS Metal             0      0      2      0      2      0     13      0      2      0      1      0      2
+   Recheck              5      0   5625      0   3957      0   2497      0   1296      0    436      0     60
+   Rect Only            0      0   4330      0   1836      0   5843      0   4490      0    169      0     20
+   Short                0      2  16347   1725  16574    414   9861    945  11206    260   3170    255   1247
+   eolKeepOut           0      0  31389      0  18770      0  23273      0  11997      0   3043      0    936
+
+The violations lie on every layer, M5 to M7 too, where the global routes
+use 28 to 42% of the tracks. At this rate the remaining seven iterations
+would have run far beyond the working session, so the run was stopped at
+the start of the second iteration, and no routed database was written.
+
+The congestion map of the global route (``runs/congestion_r7.png``) shows
+the cause that the flow can change: the logic of the context pipeline and
+the scheduler stands in one dense cluster east of the context banks, up to
+the placer's target density of 0.60, while the south-east, the top middle
+and the south edge of the core are nearly empty. The placed standard
+cells take 18,199 um2, about 29% of the core area outside the macros
+(``dts_r7`` placement), so a lower target density spreads them over the
+free area. A trial of the next placement is
+recorded below.
