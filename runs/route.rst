@@ -336,3 +336,44 @@ cells take 18,199 um2, about 29% of the core area outside the macros
 (``dts_r7`` placement), so a lower target density spreads them over the
 free area. A trial of the next placement is
 recorded below.
+
+Placement trials judged at global route
+---------------------------------------
+
+Each trial starts from ``2_power.odb`` of run ``dts_r7`` and runs global
+placement, scan stitching and placement repair with the stage scripts of
+commit 694753f, changed only as the row says, then one global route with
+the same reserves and no clock tree. The scripts of the changes lay
+outside the repository; none of them is in the flow yet. Grid figures come
+from ``scripts/congestion_image.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement WNS, grant loop
+     - Wire length
+     - Router usage (total, M3)
+     - Grid cells above 90%, M2 / M3
+     - Setup on the global routes
+   * - ``dts_r7`` placement (density 0.60)
+     - +1.78 ps, +83.39 ps
+     - 2,842,783 um
+     - 34.40%, 47.99%
+     - 93,688 / 106,295
+     - -351.8 ps
+   * - density 0.45, routability-driven
+     - +5.26 ps, +111.41 ps
+     - 3,071,153 um
+     - 37.30%, 53.98%
+     - 91,304 / 109,242
+     - -339.9 ps
+
+The lower density spread the scheduler and lane logic south-east (cell
+area 18,781 um2, +3.2%), and at placement it met the grant loop's 100 ps
+for ECO 1 for the first time (+111.41 ps, ``u_sched/in_flight[17]`` to
+``u_sched/in_flight[21]``, ideal clocks). It did not lower the crowding
+that the detailed router meets: the dense cluster east of the context
+banks stayed, the grid cells above 90% on M2 and M3 stayed near 200,000,
+and the wire length grew by 8%. It is not taken into the flow on this
+evidence alone.
