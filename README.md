@@ -40,7 +40,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Static IR drop 2.5% per rail, macro powers as locked | not measured | none | open |
 | Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
-| Grant loop at least 100 ps of slack for ECO 1 | +83.4 ps after placement | `dts_r6` placement, commit 93f4d35 | open after three attempts; the 256-message search itself limits it (runs/placement_freeze.rst) |
+| Grant loop at least 100 ps of slack for ECO 1 | +83.4 ps after placement; +111.4 ps in a placement trial at density 0.45 that is not in the flow | `dts_r7` placement, commit 93f4d35 settings; trial in runs/route.rst, commit 4aa1afa | open: three attempts missed it, the trial is not yet routed; the 256-message search itself limits it (runs/placement_freeze.rst) |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434 | met |
 | Detailed routing, GDS, equivalence, DRC, LVS, power, full sign-off | detailed routing stopped after its first iteration (93 minutes on 12 threads, 273,487 violations, 47.8 GB peak); no routed database, GDS or full sign-off run yet | `dts_r7` detailed route (runs/route.rst), commit 91ab96a | open: the placement packs the logic into one dense cluster (runs/congestion_r7.png) |
 | ECO 1 and ECO 2 | not started | none | open |
