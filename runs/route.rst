@@ -368,6 +368,12 @@ from ``scripts/congestion_image.py``.
      - 37.30%, 53.98%
      - 91,304 / 109,242
      - -339.9 ps
+   * - density 0.60, one site of padding on each side of every cell
+     - +3.32 ps, +84.90 ps
+     - 2,858,440 um
+     - 34.47%, 48.27%
+     - 94,448 / 107,512
+     - -344.5 ps
 
 The lower density spread the scheduler and lane logic south-east (cell
 area 18,781 um2, +3.2%), and at placement it met the grant loop's 100 ps
@@ -377,3 +383,16 @@ that the detailed router meets: the dense cluster east of the context
 banks stayed, the grid cells above 90% on M2 and M3 stayed near 200,000,
 and the wire length grew by 8%. It is not taken into the flow on this
 evidence alone.
+
+Padding of one site on each side of every cell, in global placement and
+in legalization, left the global route as it was (within 1% on every
+figure). The global-route grid does not count pin density, which padding
+is meant to ease, so its effect on the detailed router can only be judged
+by a detailed route; none was run.
+
+What the next detailed route needs, from these runs: the first iteration
+alone takes about 95 minutes on twelve threads and close to the machine's
+48 GB, so a routed database takes longer than the rest of the flow
+together (synthesis to global route took 2 hours 5 minutes in run
+``dts_r7``). The crowding lies in the grid cells east of the context
+banks, which neither a lower density nor padding moved at global route.

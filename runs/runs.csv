@@ -23,3 +23,4 @@ dts_r7 (RTL be3c6a4),placement,1.78,0.00,-6.05,,,18199,"rebuilt from a clean che
 dts_r7 clock tree (RTL be3c6a4),clock tree,-16.22,-148.04,-30.17,,,,"clock gates split at macro columns (95 gates, 148 clones); HB delay cells for hold; skew 71.6 ps SS, 41.8 ps FF; 10,623 hold buffers (RSZ-0064); 172 clk port registers beyond 30 ps at SS"
 dts_r7 global route,global route,-23.14,-23.14,-26.40,0,,,"2,966,942 um; 12 iterations; two setup repair rounds (-593 before, -298.5 after round 1); ICG enable slew 1,025.6 ps open"
 dts_r7 detailed route,detailed route (stopped),,,,0,"273,487 after iteration 0",,"iteration 0 took 93 minutes on 12 threads at a peak of 47.8 GB; stopped at the start of iteration 1; no routed database"
+placement trials (density 0.45; padding 1 site),global route (trial),,,,0,,,"no clock tree; grid cells above 90% on M2/M3 about 200,000 in both, as in dts_r7; grant loop +111.41 ps at density 0.45 (runs/route.rst)"
