@@ -6,12 +6,14 @@ open_stage 5_1_grt
 set_propagated_clock [all_clocks]
 
 # Bound the router
-# The first iteration of run dts_r6 had reached half its area after 40
-# minutes on eight threads, so the router stops after its eighth iteration
-# (its own default is 64), and any violations left are reported by
+# The first iteration of run dts_r7 took 93 minutes on twelve threads and
+# left 273,487 violations; the next two iterations rip up and reroute the
+# whole block as well. So that a routed database, its GDS and a full
+# sign-off run exist at all, the router stops after its first iteration
+# (its own default is 64), and every violation left is reported by
 # sign-off's routing and drc checks. The bound is set here rather than in
 # flow/settings.tcl, which every stage reads.
-set droute_end_iter 8
+set droute_end_iter 1
 
 # Route in detail on the layers of the global routes
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
