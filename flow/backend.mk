@@ -77,8 +77,10 @@ $(VIEWS)/dts.gds: $(BUILD)/6_final.gds
 
 # Full sign-off
 # It reads the committed configuration and writes under build/signoff/dts.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/dts.toml -j $(BACKEND_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log; \
+	signoff run signoff/dts.toml -j $(BACKEND_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/logs/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -396,3 +396,55 @@ alone takes about 95 minutes on twelve threads and close to the machine's
 together (synthesis to global route took 2 hours 5 minutes in run
 ``dts_r7``). The crowding lies in the grid cells east of the context
 banks, which neither a lower density nor padding moved at global route.
+
+Trial: tree and global route of the density 0.45 placement
+----------------------------------------------------------
+
+The trial placement at density 0.45 with routability-driven placement
+(above) was taken through the committed tree stage (``flow/cts.tcl``) and
+global-route stage (``flow/groute.tcl``) of commit 87c4e97, on three
+threads beside the detailed route of ``dts_r7``, in ``build/exp_d45``. Its
+stage logs give, against run ``dts_r7`` on the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dts_r7`` (density 0.60)
+     - trial (density 0.45, routability-driven)
+   * - clock gates split at macro columns
+     - 95 (148 clones)
+     - 100 (154 clones)
+   * - clk skew late / early, worst clock pin slew (SS)
+     - 71.6 / 41.8 ps, 75.5 ps
+     - 89.4 / 53.5 ps, 162.0 ps
+   * - hold buffers of the tree stage
+     - 10,623
+     - 4,759
+   * - setup / hold after the tree stage
+     - -16.22 / -30.17 ps
+     - -6.19 / -9.84 ps
+   * - global route: overflow, wire length, usage
+     - 0, 2,966,942 um, 36.14%
+     - 0, 3,193,739 um, 38.99%
+   * - setup before repair, after round 1, after round 2
+     - -592.95, -298.53, -23.14 ps
+     - -302.40, -190.93, -9.78 ps
+   * - hold on the global routes
+     - -26.40 ps
+     - -31.64 ps
+   * - grid cells above 90%, M2 / M3 (``scripts/congestion_image.py``)
+     - 97,533 / 111,515
+     - 94,391 / 114,337
+
+The spread placement halves the hold buffers and ends both stages closer
+to timing, at 7.6% more wire. Its congestion map spreads the same
+intensity over a wider area (the cluster reaches the south-east), and the
+grid cells above 90% stay where they were, so the global route alone does
+not tell whether the detailed router would fare better; it was not run on
+this database, since the machine's memory does not hold two detailed
+routes at once. Both stages report again the slew of split clock-gate
+enables, here ``gen_lane[1].u_lane/u_next_gate/u_cell_side1/ENA`` at
+1,126.8 ps against 320 ps: the tree stage runs no design repair after
+``flow/gate_split.tcl``, which is a flow fault to mend before the next
+tree.
