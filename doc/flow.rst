@@ -178,6 +178,65 @@ capacitance and fanout, legalizes, repairs setup with both corners loaded
 and legalizes again. It reports setup at the slow corner, the grant loop and
 the share of each threshold voltage.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the trees on the placed database:
+
+* Clock gates whose registers stand on both sides of a macro column are
+  cloned, one gate for each side (``flow/gate_split.tcl``), and legalized.
+* The sixteen macro clock pins are taken off ``clk`` before the tree, so
+  that the tree builder does not give them a tree of their own.
+* ``clock_tree_synthesis`` builds ``clk`` and ``ring_clk`` from
+  ``BUFx12f`` buffers with sink clusters of 20 and 40 um, with clock wires
+  estimated on M5, and ``flow/clock_balance.tcl`` evens out the leaves.
+* Each macro pair is hung on a leaf buffer of its own, on a tap of the
+  tree about 45 ps ahead of its channel registers, with delay buffers to
+  reach the target (design review R12).
+* The registers behind the data ports are moved towards the mean arrival of
+  ``clk``: early ones get a delay buffer on their leaf net, late leaves move
+  up a level.
+* The functional constraints are read again with ``::clock_tree_built`` set,
+  so that the port budgets follow the mean arrival, and setup and then hold
+  are repaired with both corners loaded. Hold repair alone may use the
+  ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars otherwise.
+
+Global route
+------------
+
+``flow/groute.tcl`` routes signals on M2 to M7 and clocks on M4 to M7. It
+keeps back 20% of the tracks of M2 to M4 for pin access and none of M5 to
+M7, the only layers free over the macros (``runs/route.rst``), and stops if
+any overflow is left. It reports timing and clock skew on the global
+routes, repairs setup in two rounds, each closed by an incremental global
+route of the changed nets, checks antennas and saves ``5_1_grt.odb``.
+``make groute`` also draws the congestion map with
+``scripts/congestion_image.py``.
+
+Detailed route
+--------------
+
+``flow/route.tcl`` routes the global-route database in detail on twelve
+threads and saves ``5_route.odb``. The router stops after its first
+iteration (iteration 0), since one iteration of this block takes about an
+hour and a half (``runs/route.rst``); the violations left are what
+sign-off's ``routing`` and ``drc`` checks report.
+``scripts/drc_markers.py`` maps the router's violation report against
+cell and pin density.
+
+Final database and GDS
+----------------------
+
+``flow/final.tcl`` fills every free site with filler of each threshold
+voltage, connects the supplies, counts cells and utilization, and writes
+``6_final.odb``, the DEF, the netlist without fill and taps, the extracted
+parasitics, the abstract LEF and a picture. ``make views`` writes one
+Liberty view for each corner, each in a session of its own, since with
+several corners loaded the fast view would get the slow clock-to-output.
+``make gds`` streams ``6_final.gds`` from the final DEF with KLayout and
+the platform's layer map; the fakeram macros have no layout in the kit and
+stay empty cells.
+
 Checks
 ------
 

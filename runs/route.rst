@@ -448,3 +448,57 @@ enables, here ``gen_lane[1].u_lane/u_next_gate/u_cell_side1/ENA`` at
 1,126.8 ps against 320 ps: the tree stage runs no design repair after
 ``flow/gate_split.tcl``, which is a flow fault to mend before the next
 tree.
+
+Run dts_r7: detailed route bounded to iteration 0
+-------------------------------------------------
+
+``flow/route.tcl`` of commit f383747 (``-droute_end_iter 0``) routed
+``5_1_grt.odb`` of run ``dts_r7`` on twelve threads. A first start with a
+bound of 1 (commit 87c4e97) ran iteration 0 in 1 hour 44 minutes, beside
+the trial above, and then began iteration 1, which had reached a fifth of
+the block after 40 minutes with one thread busy and the others waiting, at
+47 GB and 18 GB of swap; the router runs the iterations up to and
+including the bound, so it was stopped and started again with 0. The
+second start took 3.5 minutes of pin access and 1 hour 41 minutes for
+iteration 0, at a peak of 47.8 GB, and wrote ``5_route.odb`` with the same
+figures as the first::
+
+   [INFO DRT-0199]   Number of violations = 273487.
+   Total wire length = 2743645 um.
+   Total number of vias = 2114939.
+   [INFO DRT-0267] cpu time = 19:21:53, elapsed time = 01:41:21, memory = 43401.51 (MB), peak = 47757.95 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The router's report (``-output_drc``) lists 73,632 violations, fewer than
+its own count; ``scripts/drc_markers.py`` maps them in tiles of 10 um
+(``runs/drc_markers_r7.png``) and sets them against the placed cell area in
+each tile::
+
+   Worst tiles of 10 x 10 um (lower left corner, violations, cell area share, signal pins, main units):
+     (  70.0,  160.0)    2131   93.0%   1581  u_sched 270, (top) 169, clkbuf_0_u_sched\ 27
+     (  80.0,  160.0)    1934   88.6%   1584  u_sched 285, (top) 151, clkbuf_1_1__f_u_sched\ 29
+     (  50.0,  160.0)    1865   82.9%   1601  u_sched 316, (top) 124, clkbuf_0_u_sched\ 16
+     ( 100.0,  110.0)    1292   65.6%   1374  u_ctx 300, (top) 38, clkbuf_leaf_1_u_ctx\ 11
+     (  50.0,  170.0)    1242   86.1%   1637  u_sched 293, (top) 134, clkbuf_1_0__f_u_sched\ 23
+   Violations per tile by placed cell area share:
+       0 to  10%:   258 tiles,      5.4 violations a tile
+      30 to  40%:    38 tiles,     75.1 violations a tile
+      50 to  60%:    91 tiles,    115.2 violations a tile
+      60 to  70%:   100 tiles,    309.5 violations a tile
+      70 to  80%:    16 tiles,    421.5 violations a tile
+      80 to  90%:     8 tiles,   1036.5 violations a tile
+      90 to 100%:     1 tiles,   2131.0 violations a tile
+
+Diagnosis. The violations follow the local cell density, and steeply
+above 60%: the 25 tiles above 70% hold 17,167 violations, more than twelve
+times the 1,393 of the 258 tiles below 10%. The worst tiles are the scheduler's, north of
+the context banks (x = 50 to 90 um, y = 150 to 180 um), where the placer's
+target of 0.60 was followed by the tree's clock and hold buffers (the
+cells without a unit, 124 to 169 a tile) and rose to 83 to 93% of the
+area; the next are the context pipeline's east of the banks, at 64 to 72%.
+The whole core holds the standard cells at 29% of its free area. So the
+next placement must keep the local density lower where the hold and clock
+buffers go: a lower target density (the trial at 0.45 above also halved
+the hold buffers) and padding in the scheduler and context regions, judged
+by this map after iteration 0 rather than by the global-route grid, which
+did not see the difference.

@@ -109,8 +109,8 @@ def main():
         if master.isBlock() or master.getType() != "CORE":
             continue
         box = inst.getBBox()
-        key = (min(columns - 1, int(box.xCenter() / dbu // TILE)), min(rows - 1, int(box.yCenter() / dbu // TILE)))
-        cell_area[key] += box.getDX() * box.getDY() / dbu / dbu
+        key = (min(columns - 1, int((box.xMin() + box.xMax()) / 2 / dbu // TILE)), min(rows - 1, int((box.yMin() + box.yMax()) / 2 / dbu // TILE)))
+        cell_area[key] += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / dbu / dbu
         pins[key] += sum(1 for term in inst.getITerms() if term.getNet() is not None and term.getSigType() not in ("POWER", "GROUND"))
         name = inst.getName()
         units[key][name.split("/")[0] if "/" in name else "(top)"] += 1
