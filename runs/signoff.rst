@@ -1,0 +1,78 @@
+Full sign-off run
+=================
+
+The first full run of ``signoff run signoff/dts.toml`` on a routed database
+and its GDS: run ``dts_r7`` (RTL be3c6a4), detailed route of commit
+f383747 (iteration 0 only, ``runs/route.rst``), ``flow/final.tcl`` and
+``make gds`` of the same commit, started by ``make signoff
+SIGNOFF_FLAGS=--record`` on eight threads. The logs lie in
+``build/signoff/dts``, which is not committed; this record quotes them.
+
+Final database
+--------------
+
+``flow/final.tcl`` filled 1,364,326 sites and counted, without fill::
+
+   core            131656 cells    20481.8 um2
+   macro               16 cells    21673.7 um2
+   core_welltap     10164 cells      296.4 um2
+   Utilization without fill: 49.8%
+
+Its own timing on the extracted wires (one extraction for both corners;
+the wires still hold the router's shorts) read ``worst slack max -278.05``
+(``u_ctx/gen_bank[1].u_bank/u_macro/wd_in[56]``) and ``worst slack min
+-26.08`` (a scan input, ``u_align/gen_slot[0].held[417]/SI``), with a setup
+TNS of -217,067 ps. The worst slew is 1,299.0 ps on ``u_ctx/_26675_/B1``
+against 320 ps.
+
+Results by check
+----------------
+
+In the order the run printed them, with the tool's own lines where a check
+did not pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, bench, design, coverage, equiv, gatesim,
+       mutants, rtl, crossings, placement, grid
+     - passed (equiv: 6 of 6 proof items; rtl: 7 of 7, 937 of 76,301
+       compare points on 20,000 random cycles rather than proof; gatesim: 22
+       of 22 on the synthesised and final netlists)
+   * - antenna, power
+     - every item passed; each failed only on its stale pending row, since
+       removed (antenna: the kit has no antenna rules)
+   * - drc
+     - open, 3 of 32 rule items passed on 183 of the die's 912 windows,
+       for example ``M3.S.1`` 1,063, ``M4.S.1`` 5,603, ``M4.AUX.3`` (M4 may
+       not bend) 4,674, ``M5.S.1`` 4,449; 147,393 markers lie in 24 rules
+       that stock blocks break too and are not judged
+   * - frozen, rebuilt
+     - N/A: nothing is frozen and no view is listed as rebuilt
+
+Timing, from the run's own reports (``timing/MODE/CORNER/sta.tsv``), at
+the time of writing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+   * - func, TT
+     - -69.8 ps (17 endpoints; ``u_ctx/gen_bank[1].u_bank/u_macro/wd_in[52]``)
+     - -22.0 ps
+   * - func, FF
+     - +36.2 ps
+     - -26.1 ps (187 endpoints; ``u_align/gen_slot[0].held[417]/SI``)
+
+Design review R12 at FF in func: the 2,506 hold checks at macro inputs all
+pass, the worst at +1.0 ps
+(``u_cpl/gen_bank[1].gen_macro[1].u_staging/u_macro/wd_in[105]``). The
+macro clock-pin slew at TT was not read from this run: its max_slew
+report at TT lists 13,040 pins over their limit, none of them a macro
+clock pin, led by ``u_ctx/_26675_/B1`` at 1,281.9 ps; their cause (the
+router's shorts, or nets lengthened by the clock-gate split) was not
+analysed.
