@@ -24,3 +24,7 @@ dts_r7 clock tree (RTL be3c6a4),clock tree,-16.22,-148.04,-30.17,,,,"clock gates
 dts_r7 global route,global route,-23.14,-23.14,-26.40,0,,,"2,966,942 um; 12 iterations; two setup repair rounds (-593 before, -298.5 after round 1); ICG enable slew 1,025.6 ps open"
 dts_r7 detailed route,detailed route (stopped),,,,0,"273,487 after iteration 0",,"iteration 0 took 93 minutes on 12 threads at a peak of 47.8 GB; stopped at the start of iteration 1; no routed database"
 placement trials (density 0.45; padding 1 site),global route (trial),,,,0,,,"no clock tree; grid cells above 90% on M2/M3 about 200,000 in both, as in dts_r7; grant loop +111.41 ps at density 0.45 (runs/route.rst)"
+dts_r7 detailed route (bound 0),detailed route,,,,0,"273,487 after iteration 0",,"commit f383747; 1 h 41 min on 12 threads, 47.8 GB peak; 2,743,645 um; violations follow local cell density (runs/drc_markers_r7.png)"
+dts_r7 final,final,-278.05,-217067.33,-26.08,,,20482,"flow's own timing on the extracted wires of the iteration-0 route; 131,656 cells, 49.8% without fill, 1,364,326 fill cells"
+dts_r7 sign-off (stopped),sign-off,-278.0,-216544,-26.1,,"drc: 29 of 32 rule items fail",,"func SS setup, func FF hold; func TT -69.8 ps; shift SS -33.2 ps; VDD IR 3.73% at 99.5 mW; stopped before lvs, clocks, electrical and the rest reported (runs/signoff.rst)"
+trial density 0.45 tree and global route,global route (trial),-9.78,-9.78,-31.64,0,,,"tree: 4,759 hold buffers, setup -6.19, hold -9.84; 3,193,739 um; split gate enable slew 1,126.8 ps (runs/route.rst)"
