@@ -52,8 +52,8 @@ did not pass:
    * - frozen, rebuilt
      - N/A: nothing is frozen and no view is listed as rebuilt
 
-Timing, from the run's own reports (``timing/MODE/CORNER/sta.tsv``), at
-the time of writing:
+Timing, from the run's own reports (``timing/MODE/CORNER/sta.tsv``; shift
+at FF had not reported when this was written):
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +61,38 @@ the time of writing:
    * - Mode, corner
      - Worst setup
      - Worst hold
+   * - func, SS
+     - -278.0 ps (3,250 endpoints, TNS -216.5 ns;
+       ``u_ctx/gen_bank[1].u_bank/u_macro/wd_in[56]``)
+     - -22.1 ps
    * - func, TT
      - -69.8 ps (17 endpoints; ``u_ctx/gen_bank[1].u_bank/u_macro/wd_in[52]``)
      - -22.0 ps
    * - func, FF
      - +36.2 ps
      - -26.1 ps (187 endpoints; ``u_align/gen_slot[0].held[417]/SI``)
+   * - shift, SS
+     - -33.2 ps
+     - -22.1 ps
+   * - shift, TT
+     - +213.1 ps
+     - -22.0 ps
+
+The worst setup paths end at context-bank inputs, the kind of endpoint
+that global-route repair had left at -23.14 ps; the paths on the
+iteration-0 wires, which still hold shorts and detours, were not analysed
+further. These figures judge the layout as routed, not the design's timing
+once routed clean.
+
+Power and IR drop, from ``ir/VDD.log`` (the workload's activity, the
+locked macro powers)::
+
+   Total power      : 9.95e-02 W
+   Worstcase IR drop: 2.61e-02 V
+   Percentage drop  : 3.73 %
+
+against the specification's 2.5% per rail. VSS had not reported when this
+was written.
 
 Design review R12 at FF in func: the 2,506 hold checks at macro inputs all
 pass, the worst at +1.0 ps
@@ -76,3 +102,21 @@ report at TT lists 13,040 pins over their limit, none of them a macro
 clock pin, led by ``u_ctx/_26675_/B1`` at 1,281.9 ps; their cause (the
 router's shorts, or nets lengthened by the clock-gate split) was not
 analysed.
+Mutants: the run's mutant check passed (28 of 30 caught, 20 of 20 in
+control logic) with two survivors, listed as open in the README: bit 5 of
+the quantum limit 64 inverted in ``gen_lane[1].u_lane.grant_units``
+(``rtl/dts_pkg.sv`` line 93), and ``u_cpl.entry_ready_next[0]`` stuck at 0
+in ``write_entry_idle`` (``rtl/dts_cpl.sv`` line 352). No test for them was
+written yet.
+
+What was not checked
+--------------------
+
+The run was stopped before macros, routing, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, goals, levels,
+faults and record had printed their verdicts, and before the IR drop of
+VSS and the shift-mode timing at FF had reported. Their figures above come
+from the tools' own files in the run's folder, not from sign-off's
+verdicts. The project's own checks (``make own-checks``), which
+``make signoff`` runs after the sign-off command, did not run on this
+database, and neither did ``make views``.
