@@ -51,9 +51,29 @@ did not pass:
        that stock blocks break too and are not judged
    * - frozen, rebuilt
      - N/A: nothing is frozen and no view is listed as rebuilt
+   * - macros, corners, parasitics
+     - every item passed (corners and parasitics failed only on their
+       stale pending rows, since removed; one set of RC rules serves the
+       slow and the fast corner)
+   * - ir
+     - open, 0 of 2: ``drop/VDD: 3.7287 % (at most 2.5), 26.1 mV at
+       u_cpl/place7124 (265.95, 233.01)``; ``drop/VSS: 5.7144 % (at most
+       2.5), 40 mV at input883 (4.833, 139.86)``
+   * - lvs
+     - open, 6 of 7: ``3189 shorts: VDD to VSS to bank_blocked[2] to
+       beat[185], cpl_data[115] to net596, ...``; the kit has no LVS deck,
+       so sign-off traced metal and vias to the cells' pins
+   * - electrical
+     - open, 1 of 13: slew 28,617 pins over at SS (worst
+       ``u_ctx/_26675_/B1`` 1.298 ns, at most 0.32), capacitance 142 pins
+       over (worst ``u_sched/in_flight[74]/QN`` 68.04 fF, at most 46.08)
+   * - slack
+     - open, 27 of 36 items passed; the failing items are in the table
+       below
 
-Timing, from the run's own reports (``timing/MODE/CORNER/sta.tsv``; shift
-at FF had not reported when this was written):
+Timing, from the slack check and the run's own reports
+(``timing/MODE/CORNER/sta.tsv``); shift at FF gives the same hold as func
+at FF:
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +111,9 @@ locked macro powers)::
    Worstcase IR drop: 2.61e-02 V
    Percentage drop  : 3.73 %
 
-against the specification's 2.5% per rail. VSS had not reported when this
-was written.
+against the specification's 2.5% per rail; VSS drops 5.71% (40 mV) at
+an input buffer on the west edge, west of the first column of VSS source
+points in ``signoff/dts.toml``.
 
 Design review R12 at FF in func: the 2,506 hold checks at macro inputs all
 pass, the worst at +1.0 ps
@@ -109,14 +130,31 @@ the quantum limit 64 inverted in ``gen_lane[1].u_lane.grant_units``
 in ``write_entry_idle`` (``rtl/dts_cpl.sv`` line 352). No test for them was
 written yet.
 
+Own checks
+----------
+
+``make own-checks`` ran on the same final database beside the sign-off
+run:
+
+* scan shift: ``SCAN SHIFT PASS: 16 chains, 24127 flops`` (1,593 or
+  1,594 flops on each clk chain, 222 on ring_clk)
+* four-state reset simulation: ``FOUR STATE PASS: 10 control outputs known
+  from reset on``
+* SLVT share: ``SLVT SHARE PASS: 13.60% of 132586 logic instances, limit
+  28%``
+* utilization: ``UTILIZATION PASS: 46.35%`` at the floorplan and 49.80% on
+  the final database without fill
+* port clock arrival: ``PORT CLOCK SKEW FAIL: 1 domain and corner misses``;
+  at the slow corner clk has 98.4 ps of skew, and 172 of its 1,850 port
+  registers lie more than 30 ps from the mean (the worst -37.2 ps,
+  ``u_cpl/gen_entry[0].held[375]``); clk at the fast corner and ring_clk at
+  both pass
+
 What was not checked
 --------------------
 
-The run was stopped before macros, routing, lvs, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions, goals, levels,
-faults and record had printed their verdicts, and before the IR drop of
-VSS and the shift-mode timing at FF had reported. Their figures above come
-from the tools' own files in the run's folder, not from sign-off's
-verdicts. The project's own checks (``make own-checks``), which
-``make signoff`` runs after the sign-off command, did not run on this
-database, and neither did ``make views``.
+The run was stopped before routing, clocks, sdc, constrained, exceptions,
+goals, levels, faults and record had printed their verdicts (sdc,
+constrained and exceptions pass in the early run on the placed database),
+so ``runs/signoff.csv`` was not written. ``make views`` did not run on
+this database.

@@ -38,13 +38,13 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Outline about 1.6:1, wide side north, 46% at RTL freeze | die 374.60 x 236.52 um, core 369.20 x 231.12 um, 46.3% | `dts_r4`, RTL freeze ccee8df | met, outline fixed |
 | Pin sides and bit order, receive bus west to east | scripts/check_floorplan.py passes | CI, commit e01a434 | met |
 | Signals on M1 to M7 | flow settings, checked by scripts/check_floorplan.py; the routed database uses M2 to M7 | CI, commit e01a434; `dts_r7` detailed route, commit f383747 | met |
-| SLVT at most 28% of instances | 13.4% | `dts_r6` placement, commit 93f4d35 | met at placement |
-| Static IR drop 2.5% per rail, macro powers as locked | VDD 3.73% (26.1 mV) at 99.5 mW with the locked macro powers; VSS not reported | first full sign-off run on `dts_r7` (runs/signoff.rst), commit f383747 | open |
+| SLVT at most 28% of instances | 13.4% after placement; 13.6% of 132,586 logic instances on the final database | `dts_r6` placement, commit 93f4d35; scripts/slvt_share.py on `dts_r7` final, commit f383747 | met |
+| Static IR drop 2.5% per rail, macro powers as locked | VDD 3.73% (26.1 mV), VSS 5.71% (40 mV, on the west edge) at 99.5 mW with the workload's activity and the locked macro powers | first full sign-off run on `dts_r7` (runs/signoff.rst), commit f383747 | open |
 | Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
 | Grant loop at least 100 ps of slack for ECO 1 | +83.4 ps after placement; +111.4 ps in a placement trial at density 0.45 that is not in the flow | `dts_r7` placement, commit 93f4d35 settings; trial in runs/route.rst, commit 4aa1afa | open: three attempts missed it, the trial is not yet routed; the 256-message search itself limits it (runs/placement_freeze.rst) |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit f383747 | met; two mutants survive and have no test yet: bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units (rtl/dts_pkg.sv line 93), and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` (rtl/dts_cpl.sv line 352) |
-| Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a full sign-off run in both modes that was stopped before it finished: lock, size, structure, bench, design, coverage, equiv, gatesim, mutants, rtl, crossings, placement, grid, antenna and power passed, drc failed 29 of 32 rule items; the rest had not reported | `dts_r7` detailed route (runs/route.rst) and sign-off run (runs/signoff.rst), commit f383747 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
+| Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a full sign-off run in both modes, stopped before its last checks: lock, size, structure, bench, design, coverage, equiv, gatesim, mutants, rtl, crossings, placement, grid, macros, antenna, power, corners and parasitics passed; drc (29 of 32 rule items fail), lvs (3,189 shorts), ir, electrical (28,617 slew misses at SS) and slack failed; routing, clocks, sdc, constrained, exceptions, goals, levels, faults and record had not reported. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps at SS) | `dts_r7` detailed route (runs/route.rst) and sign-off run (runs/signoff.rst), commit f383747 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
 | ECO 1 and ECO 2 | not started | none | open |
 
 Cell counts are well above the plan's estimate of about 48,000 instances:
