@@ -219,7 +219,8 @@ the workload run or makes an estimate wrong.
        The effective quantum is the smaller of the class quantum and the limit
        of the message.
      - Passed: ``+test=errors`` (quantum registers of 0 and 100),
-       ``+test=classes`` (quanta against limits in both classes)
+       ``+test=classes`` (quanta against limits in both classes, and
+       quanta of 65 and 96 under limits of 0 and 65 to 127)
    * - S5
      - The first accepting cycle after a reset was given as one exact cycle.
        In silicon the synchronizer can take the rising reset one edge late,

@@ -28,3 +28,4 @@ dts_r7 detailed route (bound 0),detailed route,,,,0,"273,487 after iteration 0",
 dts_r7 final,final,-278.05,-217067.33,-26.08,,,20482,"flow's own timing on the extracted wires of the iteration-0 route; 131,656 cells, 49.8% without fill, 1,364,326 fill cells"
 dts_r7 sign-off (stopped),sign-off,-278.0,-216544,-26.1,,"drc: 29 of 32 rule items fail",,"func SS setup, func FF hold; func TT -69.8 ps; shift SS -33.2 ps; VDD IR 3.73% at 99.5 mW; stopped before lvs, clocks, electrical and the rest reported (runs/signoff.rst)"
 trial density 0.45 tree and global route,global route (trial),-9.78,-9.78,-31.64,0,,,"tree: 4,759 hold buffers, setup -6.19, hold -9.84; 3,193,739 um; split gate enable slew 1,126.8 ps (runs/route.rst)"
+dts_r7 sign-off (whole),sign-off,-278.0,-216544,-26.1,,"routing: 240,187; drc: 29 of 32 rule items fail",,"commit 5bd78b8; 2 h 22 min on 8 threads; func SS setup, func FF hold; VDD IR 3.73%, VSS 5.71% at 99.5 mW; 43 clock pins over 60 ps at TT; lvs 3,189 shorts; runs/signoff.csv written (runs/signoff.rst)"

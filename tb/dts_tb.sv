@@ -459,6 +459,7 @@ module dts_tb;
     int member;
     int identifier;
     int mixed_datatypes [4] = '{7, 3, 7, 4};
+    int oversized_limits [8] = '{65, 65, 96, 96, 127, 80, 0, 72};
 
     // last of two quick writes reaches the core
     u_ring.write(REGISTER_QUANTUM_0, 9);
@@ -525,6 +526,14 @@ module dts_tb;
       wait_idle(20000);
     end
     note("quanta of 40 and 65 units seen in both classes");
+
+    // Pair quanta of 65 and 96 with limits of 0 and 65 to 127, each of which means 64 units.
+    // Eight messages of 96 units at once spread these grants over the lanes.
+    set_quanta(65, 96);
+    foreach (oversized_limits[i])
+      start_message(56 + i, 1, i[0], oversized_limits[i], 6, 64'h0b00_0000 + i * 64'h10_0000);
+    wait_idle(20000);
+    note("quanta of 65 and 96 units under limits of 0 and 65 to 127 seen as 64 units");
 
     // round robin within each class over all 256 message ids
     set_quanta(8, 8);
