@@ -143,8 +143,9 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
-macros, M7 straps every 21.6 um and an M8 and M9 mesh at the same pitch. The
-M9 straps are the block's supply pins. The macros' M4 rails join the M5
+macros, M7 straps every 21.6 um and an M8 and M9 mesh at half that pitch,
+10.8 um, since those two layers carry no signal. The M9 straps are the
+block's supply pins. The macros' M4 rails join the M5
 straps through a macro grid. The M6 to M7 and M8 to M9 vias use a cut pitch
 of 0.078 um and 0.114 um, because pdngen's default arrays break the via
 spacing rules there. The stage ends with ``check_power_grid`` on both nets.
@@ -171,8 +172,12 @@ of ``scan_en``.
 Placement
 ---------
 
-Global placement is timing driven, with one timing iteration at 64%
-overflow in place of the default two, to shorten CI. The placement stage
+Global placement is timing and routability driven at a target density of
+0.45, with one timing iteration at 64% overflow in place of the default
+two, to shorten CI. At 0.60 the tree's clock and hold buffers raised the
+scheduler's cells north of the context banks to 93% of the area in places,
+and the detailed router's violations followed that density
+(``runs/route.rst``). The placement stage
 repairs slew,
 capacitance and fanout, legalizes, repairs setup with both corners loaded
 and legalizes again. It reports setup at the slow corner, the grant loop and
@@ -184,7 +189,9 @@ Clock tree
 ``flow/cts.tcl`` builds the trees on the placed database:
 
 * Clock gates whose registers stand on both sides of a macro column are
-  cloned, one gate for each side (``flow/gate_split.tcl``), and legalized.
+  cloned, one gate for each side (``flow/gate_split.tcl``). The enable
+  nets that now reach the clones are repaired for slew, and the clones are
+  legalized.
 * The sixteen macro clock pins are taken off ``clk`` before the tree, so
   that the tree builder does not give them a tree of their own.
 * ``clock_tree_synthesis`` builds ``clk`` and ``ring_clk`` from
@@ -208,8 +215,9 @@ Global route
 keeps back 20% of the tracks of M2 to M4 for pin access and none of M5 to
 M7, the only layers free over the macros (``runs/route.rst``), and stops if
 any overflow is left. It reports timing and clock skew on the global
-routes, repairs setup in two rounds, each closed by an incremental global
-route of the changed nets, checks antennas and saves ``5_1_grt.odb``.
+routes, repairs setup in two rounds and then hold with a margin of 5 ps,
+each step closed by an incremental global route of the changed nets,
+checks antennas and saves ``5_1_grt.odb``.
 ``make groute`` also draws the congestion map with
 ``scripts/congestion_image.py``.
 

@@ -18,6 +18,13 @@ foreach inst [$block getInsts] {
 # The clones stand at the centre of their registers and are legalized here.
 source flow/gate_split.tcl
 split_clock_gates $block ICG*
+
+# Repair the nets that the split lengthened
+# A gate's enable net now reaches each of its clones, on both sides of a
+# macro column, and the stages after this one found its slew at 1,025.6 ps
+# (run dts_r7) and 1,126.8 ps (trial at density 0.45) against 320 ps.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 global_connect
 

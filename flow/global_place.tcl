@@ -12,11 +12,18 @@ buffer_ports
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
-# Place cells with timing
+# Place cells with timing and routability
 # One timing iteration, at 64% overflow, in place of the default two. Each
 # iteration repairs and rebuffers every net, and the second added over two
 # minutes to a stage of about twenty.
-global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow {64}
+# The detailed route of run dts_r7 (placed at a density of 0.60 without the
+# routability mode) left violations that follow local cell density, steeply
+# above 60%: 121 tiles of 10 um stood above 60% cell area on its global
+# routes, led by the scheduler at 93%. Placed at 0.45 with the routability
+# mode, the same netlist through the same tree and global route had 17 such
+# tiles, led by one at 90% (runs/route.rst).
+global_placement -timing_driven -routability_driven -density $place_density \
+  -timing_driven_net_reweight_overflow {64}
 
 # Release the receive bus flops
 # They were fixed in their column only to keep the placer from moving them.

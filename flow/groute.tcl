@@ -64,14 +64,19 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   report_tns
 }
 
-# Hold is not repaired on the global routes
+# Repair hold on the global routes
 # On the first full global route (run dts_r6) hold repair found 8,199
-# endpoints and was still at -180.6 ps after 7,000 iterations in 3 hours 20
-# minutes; -max_iterations did not stop it. The worst misses sit behind
-# clock gates whose registers lie on both sides of a context-bank column, so
-# that a gated subtree net crosses the macros (runs/route.rst). Repair
-# did not reach them with buffers; the cause belongs to the tree and the
-# placement.
+# endpoints behind clock gates whose registers lay on both sides of a
+# context-bank column, and had not converged after 3 hours 20 minutes. With
+# the gates split at the columns and the placement at a density of 0.45, a
+# trial on the same netlist found 714 endpoints within the 5 ps margin and
+# reached +0.24 ps with 899 buffers in about two minutes, setup unchanged
+# (runs/route.rst).
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $build_dir/logs/5_1_congestion_hold.rpt
 
 # Check antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so the

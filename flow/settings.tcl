@@ -50,4 +50,4 @@ set scan_chains 16
 set ring_chain 15
 
 # Placement
-set place_density 0.60
+set place_density 0.45

@@ -97,31 +97,101 @@ reason = "the counter snapshot is held stable while its request is high, and the
 
 # Power
 # Until the chip's bump map is known, the feed points stand for a bump array:
-# one point of a rail on every other M9 strap of that rail and every 47 um
-# along it, so that the two rails alternate every 21.6 um across the block.
-# The points lie on the straps of the current grid and must follow it.
+# each rail has a bump every 43.2 um across and every 47 um up the block,
+# the two rails 18.4 um apart. A bump feeds the M9 strap of its rail under
+# it at three points 6 um apart, along its 16 um pad. The points below are
+# generated from the power database by scripts/bump_sources.py and must
+# follow the grid.
 [power]
 workload = "test=workload"
 from_ns = "payload_rate_pct_start_ns"
 to_ns = "payload_rate_pct_end_ns"
 sources.VDD = [
-  ["M9", 9.90, 24.0], ["M9", 9.90, 71.0], ["M9", 9.90, 118.0], ["M9", 9.90, 165.0], ["M9", 9.90, 212.0],
-  ["M9", 53.10, 24.0], ["M9", 53.10, 71.0], ["M9", 53.10, 118.0], ["M9", 53.10, 165.0], ["M9", 53.10, 212.0],
-  ["M9", 96.30, 24.0], ["M9", 96.30, 71.0], ["M9", 96.30, 118.0], ["M9", 96.30, 165.0], ["M9", 96.30, 212.0],
-  ["M9", 139.50, 24.0], ["M9", 139.50, 71.0], ["M9", 139.50, 118.0], ["M9", 139.50, 165.0], ["M9", 139.50, 212.0],
-  ["M9", 182.70, 24.0], ["M9", 182.70, 71.0], ["M9", 182.70, 118.0], ["M9", 182.70, 165.0], ["M9", 182.70, 212.0],
-  ["M9", 225.90, 24.0], ["M9", 225.90, 71.0], ["M9", 225.90, 118.0], ["M9", 225.90, 165.0], ["M9", 225.90, 212.0],
-  ["M9", 269.10, 24.0], ["M9", 269.10, 71.0], ["M9", 269.10, 118.0], ["M9", 269.10, 165.0], ["M9", 269.10, 212.0],
-  ["M9", 312.30, 24.0], ["M9", 312.30, 71.0], ["M9", 312.30, 118.0], ["M9", 312.30, 165.0], ["M9", 312.30, 212.0],
-  ["M9", 355.50, 24.0], ["M9", 355.50, 71.0], ["M9", 355.50, 118.0], ["M9", 355.50, 165.0], ["M9", 355.50, 212.0],
+  ["M9", 9.90, 18.0], ["M9", 9.90, 24.0], ["M9", 9.90, 30.0],
+  ["M9", 9.90, 65.0], ["M9", 9.90, 71.0], ["M9", 9.90, 77.0],
+  ["M9", 9.90, 112.0], ["M9", 9.90, 118.0], ["M9", 9.90, 124.0],
+  ["M9", 9.90, 159.0], ["M9", 9.90, 165.0], ["M9", 9.90, 171.0],
+  ["M9", 9.90, 206.0], ["M9", 9.90, 212.0], ["M9", 9.90, 218.0],
+  ["M9", 53.10, 18.0], ["M9", 53.10, 24.0], ["M9", 53.10, 30.0],
+  ["M9", 53.10, 65.0], ["M9", 53.10, 71.0], ["M9", 53.10, 77.0],
+  ["M9", 53.10, 112.0], ["M9", 53.10, 118.0], ["M9", 53.10, 124.0],
+  ["M9", 53.10, 159.0], ["M9", 53.10, 165.0], ["M9", 53.10, 171.0],
+  ["M9", 53.10, 206.0], ["M9", 53.10, 212.0], ["M9", 53.10, 218.0],
+  ["M9", 96.30, 18.0], ["M9", 96.30, 24.0], ["M9", 96.30, 30.0],
+  ["M9", 96.30, 65.0], ["M9", 96.30, 71.0], ["M9", 96.30, 77.0],
+  ["M9", 96.30, 112.0], ["M9", 96.30, 118.0], ["M9", 96.30, 124.0],
+  ["M9", 96.30, 159.0], ["M9", 96.30, 165.0], ["M9", 96.30, 171.0],
+  ["M9", 96.30, 206.0], ["M9", 96.30, 212.0], ["M9", 96.30, 218.0],
+  ["M9", 139.50, 18.0], ["M9", 139.50, 24.0], ["M9", 139.50, 30.0],
+  ["M9", 139.50, 65.0], ["M9", 139.50, 71.0], ["M9", 139.50, 77.0],
+  ["M9", 139.50, 112.0], ["M9", 139.50, 118.0], ["M9", 139.50, 124.0],
+  ["M9", 139.50, 159.0], ["M9", 139.50, 165.0], ["M9", 139.50, 171.0],
+  ["M9", 139.50, 206.0], ["M9", 139.50, 212.0], ["M9", 139.50, 218.0],
+  ["M9", 182.70, 18.0], ["M9", 182.70, 24.0], ["M9", 182.70, 30.0],
+  ["M9", 182.70, 65.0], ["M9", 182.70, 71.0], ["M9", 182.70, 77.0],
+  ["M9", 182.70, 112.0], ["M9", 182.70, 118.0], ["M9", 182.70, 124.0],
+  ["M9", 182.70, 159.0], ["M9", 182.70, 165.0], ["M9", 182.70, 171.0],
+  ["M9", 182.70, 206.0], ["M9", 182.70, 212.0], ["M9", 182.70, 218.0],
+  ["M9", 225.90, 18.0], ["M9", 225.90, 24.0], ["M9", 225.90, 30.0],
+  ["M9", 225.90, 65.0], ["M9", 225.90, 71.0], ["M9", 225.90, 77.0],
+  ["M9", 225.90, 112.0], ["M9", 225.90, 118.0], ["M9", 225.90, 124.0],
+  ["M9", 225.90, 159.0], ["M9", 225.90, 165.0], ["M9", 225.90, 171.0],
+  ["M9", 225.90, 206.0], ["M9", 225.90, 212.0], ["M9", 225.90, 218.0],
+  ["M9", 269.10, 18.0], ["M9", 269.10, 24.0], ["M9", 269.10, 30.0],
+  ["M9", 269.10, 65.0], ["M9", 269.10, 71.0], ["M9", 269.10, 77.0],
+  ["M9", 269.10, 112.0], ["M9", 269.10, 118.0], ["M9", 269.10, 124.0],
+  ["M9", 269.10, 159.0], ["M9", 269.10, 165.0], ["M9", 269.10, 171.0],
+  ["M9", 269.10, 206.0], ["M9", 269.10, 212.0], ["M9", 269.10, 218.0],
+  ["M9", 312.30, 18.0], ["M9", 312.30, 24.0], ["M9", 312.30, 30.0],
+  ["M9", 312.30, 65.0], ["M9", 312.30, 71.0], ["M9", 312.30, 77.0],
+  ["M9", 312.30, 112.0], ["M9", 312.30, 118.0], ["M9", 312.30, 124.0],
+  ["M9", 312.30, 159.0], ["M9", 312.30, 165.0], ["M9", 312.30, 171.0],
+  ["M9", 312.30, 206.0], ["M9", 312.30, 212.0], ["M9", 312.30, 218.0],
+  ["M9", 355.50, 18.0], ["M9", 355.50, 24.0], ["M9", 355.50, 30.0],
+  ["M9", 355.50, 65.0], ["M9", 355.50, 71.0], ["M9", 355.50, 77.0],
+  ["M9", 355.50, 112.0], ["M9", 355.50, 118.0], ["M9", 355.50, 124.0],
+  ["M9", 355.50, 159.0], ["M9", 355.50, 165.0], ["M9", 355.50, 171.0],
+  ["M9", 355.50, 206.0], ["M9", 355.50, 212.0], ["M9", 355.50, 218.0],
 ]
 sources.VSS = [
-  ["M9", 28.30, 24.0], ["M9", 28.30, 71.0], ["M9", 28.30, 118.0], ["M9", 28.30, 165.0], ["M9", 28.30, 212.0],
-  ["M9", 71.50, 24.0], ["M9", 71.50, 71.0], ["M9", 71.50, 118.0], ["M9", 71.50, 165.0], ["M9", 71.50, 212.0],
-  ["M9", 114.70, 24.0], ["M9", 114.70, 71.0], ["M9", 114.70, 118.0], ["M9", 114.70, 165.0], ["M9", 114.70, 212.0],
-  ["M9", 157.90, 24.0], ["M9", 157.90, 71.0], ["M9", 157.90, 118.0], ["M9", 157.90, 165.0], ["M9", 157.90, 212.0],
-  ["M9", 201.10, 24.0], ["M9", 201.10, 71.0], ["M9", 201.10, 118.0], ["M9", 201.10, 165.0], ["M9", 201.10, 212.0],
-  ["M9", 244.30, 24.0], ["M9", 244.30, 71.0], ["M9", 244.30, 118.0], ["M9", 244.30, 165.0], ["M9", 244.30, 212.0],
-  ["M9", 287.50, 24.0], ["M9", 287.50, 71.0], ["M9", 287.50, 118.0], ["M9", 287.50, 165.0], ["M9", 287.50, 212.0],
-  ["M9", 330.70, 24.0], ["M9", 330.70, 71.0], ["M9", 330.70, 118.0], ["M9", 330.70, 165.0], ["M9", 330.70, 212.0],
+  ["M9", 28.30, 18.0], ["M9", 28.30, 24.0], ["M9", 28.30, 30.0],
+  ["M9", 28.30, 65.0], ["M9", 28.30, 71.0], ["M9", 28.30, 77.0],
+  ["M9", 28.30, 112.0], ["M9", 28.30, 118.0], ["M9", 28.30, 124.0],
+  ["M9", 28.30, 159.0], ["M9", 28.30, 165.0], ["M9", 28.30, 171.0],
+  ["M9", 28.30, 206.0], ["M9", 28.30, 212.0], ["M9", 28.30, 218.0],
+  ["M9", 71.50, 18.0], ["M9", 71.50, 24.0], ["M9", 71.50, 30.0],
+  ["M9", 71.50, 65.0], ["M9", 71.50, 71.0], ["M9", 71.50, 77.0],
+  ["M9", 71.50, 112.0], ["M9", 71.50, 118.0], ["M9", 71.50, 124.0],
+  ["M9", 71.50, 159.0], ["M9", 71.50, 165.0], ["M9", 71.50, 171.0],
+  ["M9", 71.50, 206.0], ["M9", 71.50, 212.0], ["M9", 71.50, 218.0],
+  ["M9", 114.70, 18.0], ["M9", 114.70, 24.0], ["M9", 114.70, 30.0],
+  ["M9", 114.70, 65.0], ["M9", 114.70, 71.0], ["M9", 114.70, 77.0],
+  ["M9", 114.70, 112.0], ["M9", 114.70, 118.0], ["M9", 114.70, 124.0],
+  ["M9", 114.70, 159.0], ["M9", 114.70, 165.0], ["M9", 114.70, 171.0],
+  ["M9", 114.70, 206.0], ["M9", 114.70, 212.0], ["M9", 114.70, 218.0],
+  ["M9", 157.90, 18.0], ["M9", 157.90, 24.0], ["M9", 157.90, 30.0],
+  ["M9", 157.90, 65.0], ["M9", 157.90, 71.0], ["M9", 157.90, 77.0],
+  ["M9", 157.90, 112.0], ["M9", 157.90, 118.0], ["M9", 157.90, 124.0],
+  ["M9", 157.90, 159.0], ["M9", 157.90, 165.0], ["M9", 157.90, 171.0],
+  ["M9", 157.90, 206.0], ["M9", 157.90, 212.0], ["M9", 157.90, 218.0],
+  ["M9", 201.10, 18.0], ["M9", 201.10, 24.0], ["M9", 201.10, 30.0],
+  ["M9", 201.10, 65.0], ["M9", 201.10, 71.0], ["M9", 201.10, 77.0],
+  ["M9", 201.10, 112.0], ["M9", 201.10, 118.0], ["M9", 201.10, 124.0],
+  ["M9", 201.10, 159.0], ["M9", 201.10, 165.0], ["M9", 201.10, 171.0],
+  ["M9", 201.10, 206.0], ["M9", 201.10, 212.0], ["M9", 201.10, 218.0],
+  ["M9", 244.30, 18.0], ["M9", 244.30, 24.0], ["M9", 244.30, 30.0],
+  ["M9", 244.30, 65.0], ["M9", 244.30, 71.0], ["M9", 244.30, 77.0],
+  ["M9", 244.30, 112.0], ["M9", 244.30, 118.0], ["M9", 244.30, 124.0],
+  ["M9", 244.30, 159.0], ["M9", 244.30, 165.0], ["M9", 244.30, 171.0],
+  ["M9", 244.30, 206.0], ["M9", 244.30, 212.0], ["M9", 244.30, 218.0],
+  ["M9", 287.50, 18.0], ["M9", 287.50, 24.0], ["M9", 287.50, 30.0],
+  ["M9", 287.50, 65.0], ["M9", 287.50, 71.0], ["M9", 287.50, 77.0],
+  ["M9", 287.50, 112.0], ["M9", 287.50, 118.0], ["M9", 287.50, 124.0],
+  ["M9", 287.50, 159.0], ["M9", 287.50, 165.0], ["M9", 287.50, 171.0],
+  ["M9", 287.50, 206.0], ["M9", 287.50, 212.0], ["M9", 287.50, 218.0],
+  ["M9", 330.70, 18.0], ["M9", 330.70, 24.0], ["M9", 330.70, 30.0],
+  ["M9", 330.70, 65.0], ["M9", 330.70, 71.0], ["M9", 330.70, 77.0],
+  ["M9", 330.70, 112.0], ["M9", 330.70, 118.0], ["M9", 330.70, 124.0],
+  ["M9", 330.70, 159.0], ["M9", 330.70, 165.0], ["M9", 330.70, 171.0],
+  ["M9", 330.70, 206.0], ["M9", 330.70, 212.0], ["M9", 330.70, 218.0],
 ]
