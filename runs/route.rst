@@ -502,3 +502,94 @@ buffers go: a lower target density (the trial at 0.45 above also halved
 the hold buffers) and padding in the scheduler and context regions, judged
 by this map after iteration 0 rather than by the global-route grid, which
 did not see the difference.
+
+Run dts_r8: spread placement, repairs on the global routes
+----------------------------------------------------------
+
+Run ``dts_r8`` takes the synthesis of run ``dts_r7`` (RTL be3c6a4) through
+every stage again with the fixes that the detailed route and the whole
+sign-off run of ``dts_r7`` called for:
+
+* global placement at a density of 0.45 with the routability mode
+  (``flow/settings.tcl``, ``flow/global_place.tcl``), after the trial above;
+* design repair of the enable nets after the clock-gate split
+  (``flow/cts.tcl``);
+* hold repair on the global routes with a margin of 5 ps
+  (``flow/groute.tcl``);
+* an M8 and M9 mesh at a pitch of 10.8 um in place of 21.6 um
+  (``flow/power.tcl``), and feed points that stand for bump pads rather than
+  single points (``scripts/bump_sources.py``, ``signoff/dts.toml``).
+
+Hold repair on the global routes was first tried on the trial database
+(``build/exp_d45``), with the committed stages otherwise::
+
+   worst slack min -31.64
+   hold violators fast: 309
+   [INFO RSZ-0046] Found 714 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 899 hold buffers.
+   hold repair took 129 s
+   worst slack min 0.24
+   worst slack max -9.78
+
+The placement stage ends at +5.26 ps of setup with ideal clocks, 47.8%
+utilization, and the grant loop at +111.41 ps
+(``u_sched/in_flight[17]`` to ``u_sched/in_flight[21]``), above the 100 ps
+kept for ECO 1. The tree stage split 100 gates with 154 clones; design
+repair then found 25 slew misses on their enable nets and mended them with
+59 buffers and 7 resized cells. Hold repair in the tree stage placed 4,757
+buffers, and the stage ends at -6.19 ps setup and -9.90 ps hold, with clk
+at 88.0 ps late and 53.6 ps early skew and a worst clock pin slew of 162.0
+ps.
+
+A first global-route stage also repaired slew and capacitance on the global
+routes, with margins of 20%, ahead of the setup rounds, since the sign-off
+run of ``dts_r7`` had found 28,617 slew misses. It did not serve: it took
+about 80 minutes, found 3,598 slew misses and inserted 5,319 buffers in
+2,936 nets, yet left ``u_ctx/_26142_/B`` at 1,227.6 ps, and the rerouted
+nets took setup from -444.8 ps to -644.8 ps. The first setup round reached
+-40.9 ps, and its incremental global route then stopped with congestion
+(``GRT-0116``). That step was taken out of ``flow/groute.tcl``, and the
+stage was run again from the same tree database.
+
+The second global-route stage (setup rounds and hold repair only) routed
+without overflow at 38.97% usage and 3,192,217 um before repair, and
+ended close to timing::
+
+   After repair round 1:
+   worst slack max -286.31
+   After repair round 2:
+   worst slack max 0.26
+   worst slack min -55.54
+   [INFO RSZ-0046] Found 720 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 341 hold buffers.
+   worst slack max -1.78
+   worst slack min -3.26
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dts_r7`` (density 0.60)
+     - ``dts_r8`` (density 0.45, routability-driven)
+   * - hold buffers of the tree stage
+     - 10,623
+     - 4,757
+   * - setup / hold on the global routes, at the end of the stage
+     - -23.14 / -26.40 ps (hold not repaired)
+     - -1.78 / -3.26 ps
+   * - tiles of 10 um above 60% / 70% / 80% cell area on the global
+       routes (``scripts/cell_density.py``)
+     - 121 / 24 / 9, the densest 93.0%
+     - 17 / 5 / 1, the densest 90.2%
+   * - worst slew (flow's estimate)
+     - ``u_ctx/gen_queue[2].gen_entry[1].u_gate/u_cell/ENA`` 1,025.6 ps
+     - ``gen_lane[3].u_lane/current_pattern[85]/SI`` 942.3 ps
+
+The congestion map is ``runs/congestion_r8.png``. The densest tiles are
+still the scheduler's, with the clock buffers of its 256 message gates
+(``clkbuf_*_u_sched*``) taking 10 to 17% of their area; the next placement
+may pad those. The worst slew is now on a scan input, a chain net that
+spans a long distance; slew and capacitance on the routed wires are to be
+repaired on the routed database rather than on the global routes. The
+detailed route of this database was started on twelve threads at the end
+of the stage.

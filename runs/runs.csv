@@ -29,3 +29,7 @@ dts_r7 final,final,-278.05,-217067.33,-26.08,,,20482,"flow's own timing on the e
 dts_r7 sign-off (stopped),sign-off,-278.0,-216544,-26.1,,"drc: 29 of 32 rule items fail",,"func SS setup, func FF hold; func TT -69.8 ps; shift SS -33.2 ps; VDD IR 3.73% at 99.5 mW; stopped before lvs, clocks, electrical and the rest reported (runs/signoff.rst)"
 trial density 0.45 tree and global route,global route (trial),-9.78,-9.78,-31.64,0,,,"tree: 4,759 hold buffers, setup -6.19, hold -9.84; 3,193,739 um; split gate enable slew 1,126.8 ps (runs/route.rst)"
 dts_r7 sign-off (whole),sign-off,-278.0,-216544,-26.1,,"routing: 240,187; drc: 29 of 32 rule items fail",,"commit 5bd78b8; 2 h 22 min on 8 threads; func SS setup, func FF hold; VDD IR 3.73%, VSS 5.71% at 99.5 mW; 43 clock pins over 60 ps at TT; lvs 3,189 shorts; runs/signoff.csv written (runs/signoff.rst)"
+dts_r8 placement,placement,5.26,0,-7.50,,,18781,"density 0.45, routability-driven; 47.8%; grant loop +111.41 ps (runs/route.rst)"
+dts_r8 clock tree,clock tree,-6.19,,-9.90,,,,"100 gates split (154 clones), 59 enable buffers; 4,757 hold buffers; clk skew 88.0 / 53.6 ps, worst clock pin slew 162.0 ps"
+dts_r8 global route (first),global route,-40.9,,,"congestion (GRT-0116)",,,"with slew repair on the global routes: 5,319 buffers, setup -444.8 to -644.8 ps; stopped after setup round 1 (runs/route.rst)"
+dts_r8 global route,global route,-1.78,-1.78,-3.26,0,,,"setup rounds then hold repair (341 buffers); 3,192,217 um before repair; 17 tiles above 60% cell area (runs/route.rst)"

@@ -29,7 +29,9 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 |---|---|---|---|
 | Core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS +1.78 ps, TNS 0 after placement | `dts_r6` placement, commit 93f4d35 (RTL be3c6a4) | placement target (-62 ps) met |
 | Same, after the clock tree | WNS -16.2 ps; clk skew 71.6 ps at SS, 41.8 ps at FF, with the clock gates split at macro columns | `dts_r7` clock tree (runs/cts.rst), commit d684a37 | open |
+| Same, after the clock tree, spread placement | WNS -6.19 ps, hold -9.90 ps after the tree's repair (4,757 hold buffers); clk skew 88.0 ps late, 53.6 ps early | `dts_r8` clock tree (runs/route.rst), commit 210df4c | open |
 | Same, on global routes | WNS -593.0 ps before repair; -23.14 ps (one endpoint) after two rounds of setup repair, each closed by an incremental route | `dts_r7` global route (runs/route.rst), commit 048b515 | open |
+| Same, on global routes, spread placement | WNS -1.78 ps (one endpoint) after two setup rounds; hold -3.26 ps after hold repair (341 buffers); no overflow | `dts_r8` global route (runs/route.rst), commit 210df4c | open: detailed route of `dts_r8` not finished |
 | Same, sign-off on the final layout | setup -278.0 ps at func SS (3,250 endpoints), -69.8 ps at func TT, -33.2 ps at shift SS, on wires that still hold the detailed router's shorts | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | open |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
@@ -39,10 +41,10 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Pin sides and bit order, receive bus west to east | scripts/check_floorplan.py passes | CI, commit e01a434 | met |
 | Signals on M1 to M7 | flow settings, checked by scripts/check_floorplan.py; the routed database uses M2 to M7 | CI, commit e01a434; `dts_r7` detailed route, commit f383747 | met |
 | SLVT at most 28% of instances | 13.4% after placement; 13.6% of 132,586 logic instances on the final database | `dts_r6` placement, commit 93f4d35; scripts/slvt_share.py on `dts_r7` final, commit f383747 | met |
-| Static IR drop 2.5% per rail, macro powers as locked | VDD 3.73% (26.1 mV), VSS 5.71% (40 mV, on the west edge) at 99.5 mW with the workload's activity and the locked macro powers | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | open |
+| Static IR drop 2.5% per rail, macro powers as locked | VDD 3.73% (26.1 mV), VSS 5.71% (40 mV, on the west edge) at 99.5 mW with the workload's activity and the locked macro powers | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | open: the M8 and M9 mesh at half the pitch and the bump-pad feed points of commit 210df4c are not yet measured |
 | Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
-| Grant loop at least 100 ps of slack for ECO 1 | +83.4 ps after placement; +111.4 ps in a placement trial at density 0.45 that is not in the flow | `dts_r7` placement, commit 93f4d35 settings; trial in runs/route.rst, commit 4aa1afa | open: three attempts missed it, the trial is not yet routed; the 256-message search itself limits it (runs/placement_freeze.rst) |
+| Grant loop at least 100 ps of slack for ECO 1 | +111.41 ps after placement at density 0.45 with the routability mode (+83.4 ps at 0.60 in `dts_r7`) | `dts_r8` placement (runs/route.rst), commit 210df4c | met after placement |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
 | ECO 1 and ECO 2 | not started | none | open |
