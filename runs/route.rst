@@ -590,6 +590,25 @@ still the scheduler's, with the clock buffers of its 256 message gates
 (``clkbuf_*_u_sched*``) taking 10 to 17% of their area; the next placement
 may pad those. The worst slew is now on a scan input, a chain net that
 spans a long distance; slew and capacitance on the routed wires are to be
-repaired on the routed database rather than on the global routes. The
-detailed route of this database was started on twelve threads at the end
-of the stage.
+repaired on the routed database rather than on the global routes.
+
+The detailed route of this database (``flow/route.tcl``, iteration 0 only,
+twelve threads) was started at the end of the stage and had not finished
+when this record was written. Its progress lines, against those of
+``dts_r7``, show that the spread placement lowers the violations of
+iteration 0 far less than the density map promised::
+
+   Completing 20% with 61168 violations.
+   elapsed time = 00:05:27, memory = 35299.78 (MB).
+   Completing 50% with 112509 violations.
+   elapsed time = 00:19:28, memory = 39111.36 (MB).
+   Completing 80% with 178821 violations.
+   elapsed time = 00:46:19, memory = 46664.50 (MB).
+
+Run ``dts_r7`` ended iteration 0 with 273,487 violations after 1 hour 41
+minutes. So local cell density is only part of the cause. Still to be
+examined are the global-route reserve (20% on M2 to M4 and none on M5 to
+M7, against the platform's 50% on every layer), which lets the global
+routes fill M4 and M5 to a level that the detailed router cannot realize
+(``M4.S.1`` and ``M5.S.1`` lead the drc check of ``dts_r7``), and the pin
+access of the densest scheduler cells.
