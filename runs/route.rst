@@ -608,7 +608,7 @@ iteration 0 far less than the density map promised::
 Run ``dts_r7`` ended iteration 0 with 273,487 violations after 1 hour 41
 minutes. So local cell density is only part of the cause. Still to be
 examined are the global-route reserve (20% on M2 to M4 and none on M5 to
-M7, against the platform's 50% on every layer), which lets the global
+M7, against the platform's 25% on every layer), which lets the global
 routes fill M4 and M5 to a level that the detailed router cannot realize
 (``M4.S.1`` and ``M5.S.1`` lead the drc check of ``dts_r7``), and the pin
 access of the densest scheduler cells.
