@@ -105,3 +105,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_payload_rate_pct"
 min = 95.0
+
+# Outline fixed at RTL freeze: die 374.60 x 236.52 um
+[[goal]]
+figure = "die_area_um2"
+min = 88599.0
+max = 88601.0
