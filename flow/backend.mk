@@ -17,6 +17,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sum
 	$(BACKEND_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 	-SKEW_DATABASE=$@ SKEW_OUT=$(BUILD)/logs/4_cts_port_skew DTS_BUILD=$(BUILD) \
 		openroad -no_init -no_splash -exit -threads 4 scripts/port_clock_skew.tcl 2>&1 | tee $(BUILD)/logs/4_cts_port_skew.log
+	openroad -no_init -no_splash -exit -python scripts/cell_density.py --ceiling=0.75 $@ 2>&1 | tee $(BUILD)/logs/4_cts_density.log
 
 # Global routing and repair on the global routes
 groute: $(BUILD)/5_1_grt.odb
@@ -26,10 +27,12 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt.sum
 	QT_QPA_PLATFORM=offscreen $(BACKEND_STAGE) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 	openroad -no_init -no_splash -exit -python scripts/congestion_image.py $@ $(BUILD)/congestion.png \
 		2>&1 | tee $(BUILD)/logs/5_1_congestion_image.log; test $${PIPESTATUS[0]} -eq 0
+	openroad -no_init -no_splash -exit -python scripts/cell_density.py --ceiling=0.75 $@ 2>&1 | tee $(BUILD)/logs/5_1_density.log
 
 # Detailed routing
-# The router runs on twelve threads, pinned like the other stages.
-ROUTE_CORES := 12
+# The router runs on ten threads, pinned like the other stages. Twelve
+# (run dts_r7) peaked at 47.8 GB in its first iteration.
+ROUTE_CORES := 10
 ROUTE_STAGE = DTS_BUILD=$(BUILD) NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
 route: $(BUILD)/5_route.odb
 

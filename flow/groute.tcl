@@ -12,15 +12,16 @@ set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
 
 # Set the routing layers
-# Signals take M2 to M7 and the clock trees M4 to M7. M1 holds only the
-# cells' own pins, and M8 and M9 carry power only.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+# Signals and clocks take M2 to M7. M1 holds only the cells' own pins, and
+# M8 and M9 carry power only. Clocks held to M4 and above (run dts_r7) put a
+# via stack on every clock pin, and clock nets then carried most of the
+# detailed router's non-rectangular shapes and 60% of its metal spacing
+# violations (runs/route.rst).
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
 # Reserve capacity on each layer
-# Over the macros only M5 to M7 are free, and the data of the context banks
-# 2 and 3, whose pins face the west channel, cross them eastward on M6 with
-# the receive bus. At the platform's 0.25 on every layer the first global
-# route overflowed by 47,634 there, so M5 to M7 keep no reserve. The region
+# Over the macros only M5 to M7 are free, so their reserve stays below the
+# platform's 0.25, at which an early floorplan overflowed there. The region
 # form of the adjustment is not used, because over the macros it raised M6
 # to more than twice its real capacity.
 foreach {layer share} $route_reserve {

@@ -55,4 +55,5 @@ proc open_stage {name} {
   read_libraries
   read_db $build_dir/$name.odb
   read_constraints
+  set_placement_padding -global -left $::cell_padding -right $::cell_padding
 }

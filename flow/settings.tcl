@@ -28,9 +28,12 @@ set min_signal_layer M2
 set max_signal_layer M7
 
 # Global-route reserve, the share of each layer's tracks kept back
-# M5 to M7 keep none, since only they cross the macros (runs/route.rst). A
-# trial may give other figures in DTS_ROUTE_RESERVE, as layer and share pairs.
-set route_reserve {M2 0.2 M3 0.2 M4 0.2 M5 0.0 M6 0.0 M7 0.0}
+# The global router already counts straps, via stacks and macro obstructions
+# as blockages. The reserve covers what it does not see: the access to the
+# cells' M1 pins, which lands on M2 and M3, and the detailed router's
+# end-of-line and via-landing losses (doc/flow.rst, Global routing). A trial
+# may give other figures in DTS_ROUTE_RESERVE, as layer and share pairs.
+set route_reserve {M2 0.35 M3 0.30 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 if {[info exists ::env(DTS_ROUTE_RESERVE)]} {
   set route_reserve $::env(DTS_ROUTE_RESERVE)
 }
@@ -51,3 +54,9 @@ set ring_chain 15
 
 # Placement
 set place_density 0.45
+
+# Legalization keeps one site free on each side of every cell, so that no 10
+# um tile fills beyond about 75% of its area after the tree and the repairs
+# (doc/flow.rst, Local density). The clock tree and global-route stages
+# measure that ceiling (flow/backend.mk).
+set cell_padding 1

@@ -6,7 +6,9 @@
 # there. Clock and repair buffers at the top level are counted under their
 # own name.
 #
-#   openroad -no_init -no_splash -exit -python scripts/cell_density.py DB [DB ...]
+#   openroad -no_init -no_splash -exit -python scripts/cell_density.py [--ceiling=SHARE] DB [DB ...]
+#
+# With a ceiling it also counts the tiles above it, for the flow's record.
 
 import sys
 from collections import defaultdict
@@ -23,9 +25,13 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) < 2:
-        fail("usage: cell_density.py DB [DB ...]")
-    for path in sys.argv[1:]:
+    paths = sys.argv[1:]
+    ceiling = None
+    if paths and paths[0].startswith("--ceiling="):
+        ceiling = float(paths.pop(0).split("=", 1)[1])
+    if not paths:
+        fail("usage: cell_density.py [--ceiling=SHARE] DB [DB ...]")
+    for path in paths:
         print(f"Reading {path}", flush=True)
         database = odb.dbDatabase.create()
         odb.read_db(database, path)
@@ -53,6 +59,9 @@ def main():
         shares = sorted(((value / TILE / TILE, tile) for tile, value in area.items()), reverse=True)
         counts = [sum(1 for share, _ in shares if share > limit) for limit in (0.6, 0.7, 0.8)]
         print(f"{path}: {len(shares)} tiles of {TILE:.0f} um, above 60%: {counts[0]}, above 70%: {counts[1]}, above 80%: {counts[2]}")
+        if ceiling is not None:
+            above = sum(1 for share, _ in shares if share > ceiling)
+            print(f"{path}: densest tile {shares[0][0]:.1%}, tiles above the ceiling of {ceiling:.0%}: {above}")
         for share, tile in shares[:8]:
             units_here = sorted(by_unit[tile].items(), key=lambda item: -item[1])[:3]
             names = ", ".join(f"{name} {value / TILE / TILE:.0%}" for name, value in units_here)
