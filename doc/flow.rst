@@ -142,13 +142,38 @@ on M2 to M7, and M8 and M9 carry power only.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
-macros, M7 straps every 21.6 um and an M8 and M9 mesh at half that pitch,
-10.8 um, since those two layers carry no signal. The M9 straps are the
-block's supply pins. The macros' M4 rails join the M5
+The grid has M1 and M2 rails, M5 straps every 10.8 um and M6 straps every
+5.4 um across the core and over the macros, M7 straps every 21.6 um and an
+M8 and M9 mesh at 10.8 um, since those two layers carry no signal. The M9
+straps are the block's supply pins. The macros' M4 rails join the M5
 straps through a macro grid. The M6 to M7 and M8 to M9 vias use a cut pitch
 of 0.078 um and 0.114 um, because pdngen's default arrays break the via
 spacing rules there. The stage ends with ``check_power_grid`` on both nets.
+
+The M5 pitch is set by the drop along the rails, because every M5 strap
+takes a via stack from M2 at each rail of its net, and those stacks block M3
+and M4. At 5.4 um the grid had 51,462 V4 and 40,950 V3 cuts in those stacks.
+The figures below use the platform's layer resistances (M1 70.4, M2 46.2,
+M5 19.3 and M6 11.9 ohm/um at minimum width) and 0.7 V:
+
+* The logic draws about 53 mW of the 99.5 mW workload (the sixteen macros
+  take 46 mW at their locked powers) over the 63,700 um2 of the core that
+  the macros leave, or 1.2 uA/um2. The densest scheduler tiles are taken
+  at three times that, 3.6 uA/um2.
+* A rail pair (M1 and M2 in parallel, 27.9 ohm/um) serves 0.54 um of
+  height, so it carries 1.9 uA per um. Between straps of its net P apart it
+  drops j r P^2/8, which is 0.8 mV (0.11%) at P = 10.8 um.
+* An M5 strap (0.12 um, 3.9 ohm/um) collects the current of a band 10.8 um
+  wide and carries it to the M6 straps of its net, 5.4 um apart: 0.6 mV
+  (0.08%).
+* An M6 strap (0.288 um, 1.3 ohm/um) carries a band 5.4 um wide to the M7
+  straps, 21.6 um apart: 1.5 mV (0.21%).
+
+These shares add up to about 0.4% in the densest tiles and a third of that
+elsewhere, which leaves the rest of the 2.5% of each rail to M7 to M9 and
+the bumps. M6 keeps the kit's 5.4 um, since it is a horizontal layer with
+a third of its tracks in use on the global routes, and its vias land on M5
+only.
 
 Scan
 ----
@@ -174,7 +199,22 @@ Placement
 
 Global placement is timing and routability driven at a target density of
 0.45, with one timing iteration at 64% overflow in place of the default
-two, to shorten CI. At 0.60 the tree's clock and hold buffers raised the
+two, to shorten CI.
+
+Local density
+~~~~~~~~~~~~~
+
+Global placement and every legalization keep two sites free on each side
+of every cell (``-pad_left`` and ``-pad_right``, and
+``set_placement_padding`` in ``flow/load.tcl``). The tree's clock and hold
+buffers and the repairs are legalized after global placement, and without
+padding they filled the scheduler's 10 um tiles to 83 to 93% of their area,
+where the detailed router left up to 2,131 violations a tile. With the
+padding a cell of average width (10.7 sites in run ``dts_r8``) takes 14.7
+sites, so no tile can fill beyond about 75% of its area. That figure is the
+ceiling of the flow: ``scripts/cell_density.py`` reports the densest tile
+and the tiles above 75% after the clock tree and after global routing
+(``logs/4_cts_density.log``, ``logs/5_1_density.log``). At 0.60 the tree's clock and hold buffers raised the
 scheduler's cells north of the context banks to 93% of the area in places,
 and the detailed router's violations followed that density
 (``runs/route.rst``). The placement stage
@@ -211,10 +251,42 @@ Clock tree
 Global route
 ------------
 
-``flow/groute.tcl`` routes signals on M2 to M7 and clocks on M4 to M7. It
-keeps back 20% of the tracks of M2 to M4 for pin access and none of M5 to
-M7, the only layers free over the macros (``runs/route.rst``), and stops if
-any overflow is left. It reports timing and clock skew on the global
+``flow/groute.tcl`` routes signals and clocks on M2 to M7. Clocks held to
+M4 and above (run ``dts_r7``) put a via stack on every clock pin, and clock
+nets then carried 98% of the detailed router's rectangle-only markers and
+60% of its metal spacing markers (``runs/route.rst``). The trunk of each
+tree, every clock net that drives only buffers, gets double spacing on M4
+to M7 at the default width.
+
+The global router already takes the straps, the via stacks and the macro
+obstructions out of each layer's capacity. Its reserve covers what it does
+not see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Reserve
+     - Reason
+   * - M2
+     - 35%
+     - Access to the cells' M1 pins lands here, and the M2 rails leave
+       short tracks between vias
+   * - M3
+     - 30%
+     - Pin access that passes the M2 rails, and the end-of-line keep-out
+       that led the violations of run ``dts_r7``
+   * - M4
+     - 25%
+     - The platform's allowance for the router's via landing and
+       end-of-line losses, and the macro pins
+   * - M5 to M7
+     - 15%
+     - The same losses on layers without cell pins. These are the only
+       layers free over the macros, where the platform's 25% overflowed an
+       early floorplan
+
+The stage stops if any overflow is left. It reports timing and clock skew on the global
 routes, repairs setup in two rounds and then hold with a margin of 5 ps,
 each step closed by an incremental global route of the changed nets,
 checks antennas and saves ``5_1_grt.odb``.
@@ -224,13 +296,14 @@ checks antennas and saves ``5_1_grt.odb``.
 Detailed route
 --------------
 
-``flow/route.tcl`` routes the global-route database in detail on twelve
-threads and saves ``5_route.odb``. The router stops after its first
-iteration (iteration 0), since one iteration of this block takes about an
-hour and a half (``runs/route.rst``); the violations left are what
-sign-off's ``routing`` and ``drc`` checks report.
-``scripts/drc_markers.py`` maps the router's violation report against
-cell and pin density.
+``flow/route.tcl`` routes the global-route database in detail on ten
+threads, up to the router's own limit of iterations, and saves
+``5_route.odb``. Twelve threads peaked at 47.8 GB in the first iteration of
+run ``dts_r7``. ``scripts/drc_markers.py`` maps the router's violation
+report against cell and pin density, and ``scripts/drc_classes.py`` sorts
+the violations by where they lie (near the grid's via stacks, in dense
+tiles, near macro pins, on clock nets with a non-default rule).
+``scripts/marker_zoom.tcl`` draws the markers of a small area at high zoom.
 
 Final database and GDS
 ----------------------

@@ -23,6 +23,7 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 # mode, the same netlist through the same tree and global route had 17 such
 # tiles, led by one at 90% (runs/route.rst).
 global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $cell_padding -pad_right $cell_padding \
   -timing_driven_net_reweight_overflow {64}
 
 # Release the receive bus flops

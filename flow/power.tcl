@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 straps stand at 10.8 um, twice the kit's pitch, because each one takes
 # a via stack from M2 at every rail of its net, and those stacks block M3 and
 # M4. At three times the mean logic power density the rails then drop about
-# 0.13% and the M5 straps 0.09% (doc/flow.rst, Power grid).
+# 0.11% and the M5 straps 0.08% (doc/flow.rst, Power grid).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7

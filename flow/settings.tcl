@@ -55,8 +55,8 @@ set ring_chain 15
 # Placement
 set place_density 0.45
 
-# Legalization keeps one site free on each side of every cell, so that no 10
+# Placement keeps two sites free on each side of every cell, so that no 10
 # um tile fills beyond about 75% of its area after the tree and the repairs
 # (doc/flow.rst, Local density). The clock tree and global-route stages
 # measure that ceiling (flow/backend.mk).
-set cell_padding 1
+set cell_padding 2

@@ -174,12 +174,34 @@ def main():
             anyof[name] += 1
         rules[hits[0]][(kind, layer)] += 1
 
+    # Share of the core area in each class, on a grid of 0.5 um
+    core = block.getCoreArea()
+    area_first = Counter()
+    points = 0
+    step = 0.5
+    x = core.xMin() / dbu + step / 2
+    while x < core.xMax() / dbu:
+        y = core.yMin() / dbu + step / 2
+        while y < core.yMax() / dbu:
+            points += 1
+            if near_pdn(x, y, x, y):
+                area_first["pdn"] += 1
+            elif (int(x // TILE), int(y // TILE)) in dense_tiles:
+                area_first["dense"] += 1
+            elif any(a - MACRO_NEAR <= x <= c + MACRO_NEAR and b - MACRO_NEAR <= y <= d + MACRO_NEAR for a, b, c, d in macro_boxes):
+                area_first["macro"] += 1
+            else:
+                area_first["other"] += 1
+            y += step
+        x += step
+
     total = len(markers)
     print(f"{total} violations in {sys.argv[1]} (the router reports at most 10,000 of each type)")
-    print(f"{'class':8s} {'first':>8s} {'share':>7s} {'any':>8s} {'share':>7s}  leading rules of the class (first match)")
+    print("Area is the class's share of the core area (first match; ndr has no area).")
+    print(f"{'class':8s} {'first':>8s} {'share':>7s} {'any':>8s} {'share':>7s} {'area':>7s}  leading rules of the class (first match)")
     for name in CLASSES:
         lead = ", ".join(f"{kind} {layer} {count}" for (kind, layer), count in rules[name].most_common(4))
-        print(f"{name:8s} {first[name]:8d} {100 * first[name] / total:6.1f}% {anyof[name]:8d} {100 * anyof[name] / total:6.1f}%  {lead}")
+        print(f"{name:8s} {first[name]:8d} {100 * first[name] / total:6.1f}% {anyof[name]:8d} {100 * anyof[name] / total:6.1f}% {100 * area_first[name] / points:6.1f}%  {lead}")
 
 
 main()
