@@ -86,6 +86,9 @@ include flow/backend.mk
 # Protocol models, run outside CI
 include model/model.mk
 
+# Source copies of the functional ECO revisions
+include eco/eco.mk
+
 # Sign-off
 SIGNOFF = signoff run signoff/dts.toml -j $(SIGNOFF_CORES)
 SIGNOFF_CORES ?= 8

@@ -454,3 +454,84 @@ Requests that meet
      - The write is ignored while arm reads back as 1.
    * - Ring read of a counter in the cycle of a core event
      - Returns the copy, which can lag the event.
+
+Revisions
+---------
+
+The design described above is the base revision, ``dts``. Two functional
+revisions are built from it. Each changes one rule of the base and keeps every
+other, and neither contains the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Change
+     - Base section
+   * - ``dts_eco1``
+     - Class 1 takes at most three grants in a row while class 0 waits
+     - Commands
+   * - ``dts_eco2``
+     - A beat is sent only at a count of at least 4 credits
+     - Payload and credits
+
+The Python reference model gives the reads and beats of each message alone,
+without grant order or credits, so it serves every revision unchanged.
+
+Class 1 grant limit
+~~~~~~~~~~~~~~~~~~~
+
+In ``dts_eco1`` class 1 loses strict priority. A grant is the choice of one
+quantum of one message for one lane, and the scheduler makes at most one grant
+a cycle. A message is waiting when it is active, has no quantum in flight and
+its context bank (bank ``m mod 4`` for message ``m``) is not blocked. A
+quantum is in flight from its grant until its lane queues the message's
+context writeback. A bank is blocked while its writeback queue is nearly full,
+and every bank is blocked for a cycle when a datatype registration competes
+with a context load for the table.
+
+The scheduler keeps a count of class 1 grants from 0 to 3. Between resets the
+count changes only with a grant, as the table gives, and waiting is judged in
+the cycle of the grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grant
+     - Count after the grant
+   * - Class 1, with a class 0 message waiting
+     - One more
+   * - Class 1, with no class 0 message waiting
+     - 0
+   * - Class 0
+     - 0
+
+When the count is 3 and a class 0 message is waiting, the grant goes to class
+0 even though a class 1 message is waiting. Otherwise class 1 goes first, as in
+the base. While class 0 has a waiting message, at most three class 1 grants
+are therefore made in a row, and class 1 takes every grant while no class 0
+message waits. The end of a quantum does not change the count, and within each
+class the round-robin order is that of the base.
+
+A core reset clears the count to 0, so after a reset in mid-count up to three
+class 1 grants can again come before a waiting class 0 message. A ring reset
+alone leaves the count as it is.
+
+Credit threshold of four
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``dts_eco2`` a beat is sent only while the credit count is at least 4, in
+place of 2, because the next stepping of the packet builder reserves two
+entries for its own beats.
+
+The count that stalls the payload trails the ports. A credit returned in cycle
+``n`` (``crd_valid`` high at the edge that ends cycle ``n``) is in that count
+from cycle ``n+2``, and the earliest beat that it allows is on ``pay_valid``
+in cycle ``n+3``. A beat leaves the count in the cycle in which it is on
+``pay_valid``. At the ports, ``pay_valid`` can be high in cycle ``k`` only
+while the credits returned up to cycle ``k-3``, less the beats sent up to cycle
+``k-1``, number at least 4. With payload waiting, ``pay_valid`` rises in the
+cycle in which this number reaches 4, and it must be low in every cycle in
+which the number is 3 or less. In a stream with no credits returning, the last
+beat is therefore sent at a count of 4, and ``pay_valid`` is low in the next
+cycle at a count of 3.

@@ -1,0 +1,76 @@
+diff --git a/rtl/dts_sched.sv b/rtl/dts_sched.sv
+index 930938f..156c2f7 100644
+--- a/rtl/dts_sched.sv
++++ b/rtl/dts_sched.sv
+@@ -77,6 +77,9 @@ module dts_sched
+   logic                 pointer_clk_1;
+   logic [7:0]           chosen_message;
+   logic                 grant_class;
++  logic [1:0]           class_1_count;
++  logic                 class_0_due;
++  logic                 class_1_chosen;
+ 
+   // groups above a one-hot group
+   function automatic logic [15:0] after_group(input logic [15:0] group);
+@@ -184,16 +187,31 @@ module dts_sched
+     .grant_member  (member_0)
+   );
+ 
+-  // Select the class after both searches, class 1 first. Gating the class-0
++  // Select the class after both searches, class 1 first unless it has taken
++  // three grants in a row past a waiting class-0 message. Gating the class-0
+   // search with found_1 put the 256-input OR of class 1 in series with the
+   // whole class-0 search. Now found_1 meets the class-0 grant only at the end.
+-  assign grant_select = grant_1 | (grant_0 & {MESSAGES{!found_1}});
++  // Decode the count straight from its flops, so that the rule adds one gate
++  // after the two found signals and nothing inside the searches.
++  assign class_0_due = class_1_count == 2'd3 && found_0;
++  assign class_1_chosen = found_1 && !class_0_due;
++  assign grant_select = (grant_1 & {MESSAGES{!class_0_due}}) | (grant_0 & {MESSAGES{!class_1_chosen}});
++
++  // count class-1 grants made while class 0 waits
++  always_ff @(posedge clk) begin
++    if (reset_q)
++      class_1_count <= 2'd0;
++    else if (proceed && class_1_chosen && found_0)
++      class_1_count <= class_1_count + 2'd1;
++    else if (proceed && (class_1_chosen || found_0))
++      class_1_count <= 2'd0;
++  end
+ 
+   // encode the granted message
+   always_comb begin
+-    chosen_message = found_1 ? {4'd0, member_1} : {4'd0, member_0};
++    chosen_message = class_1_chosen ? {4'd0, member_1} : {4'd0, member_0};
+     for (int g = 0; g < 16; g++) begin
+-      if (found_1 ? group_1[g] : group_0[g])
++      if (class_1_chosen ? group_1[g] : group_0[g])
+         chosen_message[7:4] |= 4'(g);
+     end
+   end
+@@ -212,14 +230,14 @@ module dts_sched
+   // move the class pointers
+   dts_clock_gate u_pointer_gate_1 (
+     .clk        (clk),
+-    .enable     (reset_q || (proceed && found_1)),
++    .enable     (reset_q || (proceed && class_1_chosen)),
+     .test_enable(test_enable),
+     .gated_clk  (pointer_clk_1)
+   );
+ 
+   dts_clock_gate u_pointer_gate_0 (
+     .clk        (clk),
+-    .enable     (reset_q || (proceed && !found_1 && found_0)),
++    .enable     (reset_q || (proceed && !class_1_chosen && found_0)),
+     .test_enable(test_enable),
+     .gated_clk  (pointer_clk_0)
+   );
+@@ -263,7 +281,7 @@ module dts_sched
+   always_ff @(posedge clk) begin
+     grant_message <= chosen_message;
+     grant_lane <= lane_choice;
+-    grant_class <= found_1;
++    grant_class <= class_1_chosen;
+   end
+ 
+   // Look the datatype and quantum up behind the grant register, so that the
