@@ -612,3 +612,83 @@ M7, against the platform's 25% on every layer), which lets the global
 routes fill M4 and M5 to a level that the detailed router cannot realize
 (``M4.S.1`` and ``M5.S.1`` lead the drc check of ``dts_r7``), and the pin
 access of the densest scheduler cells.
+
+Iteration-0 violations of ``dts_r7`` by place
+---------------------------------------------
+
+Before the next long run, the violation report of iteration 0 of
+``dts_r7`` (``5_route_drc.rpt``, at most 10,000 markers of each type, 73,632
+in all of the 273,487) was sorted by ``scripts/drc_classes.py`` into the
+first class that holds for each marker, against the share of the core area
+that each class covers. The router's own table at the end of iteration 0
+gives the full counts by type: end-of-line keep-out 89,408 (31,389 on M2),
+shorts 61,906, metal spacing 54,833 (20,270 on M3), cut spacing 18,071
+(10,345 on V4), end of line 18,574, rectangle-only 16,688 and recheck
+13,876::
+
+   Supply-grid vias between M2 and M5: V2 40950, V3 40950, V4 51462
+   Tiles of 10 um above 60% cell area: 125; macros with signal pins: 16
+   Nets with a non-default rule: 2413
+   class       first   share      any   share    area  leading rules of the class (first match)
+   pdn         21951   29.8%    21951   29.8%   24.8%  Metal Spacing M3 2183, Lef58CutSpacingTable V4 1435, ...
+   dense       33513   45.5%    48119   65.4%   10.8%  Lef58CutSpacingTable V4 2602, Metal Spacing M3 1795, ...
+   macro        5219    7.1%     7234    9.8%   11.2%  Lef58CutSpacingTable V4 600, Rect Only M5 494, ...
+   ndr          1617    2.2%     6783    9.2%    0.0%  Rect Only M4 424, Rect Only M2 379, ...
+   other       11332   15.4%    11332   15.4%   53.1%  Recheck M2 1598, Lef58EolKeepOut M2 1180, ...
+
+The markers were also split by the nets that they name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type (reported markers)
+     - Clock net with the trunk rule
+     - Other clock net
+     - Signal net
+   * - Rect Only (10,000)
+     - 3,886
+     - 5,971
+     - 143
+   * - Metal Spacing (10,000)
+     - 1,759
+     - 4,246
+     - 3,995
+   * - Short (10,000)
+     - 572
+     - 2,080
+     - 7,348
+
+What the data shows:
+
+* Dense tiles hold 45.5% of the markers on 10.8% of the area, four times
+  their share, and the worst tiles are the scheduler's at 83 to 93% cell
+  area. Density is the leading cause.
+* The via stacks of the grid hold 29.8% of the markers on 24.8% of the
+  area, only 1.2 times their share, though the cut spacing markers on V3
+  and V4 lead that class. They are a lesser cause, and 92,412 stack cuts
+  at a strap pitch of 5.4 um take tracks that the rails do not need.
+* Clock nets, a few percent of all nets, carry 98.6% of the
+  rectangle-only markers and 60% of the metal spacing markers. Every
+  clock net was held to M4 and above, so each of the 24,000 clock pins got
+  a via stack from M1 to M4, and the trunk's double width added jogs.
+* Macro pin edges hold fewer markers than their share of the area.
+
+``runs/drc_zoom_r7.png`` (``scripts/marker_zoom.tcl``) shows 4 x 3 um of
+the densest scheduler tile at (72, 162) um, with M2 to M5, their vias and
+the markers: they gather at the ends of short M2 and M3 segments between
+the cell pins and along the M5 strap pair.
+
+Run ``dts_r9`` takes every fix that this data supports into one run
+(commits a30c585 and 7be9f8e):
+
+* two sites of padding on each side of every cell, in global placement and
+  every legalization, for a ceiling of about 75% cell area a tile, which
+  the clock tree and global-route stages now measure;
+* M5 straps at 10.8 um in place of 5.4 um, which halves the stacks, with
+  the drop derived in ``doc/flow.rst`` (Power grid);
+* clocks on M2 to M7 like the signals, and a trunk rule of double spacing
+  on M4 to M7 only, at the default width;
+* global-route reserves of 35% on M2, 30% on M3, 25% on M4 and 15% on M5
+  to M7, for the pin access and router losses that the global router does
+  not see (``doc/flow.rst``, Global route);
+* the detailed router runs to its own limit of iterations on ten threads.
