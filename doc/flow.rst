@@ -309,14 +309,41 @@ Final database and GDS
 ----------------------
 
 ``flow/final.tcl`` fills every free site with filler of each threshold
-voltage, connects the supplies, counts cells and utilization, and writes
-``6_final.odb``, the DEF, the netlist without fill and taps, the extracted
-parasitics, the abstract LEF and a picture. ``make views`` writes one
-Liberty view for each corner, each in a session of its own, since with
-several corners loaded the fast view would get the slow clock-to-output.
-``make gds`` streams ``6_final.gds`` from the final DEF with KLayout and
-the platform's layer map; the fakeram macros have no layout in the kit and
-stay empty cells.
+voltage, connects the supplies, counts cells and utilization, writes
+``6_final.odb``, the DEF and the netlist without fill and taps, and reports
+timing on extracted parasitics and a picture. ``make gds`` streams
+``6_final.gds`` from the final DEF with KLayout and the platform's layer map;
+the fakeram macros have no layout in the kit and stay empty cells.
+
+Hand-off views
+--------------
+
+``make views`` runs ``flow/views.tcl`` in six openroad sessions of four
+threads, one after another, each a stage with its own content stamp:
+
+* one session extracts the parasitics with the platform's rules and writes a
+  SPEF for each corner (the same extraction, since the kit has one set of
+  rules), the abstract LEF, the netlist without fill and taps and the
+  physical netlist with every cell and its supply pins,
+* one session for each corner (SS, TT, FF) reads only that corner's Liberty
+  and SPEF and writes the timing model of the ``func`` mode, from a copy of
+  the constraints without ``set_driving_cell``; with several corners loaded
+  the fast view would get the slow clock-to-output, and a driving cell would
+  be counted into every arc,
+* one session for each mode writes its constraints resolved on the routed
+  tree at TT.
+
+The GDS is copied from ``6_final.gds``. On the final database of ``dts_r7``
+each session held up to 3.5 GB and took two to three minutes, and the check
+took under five.
+``BUILD`` and ``VIEW_NAME`` select an ECO revision's build folder and the
+prefix of its files. ``make check-views`` (run at the end of ``make views``)
+runs ``scripts/check_views.py``, which fails on a missing, empty or malformed
+view or on a fast Liberty whose clock-to-output is not below the slow one's,
+and then loads the LEF and Liberty, links both netlists and reads each SPEF
+in fresh sessions. ``tests/test_check_views.sh`` shows it failing on a
+missing Liberty, an empty LEF, a SPEF without its header and a fast view
+copied from the slow one.
 
 Checks
 ------

@@ -4,8 +4,6 @@
 BACKEND_CORES := 8
 BACKEND_STAGE = DTS_BUILD=$(BUILD) NUM_CORES=$(BACKEND_CORES) openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-VIEWS = $(BUILD)/views
-VIEW_CORNERS = SS TT FF
 
 .PHONY: cts groute route final gds views signoff
 
@@ -40,7 +38,7 @@ $(eval $(call stamp,5_route,$(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON)))
 $(BUILD)/5_route.odb: $(STAMPS)/5_route.sum
 	QT_QPA_PLATFORM=offscreen $(ROUTE_STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# Fill, final database, netlist, parasitics, abstract and constraints
+# Fill, final database, netlist and the timing report on extracted wires
 final: $(BUILD)/6_final.odb
 
 $(eval $(call stamp,6_final,$(BUILD)/5_route.odb flow/final.tcl $(FLOW_COMMON)))
@@ -69,14 +67,65 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 		-rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log; test $${PIPESTATUS[0]} -eq 0
 
-# Timing views, one session a corner, and the layout
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dts_$(corner).lib) $(VIEWS)/dts.gds
+# Hand-off views
+# An ECO revision's views are built from its own build folder under its own
+# name, for example make views BUILD=build/dts_eco1 VIEW_NAME=dts_eco1. The
+# cell in every view stays dts, so the chip takes either revision unchanged.
+VIEW_NAME ?= dts
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_SDC_CORNER = TT
+VIEW_CORES := 4
+VIEW_STAGE = DTS_BUILD=$(BUILD) DTS_VIEW_NAME=$(VIEW_NAME) NUM_CORES=$(VIEW_CORES) \
+	openroad -no_init -no_splash -threads $(VIEW_CORES) -exit flow/views.tcl
+VIEW_LAYOUT = $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME)_physical.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).spef)
+VIEW_FILES = $(VIEWS)/$(VIEW_NAME).gds $(VIEW_LAYOUT) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
 
-$(VIEWS)/dts_%.lib: $(BUILD)/6_final.odb flow/final.tcl
-	DTS_VIEW_CORNER=$* $(BACKEND_STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_view_$*.log; test $${PIPESTATUS[0]} -eq 0
+.PHONY: check-views
 
-$(VIEWS)/dts.gds: $(BUILD)/6_final.gds
-	cp $< $@
+views: $(VIEW_FILES)
+	$(MAKE) --no-print-directory check-views
+
+# Each session holds the final database and one corner (about 3.5 GB), so the
+# sessions run one at a time.
+.NOTPARALLEL: views
+
+# Parasitics, abstract and netlists
+$(eval $(call stamp,views_layout,$(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl))
+$(VIEW_LAYOUT) &: $(STAMPS)/views_layout.sum
+	mkdir -p $(VIEWS) $(BUILD)/logs
+	DTS_VIEW_STEP=layout DTS_VIEW_CORNERS="$(VIEW_CORNERS)" $(VIEW_STAGE) \
+		2>&1 | tee $(BUILD)/logs/views_layout.log; test $${PIPESTATUS[0]} -eq 0
+
+# Timing models, one session a corner, from the functional constraints
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_lib_$(corner),$(BUILD)/6_final.odb \
+	$(VIEWS)/$(VIEW_NAME)_$(corner).spef flow/views.tcl flow/settings.tcl constraints/dts_func.sdc constraints/dts_common.sdc)))
+$(VIEWS)/$(VIEW_NAME)_%.lib: $(STAMPS)/views_lib_%.sum
+	DTS_VIEW_STEP=liberty DTS_VIEW_CORNER=$* $(VIEW_STAGE) \
+		2>&1 | tee $(BUILD)/logs/views_lib_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# Constraints of each mode, resolved on the typical corner
+$(foreach mode,$(VIEW_MODES),$(eval $(call stamp,views_sdc_$(mode),$(BUILD)/6_final.odb \
+	$(VIEWS)/$(VIEW_NAME)_$(VIEW_SDC_CORNER).spef flow/views.tcl flow/settings.tcl constraints/dts_$(mode).sdc constraints/dts_common.sdc)))
+$(VIEWS)/$(VIEW_NAME)_%.sdc: $(STAMPS)/views_sdc_%.sum
+	DTS_VIEW_STEP=sdc DTS_VIEW_MODE=$* DTS_VIEW_CORNER=$(VIEW_SDC_CORNER) $(VIEW_STAGE) \
+		2>&1 | tee $(BUILD)/logs/views_sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# Layout
+$(eval $(call stamp,views_gds,$(BUILD)/6_final.gds))
+$(VIEWS)/$(VIEW_NAME).gds: $(STAMPS)/views_gds.sum
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $@
+
+# Check that every view is there and loads
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS) --name $(VIEW_NAME) \
+		--corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" --threads $(VIEW_CORES) \
+		2>&1 | tee $(BUILD)/logs/check_views.log; test $${PIPESTATUS[0]} -eq 0
 
 # Full sign-off
 # It reads the committed configuration and writes under build/signoff/dts.

@@ -1,53 +1,7 @@
-# dts final database and views
+# dts final database
 
 source flow/load.tcl
 set ::clock_tree_built 1
-set views_dir $build_dir/views
-file mkdir $views_dir
-
-# Write one corner's timing view
-# A session with several corners loaded gives the fast view the slow
-# clock-to-output, so backend.mk runs this once for each corner.
-if {[info exists ::env(DTS_VIEW_CORNER)]} {
-  set corner $::env(DTS_VIEW_CORNER)
-  set lib_dir $platform_dir/lib/NLDM
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
-    read_lef $platform_dir/lef/$macro.lef
-  }
-  suppress_message STA 1212
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO_ INVBUF_ OA_ SIMPLE_ SEQ_} release {211120.lib.gz 220122.lib.gz 211120.lib.gz 211120.lib.gz 220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_$group${vt}_${corner}_nldm_$release
-    }
-  }
-  foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
-    read_liberty $lib_dir/$macro.lib
-  }
-  read_db $build_dir/6_final.odb
-  read_spef $views_dir/dts.spef
-
-  # Read the functional constraints without port drivers
-  # write_timing_model counts a port's driving cell into every arc, and at
-  # the top the block's ports are driven by real cells, so the drivers are
-  # skipped here. The typical session also writes the hand-off SDC.
-  proc set_driving_cell {args} {}
-  read_sdc constraints/dts_func.sdc
-  set_propagated_clock [all_clocks]
-  report_worst_slack -max
-  report_worst_slack -min
-  if {$corner eq "TT"} {
-    write_sdc $views_dir/dts.sdc
-  }
-
-  write_timing_model -library_name dts_$corner -cell_name dts $views_dir/dts_$corner.lib
-  puts "Wrote $views_dir/dts_$corner.lib"
-  exit
-}
-
 open_stage 5_route
 set_propagated_clock [all_clocks]
 
@@ -106,15 +60,15 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $build_dir/6_final.v
-file copy -force $build_dir/6_final.v $views_dir/dts.v
 
-# Extract parasitics
-# The kit has one set of extraction rules, which serves both corners.
+# Extract parasitics for the report
+# The kit has one set of extraction rules, which serves both corners. The
+# hand-off views are extracted again by make views.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/dts.spef
-read_spef -corner slow $views_dir/dts.spef
-read_spef -corner fast $views_dir/dts.spef
+write_spef $build_dir/6_final.spef
+read_spef -corner slow $build_dir/6_final.spef
+read_spef -corner fast $build_dir/6_final.spef
 
 # Report timing on the extracted wires
 report_checks -path_delay max -corner slow -format end -group_path_count 5
@@ -125,9 +79,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
-
-# Write the abstract
-write_abstract_lef -bloat_occupied_layers $views_dir/dts.lef
 
 # Save a picture of the routed block
 save_image -resolution 0.25 $build_dir/final.png

@@ -15,7 +15,7 @@ SKEW_DATABASE ?= $(BUILD)/6_final.odb
 
 OWN_CHECKS = check-scan check-four-state check-slvt check-utilization check-port-skew
 OWN_CHECK_TESTS = tests/test_scan_shift.sh tests/test_four_state.sh tests/test_slvt_share.sh \
-	tests/test_utilization.sh tests/test_port_clock_skew.sh
+	tests/test_utilization.sh tests/test_port_clock_skew.sh tests/test_check_views.sh
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
 

@@ -62,7 +62,7 @@ function was cut to meet the estimate.
 | `make test` | The CI checks: lock, design, bench and mutants, the flow through scan stitching with the floorplan check, and the early sign-off run on the placed database |
 | `make bench` | `signoff run signoff/dts.toml --only design,bench` |
 | `make synth`, `make floorplan`, `make place` | Synthesis (ORFS) and the project's own floorplan, power grid, placement and scan stages |
-| `make cts`, `make groute`, `make route`, `make final`, `make gds`, `make views` | Clock tree, global routing with setup repair and the congestion map, detailed routing, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make cts`, `make groute`, `make route`, `make final`, `make gds`, `make views`, `make check-views` | Clock tree, global routing with setup repair and the congestion map, detailed routing, fill, the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) and their check |
 | `make own-checks` | The project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, utilization, port-register clock arrival |
 | `make model` | The Murphi models of the message protocol and the context pipeline (outside CI) |
 | `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
