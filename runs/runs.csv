@@ -33,3 +33,5 @@ dts_r8 placement,placement,5.26,0,-7.50,,,18781,"density 0.45, routability-drive
 dts_r8 clock tree,clock tree,-6.19,,-9.90,,,,"100 gates split (154 clones), 59 enable buffers; 4,757 hold buffers; clk skew 88.0 / 53.6 ps, worst clock pin slew 162.0 ps"
 dts_r8 global route (first),global route,-40.9,,,"congestion (GRT-0116)",,,"with slew repair on the global routes: 5,319 buffers, setup -444.8 to -644.8 ps; stopped after setup round 1 (runs/route.rst)"
 dts_r8 global route,global route,-1.78,-1.78,-3.26,0,,,"setup rounds then hold repair (341 buffers); 3,192,217 um before repair; 17 tiles above 60% cell area (runs/route.rst)"
+dts_r9 placement,placement,-0.11,-0.11,-6.98,,,19687,"two sites of padding a side in global placement and legalization; HPWL 1,328,778 um (1,175,990 in dts_r8); 48.8%; grant loop +139.85 ps (runs/route.rst)"
+dts_r9 clock tree,clock tree,-3.86,-22.61,-17.08,,,,"73 gates split (138 clones); 9,942 hold buffers; clk skew 92.9 / 62.7 ps, worst clock pin slew 206.3 ps; densest 10 um tile 63.4%, none above the 75% ceiling"
