@@ -93,21 +93,40 @@ include eco/eco.mk
 SIGNOFF = signoff run signoff/dts.toml -j $(SIGNOFF_CORES)
 SIGNOFF_CORES ?= 8
 
-.PHONY: test ci bench function early
+.PHONY: test ci ci-targets bench function early
 
 bench:
 	$(SIGNOFF) --only design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	mkdir -p $(BUILD)/logs
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function \
+		2>&1 | tee $(BUILD)/logs/function.log; test $${PIPESTATUS[0]} -eq 0
 
 early: $(BUILD)/3_scan.odb
-	$(SIGNOFF) --early $(BUILD)/3_scan.odb
+	$(SIGNOFF) --early $(BUILD)/3_scan.odb 2>&1 | tee $(BUILD)/logs/early.log; test $${PIPESTATUS[0]} -eq 0
 
 # Continuous integration
+# The function checks read only the sources, so they run beside synthesis and
+# placement, and the early check runs beside the design checks once the scan
+# chains are stitched. Two jobs at a time, with their pinned threads (sign-off
+# 8, flow 6), stay within the 15 cores of a CI machine.
+CI_JOBS ?= 2
+
 test: ci
 
-ci: function ci-flow early
+# Repeat both verdicts at the end, since the two runs print between the flow's lines
+ci:
+	@rm -f $(BUILD)/logs/function.log $(BUILD)/logs/early.log
+	@status=0; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going ci-targets || status=1; \
+	for run in function early; do \
+	  echo "$$run: $$(tail -n 1 $(BUILD)/logs/$$run.log 2>/dev/null || echo 'no verdict, the run did not start')"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "CI checks passed"; else echo "CI checks failed"; fi; \
+	exit $$status
+
+ci-targets: function ci-flow early
 
 # Own sign-off checks
 include scripts/checks.mk

@@ -59,7 +59,7 @@ function was cut to meet the estimate.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: lock, design, bench and mutants, the flow through scan stitching with the floorplan check, and the early sign-off run on the placed database |
+| `make test` | The CI checks, two jobs at a time: lock, design, bench, mutants and coverage beside the flow through scan stitching, then the design and floorplan checks beside the early sign-off run on the placed database |
 | `make bench` | `signoff run signoff/dts.toml --only design,bench` |
 | `make synth`, `make floorplan`, `make place` | Synthesis (ORFS) and the project's own floorplan, power grid, placement and scan stages |
 | `make cts`, `make groute`, `make route`, `make final`, `make gds`, `make views`, `make check-views` | Clock tree, global routing with setup repair and the congestion map, detailed routing, fill, the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) and their check |
