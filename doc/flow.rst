@@ -251,40 +251,23 @@ Clock tree
 Global route
 ------------
 
-``flow/groute.tcl`` routes signals and clocks on M2 to M7. Clocks held to
-M4 and above (run ``dts_r7``) put a via stack on every clock pin, and clock
-nets then carried 98% of the detailed router's rectangle-only markers and
-60% of its metal spacing markers (``runs/route.rst``). The trunk of each
-tree, every clock net that drives only buffers, gets double spacing on M4
-to M7 at the default width.
+``flow/groute.tcl`` routes signals on M2 to M7 and clocks on M4 to M7. Each
+clock pin then takes a via stack from M1 to M4, and in run ``dts_r7`` clock
+nets carried 98% of the detailed router's rectangle-only markers and 60% of
+its metal spacing markers (``runs/route.rst``). Clocks on M2 to M7 were
+tried on the global routes of run ``dts_r9`` and raised the latest ``clk``
+arrival from 604 to 884 ps, which no data-path repair can make up, so the
+clocks stay on M4 and above. The trunk of each tree, every clock net that
+drives only buffers, gets double spacing on M4 to M7 at the default width,
+since double width left jogs that broke the rectangle-only rule.
 
 The global router already takes the straps, the via stacks and the macro
-obstructions out of each layer's capacity. Its reserve covers what it does
-not see:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layers
-     - Reserve
-     - Reason
-   * - M2
-     - 35%
-     - Access to the cells' M1 pins lands here, and the M2 rails leave
-       short tracks between vias
-   * - M3
-     - 30%
-     - Pin access that passes the M2 rails, and the end-of-line keep-out
-       that led the violations of run ``dts_r7``
-   * - M4
-     - 25%
-     - The platform's allowance for the router's via landing and
-       end-of-line losses, and the macro pins
-   * - M5 to M7
-     - 15%
-     - The same losses on layers without cell pins. These are the only
-       layers free over the macros, where the platform's 25% overflowed an
-       early floorplan
+obstructions out of each layer's capacity, and keeps back 20% of M2 to M4
+for pin access and none of M5 to M7, the only layers free over the macros.
+Reserves sized for the pin access and the router's end-of-line losses (35%
+on M2, 30% on M3, 25% on M4 and 15% above) were tried on the padded
+placement of run ``dts_r9``, and were still removing overflow after 17
+extra iterations and 90 minutes, against 23 minutes for these.
 
 The stage stops if any overflow is left. It reports timing and clock skew on the global
 routes, repairs setup in two rounds and then hold with a margin of 5 ps,

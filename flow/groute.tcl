@@ -12,12 +12,12 @@ set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
 
 # Set the routing layers
-# Signals and clocks take M2 to M7. M1 holds only the cells' own pins, and
-# M8 and M9 carry power only. Clocks held to M4 and above (run dts_r7) put a
-# via stack on every clock pin, and clock nets then carried most of the
-# detailed router's non-rectangular shapes and 60% of its metal spacing
-# violations (runs/route.rst).
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+# Signals take M2 to M7 and the clock trees M4 to M7. M1 holds only the
+# cells' own pins, and M8 and M9 carry power only. Clocks on M2 to M7 (a
+# trial of run dts_r9) raised the latest clk arrival on the global routes
+# from 604 to 884 ps and left the grant loop at -264 ps, so the clock pins
+# keep their via stacks to M4 (runs/route.rst).
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 
 # Reserve capacity on each layer
 # Over the macros only M5 to M7 are free, so their reserve stays below the

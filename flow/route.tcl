@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 # Route in detail on the layers of the global routes
 # The router runs to its own limit of iterations (flow/settings.tcl) and
 # reports its violations after every fifth.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 detailed_route -output_drc $build_dir/logs/5_route_drc.rpt \
   -drc_report_iter_step 5 -droute_end_iter $droute_end_iter -verbose 1
 

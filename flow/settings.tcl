@@ -29,11 +29,12 @@ set max_signal_layer M7
 
 # Global-route reserve, the share of each layer's tracks kept back
 # The global router already counts straps, via stacks and macro obstructions
-# as blockages. The reserve covers what it does not see: the access to the
-# cells' M1 pins, which lands on M2 and M3, and the detailed router's
-# end-of-line and via-landing losses (doc/flow.rst, Global routing). A trial
-# may give other figures in DTS_ROUTE_RESERVE, as layer and share pairs.
-set route_reserve {M2 0.35 M3 0.30 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# as blockages, and the reserve is kept for pin access on M2 to M4. On the
+# padded placement of run dts_r9, reserves of 35, 30 and 25% on M2 to M4 and
+# 15% on M5 to M7 were still removing overflow after 17 extra iterations and
+# 90 minutes, against 23 minutes for these (runs/route.rst). A trial may give
+# other figures in DTS_ROUTE_RESERVE, as layer and share pairs.
+set route_reserve {M2 0.2 M3 0.2 M4 0.2 M5 0.0 M6 0.0 M7 0.0}
 if {[info exists ::env(DTS_ROUTE_RESERVE)]} {
   set route_reserve $::env(DTS_ROUTE_RESERVE)
 }
