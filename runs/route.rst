@@ -692,3 +692,63 @@ Run ``dts_r9`` takes every fix that this data supports into one run
   to M7, for the pin access and router losses that the global router does
   not see (``doc/flow.rst``, Global route);
 * the detailed router runs to its own limit of iterations on ten threads.
+
+Run dts_r9: padded placement, M5 at 10.8 um, global-route trials
+----------------------------------------------------------------
+
+Run ``dts_r9`` (synthesis of ``dts_r7``) was placed with two sites of
+padding a side in global placement and every legalization, and an M5 pitch
+of 10.8 um. Placement ends at -0.11 ps with ideal clocks, 48.8%
+utilization, HPWL 1,328,778 um against 1,175,990 um for ``dts_r8``, and the
+grant loop at +139.85 ps. After the tree no 10 um tile stands above 63.4%
+cell area::
+
+   build/dts/4_cts.odb: 719 tiles of 10 um, above 60%: 2, above 70%: 0, above 80%: 0
+   build/dts/4_cts.odb: densest tile 63.4%, tiles above the ceiling of 75%: 0
+
+The tree stage split 73 gates with 138 clones and placed 9,942 hold buffers
+(4,757 in ``dts_r8``), and ends at -3.86 ps setup and -17.08 ps hold, with
+clk skew at 92.9 ps late and 62.7 ps early.
+
+The halved M5 straps show in the global router's capacity (track-gcells
+before its reserve): M3 3,105,828 to 3,162,756, M4 2,388,211 to 2,408,625
+and M5 2,649,206 to 2,733,566.
+
+Three global routes were run from the same tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Reserve M2 / M3 / M4 / M5 to M7
+     - Clock layers
+     - Result
+   * - ``dts_r9`` as committed in 7be9f8e
+     - 35 / 30 / 25 / 15%
+     - M2 to M7
+     - still removing overflow after 17 extra iterations and 90 minutes;
+       stopped
+   * - ``dts_r9`` trial b
+     - 25 / 25 / 25 / 15%
+     - M2 to M7
+     - still removing overflow after 14 extra iterations and 65 minutes;
+       stopped
+   * - ``dts_r9`` trial c
+     - 20 / 20 / 20 / 0%
+     - M2 to M7
+     - no overflow after 22 minutes, 3,759,941 um; setup -492.69 ps and
+       hold -252.77 ps before repair, and the first repair round held at
+       -263.96 ps on ``u_sched/in_flight[190]``; stopped
+
+Trial c shows why the clocks cannot leave M4 to M7: on M2 and M3 the clk
+tree's latest arrival rose to 883.6 ps (604 ps at the tree stage, 562.9 ps
+on the global routes of ``dts_r8``)::
+
+   Clock clk
+    883.63 source latency gen_lane[2].u_lane/next_descriptor[206]$_DFF_P_/CLK ^
+   -530.06 target latency u_sched/in_flight[27]$_SDFF_PP0_/CLK ^
+    388.57 setup skew
+
+Clock nets therefore stay on M4 to M7 (their pins keep the via stacks), the
+trunk keeps the spacing-only rule, and the reserves return to 20% on M2 to
+M4 and none above. None of the three trials was routed in detail.
