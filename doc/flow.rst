@@ -255,11 +255,10 @@ Global route
 clock pin then takes a via stack from M1 to M4, and in run ``dts_r7`` clock
 nets carried 98% of the detailed router's rectangle-only markers and 60% of
 its metal spacing markers (``runs/route.rst``). Clocks on M2 to M7 were
-tried on the global routes of run ``dts_r9`` and raised the latest ``clk``
-arrival from 604 to 884 ps, which no data-path repair can make up, so the
-clocks stay on M4 and above. The trunk of each tree, every clock net that
-drives only buffers, gets double spacing on M4 to M7 at the default width,
-since double width left jogs that broke the rectangle-only rule.
+tried on the global routes of run ``dts_r9``, but the latest ``clk``
+arrival rose as far with the clocks on M4 to M7, so that trial decided
+nothing and the clocks stay on M4 and above. The trunk of each tree, every
+clock net that drives only buffers, gets double spacing on M4 to M7.
 
 The global router already takes the straps, the via stacks and the macro
 obstructions out of each layer's capacity, and keeps back 20% of M2 to M4

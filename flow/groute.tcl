@@ -13,10 +13,7 @@ set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks ring
 
 # Set the routing layers
 # Signals take M2 to M7 and the clock trees M4 to M7. M1 holds only the
-# cells' own pins, and M8 and M9 carry power only. Clocks on M2 to M7 (a
-# trial of run dts_r9) raised the latest clk arrival on the global routes
-# from 604 to 884 ps and left the grant loop at -264 ps, so the clock pins
-# keep their via stacks to M4 (runs/route.rst).
+# cells' own pins, and M8 and M9 carry power only.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 
 # Reserve capacity on each layer

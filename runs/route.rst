@@ -749,6 +749,23 @@ on the global routes of ``dts_r8``)::
    -530.06 target latency u_sched/in_flight[27]$_SDFF_PP0_/CLK ^
     388.57 setup skew
 
-Clock nets therefore stay on M4 to M7 (their pins keep the via stacks), the
-trunk keeps the spacing-only rule, and the reserves return to 20% on M2 to
-M4 and none above. None of the three trials was routed in detail.
+The reserves returned to 20% on M2 to M4 and none above, and a fourth
+global route (trial d) put the clocks back on M4 to M7. It routed without
+overflow in 29 minutes (3,766,712 um, M3 at 67.5% and M5 at 56.6% of their
+capacity), yet the latest clk arrival stayed high, and setup began at
+-656.62 ps::
+
+   Clock clk
+    838.29 source latency u_cpl/even_bank[206]$_DFFE_PP_/CLK ^
+   -499.74 target latency u_ctx/gen_queue[2].gen_entry[0].data_q[4]$_DFF_P_/CLK ^
+    373.54 setup skew
+
+So the clock layers are not the cause of the late arrivals, and trial c
+decided nothing about them. In ``dts_r8`` the tree's latest arrival was
+568.9 ps at the tree stage and 562.9 ps on the global routes; in ``dts_r9``
+it is 603.7 ps at the tree stage and 838.3 ps on the global routes. The
+change between the two that acts only on routed clock wires is the trunk
+rule, whose double width was dropped in a30c585: at the default width the
+trunk's long M4 to M7 nets have twice the resistance. Trial e takes the
+same tree database with the trunk rule at double width and spacing on M4
+to M7 (default on M1 to M3, where the pins' stacks land) to test that.

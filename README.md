@@ -31,6 +31,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Same, after the clock tree | WNS -16.2 ps; clk skew 71.6 ps at SS, 41.8 ps at FF, with the clock gates split at macro columns | `dts_r7` clock tree (runs/cts.rst), commit d684a37 | open |
 | Same, after the clock tree, spread placement | WNS -6.19 ps, hold -9.90 ps after the tree's repair (4,757 hold buffers); clk skew 88.0 ps late, 53.6 ps early | `dts_r8` clock tree (runs/route.rst), commit 210df4c | open |
 | Same, on global routes | WNS -593.0 ps before repair; -23.14 ps (one endpoint) after two rounds of setup repair, each closed by an incremental route | `dts_r7` global route (runs/route.rst), commit 048b515 | open |
+| Same, after the clock tree, padded placement | WNS -3.86 ps, hold -17.08 ps after the tree's repair (9,942 hold buffers); densest 10 um tile 63.4% of its area, none above the 75% ceiling (93.0% in `dts_r7`) | `dts_r9` clock tree (runs/route.rst), commit 7be9f8e | open |
 | Same, on global routes, spread placement | WNS -1.78 ps (one endpoint) after two setup rounds; hold -3.26 ps after hold repair (341 buffers); no overflow | `dts_r8` global route (runs/route.rst), commit 210df4c | open: the detailed route of `dts_r8` had 178,821 violations at 80% of iteration 0 and had not finished (runs/route.rst) |
 | Same, sign-off on the final layout | setup -278.0 ps at func SS (3,250 endpoints), -69.8 ps at func TT, -33.2 ps at shift SS, on wires that still hold the detailed router's shorts | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | open |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
@@ -44,10 +45,10 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Static IR drop 2.5% per rail, macro powers as locked | VDD 3.73% (26.1 mV), VSS 5.71% (40 mV, on the west edge) at 99.5 mW with the workload's activity and the locked macro powers | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | open: the M8 and M9 mesh at half the pitch and the bump-pad feed points of commit 210df4c are not yet measured |
 | Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
-| Grant loop at least 100 ps of slack for ECO 1 | +111.41 ps after placement at density 0.45 with the routability mode (+83.4 ps at 0.60 in `dts_r7`) | `dts_r8` placement (runs/route.rst), commit 210df4c | met after placement |
+| Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`) | `dts_r9` placement (runs/route.rst), commit 7be9f8e | met after placement |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
-| ECO 1 and ECO 2 | not started | none | open |
+| ECO 1 and ECO 2 | specified (doc/interface.rst, Revisions); RTL patches eco/dts_eco1.patch and eco/dts_eco2.patch; bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4) and fail on the base RTL | bench patches in eco/, commits aafe9c0 and the next; signoff --only design,bench on copies of the configuration | open: the physical ECO stage, the revisions' sign-off configurations and their sign-off runs are not done |
 
 Cell counts are well above the plan's estimate of about 48,000 instances:
 synthesis of the frozen RTL gives 113,846 cells (runs/synthesis.rst gives
