@@ -489,11 +489,13 @@ check_placement -verbose
 # Connect the supplies of the new cells
 global_connect
 
-# Give the trunk double spacing on M4 to M7
-# The trunk is every clock net that drives only tree buffers. Double width
-# (run dts_r7) left jogs and via landings that broke the rectangle-only rule
-# of the detailed router, so the width stays at the default.
-create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2}
+# Give the trunk double width and spacing on M4 to M7
+# The trunk is every clock net that drives only tree buffers. On M1 to M3,
+# where its stacks land on the buffer pins, it keeps the default rule, since
+# double width there (run dts_r7) left jogs that broke the rectangle-only
+# rule. At the default width on M4 to M7 the latest clk arrival on the
+# global routes rose from 591 to 838 ps (runs/route.rst).
+create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2} -width {M1:M3 *1 M4:M7 *2}
 set trunk 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue

@@ -769,3 +769,42 @@ rule, whose double width was dropped in a30c585: at the default width the
 trunk's long M4 to M7 nets have twice the resistance. Trial e takes the
 same tree database with the trunk rule at double width and spacing on M4
 to M7 (default on M1 to M3, where the pins' stacks land) to test that.
+
+Trial e routed without overflow in 31 minutes (3,725,502 um) and confirms
+the cause. With the trunk at double width on M4 to M7 the latest clk
+arrival is back near the tree stage's figure, and setup and hold start
+better than in trial d::
+
+   worst slack max -599.46
+   worst slack min -129.56
+   Clock clk
+    591.07 source latency gen_lane[2].u_lane/u_coalescer/open_valid$_SDFFE_PN0P_/CLK ^
+   -308.59 target latency gen_lane[2].u_lane/u_current_gate/u_cell/CLK ^
+    317.48 setup skew
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on the global routes, before repair
+     - ``dts_r8``
+     - ``dts_r9`` trial d (trunk at default width)
+     - ``dts_r9`` trial e (trunk at double width on M4 to M7)
+   * - wire length
+     - 3,192,217 um
+     - 3,766,712 um
+     - 3,725,502 um
+   * - latest clk arrival at SS
+     - 562.9 ps
+     - 838.3 ps
+     - 591.1 ps
+   * - setup / hold
+     - -444.8 / n.a. ps
+     - -656.62 / -219.65 ps
+     - -599.46 / -129.56 ps
+
+Trial d's first repair round reached -458.53 ps after its incremental
+route and the trial was stopped. ``flow/cts.tcl`` now gives the trunk
+double width and spacing on M4 to M7 and the default rule on M1 to M3,
+which is the rule that trial e carries. The padded placement costs 17% of
+wire length (HPWL +13%) against ``dts_r8`` and starts setup repair 155 ps
+further back, which is what the repair rounds of trial e have to recover.
