@@ -35,3 +35,8 @@ dts_r8 global route (first),global route,-40.9,,,"congestion (GRT-0116)",,,"with
 dts_r8 global route,global route,-1.78,-1.78,-3.26,0,,,"setup rounds then hold repair (341 buffers); 3,192,217 um before repair; 17 tiles above 60% cell area (runs/route.rst)"
 dts_r9 placement,placement,-0.11,-0.11,-6.98,,,19687,"two sites of padding a side in global placement and legalization; HPWL 1,328,778 um (1,175,990 in dts_r8); 48.8%; grant loop +139.85 ps (runs/route.rst)"
 dts_r9 clock tree,clock tree,-3.86,-22.61,-17.08,,,,"73 gates split (138 clones); 9,942 hold buffers; clk skew 92.9 / 62.7 ps, worst clock pin slew 206.3 ps; densest 10 um tile 63.4%, none above the 75% ceiling"
+dts_r9 global route (reserves 35/30/25/15%),global route,,,,"not removed after 17 extra iterations",,,"clocks on M2 to M7; stopped after 90 minutes (runs/route.rst)"
+dts_r9 global route trial b,global route,,,,"not removed after 14 extra iterations",,,"reserves 25% on M2 to M4, 15% above; clocks on M2 to M7; stopped after 65 minutes"
+dts_r9 global route trial c,global route,-492.69,-255198.92,-252.77,0,,,"reserves 20% on M2 to M4, none above; clocks on M2 to M7; 3,759,941 um; latest clk arrival 883.6 ps; repair held at -263.96 ps; stopped"
+dts_r9 global route trial d,global route,-656.62,,-219.65,0,,,"clocks on M4 to M7, trunk at default width; 3,766,712 um; latest clk arrival 838.3 ps; -458.53 ps after the first repair round; stopped"
+dts_r9 global route trial e,global route,-599.46,,-129.56,0,,,"trunk at double width on M4 to M7; 3,725,502 um; latest clk arrival 591.1 ps; before repair (runs/route.rst)"
