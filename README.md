@@ -33,6 +33,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Same, on global routes | WNS -593.0 ps before repair; -23.14 ps (one endpoint) after two rounds of setup repair, each closed by an incremental route | `dts_r7` global route (runs/route.rst), commit 048b515 | open |
 | Same, after the clock tree, padded placement | WNS -3.86 ps, hold -17.08 ps after the tree's repair (9,942 hold buffers); densest 10 um tile 63.4% of its area, none above the 75% ceiling (93.0% in `dts_r7`) | `dts_r9` clock tree (runs/route.rst), commit 7be9f8e | open |
 | Same, on global routes, spread placement | WNS -1.78 ps (one endpoint) after two setup rounds; hold -3.26 ps after hold repair (341 buffers); no overflow | `dts_r8` global route (runs/route.rst), commit 210df4c | open: the detailed route of `dts_r8` had 178,821 violations at 80% of iteration 0 and had not finished (runs/route.rst) |
+| Same, on global routes, padded placement | no overflow, 3,725,502 um; setup -599.46 ps and hold -129.56 ps before repair, latest clk arrival 591.1 ps once the trunk has double width on M4 to M7 (838.3 ps without) | `dts_r9` global route trial e (runs/route.rst), commit a3ec3c8 | open: setup repair on these routes had not finished; not routed in detail |
 | Same, sign-off on the final layout | setup -278.0 ps at func SS (3,250 endpoints), -69.8 ps at func TT, -33.2 ps at shift SS, on wires that still hold the detailed router's shorts | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | open |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
