@@ -51,6 +51,59 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Size the clock gates to their registers
+# The tree builder puts no buffer below a gate with a small cluster, so an
+# ICGx1 drives its registers itself: in run dts_r7 such gates left 43 clock
+# pins over the 60 ps slew limit at TT, the worst at 212 ps. The kit's gate
+# slews are about 1.6 times larger at SS than at TT, so every gate whose
+# registers see more than 80 ps at SS steps up in size, and one that is
+# still over at ICGx5 gets a BUFx12f below it.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set gate_slew_limit 80.0
+proc gate_load_slew {inst} {
+  set slew 0.0
+  set net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [$iterm getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+set resized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(.+)$} $master_name -> size flavour]} continue
+  set step [lsearch $gate_sizes $size]
+  if {$step < 0} continue
+  while {[gate_load_slew $inst] > $gate_slew_limit && $step < [llength $gate_sizes] - 1} {
+    incr step
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $step]_ASAP7_75t_$flavour]
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    incr resized
+  }
+}
+
+# Buffer the gates that are still over
+# insert_buffer stops with EST-0104 after an edit that has no estimate yet.
+estimate_parasitics -placement
+set heavy {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [gate_load_slew $inst] > $gate_slew_limit} {
+    lappend heavy $inst
+  }
+}
+foreach inst $heavy {
+  estimate_parasitics -placement
+  set net [[$inst findITerm GCLK] getNet]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name gate_leaf -net_name gate_leaf_net
+}
+estimate_parasitics -placement
+set buffered [llength $heavy]
+puts "Sized $resized clock gates up and gave $buffered of them a leaf buffer"
+
 # Balance the leaves of clk
 # Early branches are delayed towards the 98% point of the register arrivals
 # (flow/clock_balance.tcl), in up to five passes of at most two buffers.

@@ -23,7 +23,23 @@ read_db $database
 read_sdc constraints/dts_func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Read the extracted wires of the final database
+# The routed clock wires differ from the placement estimate, so the final
+# database is judged only with its SPEF, as sign-off times it.
+set spef [file rootname $database].spef
+if {[file tail $database] eq "6_final.odb"} {
+  if {![file exists $spef]} {
+    puts "ERROR no extracted parasitics $spef for the final database"
+    exit 1
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  puts "Parasitics read from $spef"
+} else {
+  estimate_parasitics -placement
+  puts "Parasitics estimated from placement"
+}
 
 # Propagate the clocks from the tree on
 # Before the tree the timer keeps the clocks ideal, so every register sees the ideal latency.

@@ -73,6 +73,11 @@ fi
 # Refuse a missing database
 expect missing fail "no database" "$scratch/none.odb"
 
+# Refuse a final database without its extracted parasitics
+mkdir -p "$scratch/no_spef"
+cp "$database" "$scratch/no_spef/6_final.odb"
+expect no_spef fail "no extracted parasitics" "$scratch/no_spef/6_final.odb"
+
 # Catch a register off the clock tree
 expect off_tree fail "PORT CLOCK SKEW FAIL" "$scratch/4_cts.odb"
 
