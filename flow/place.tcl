@@ -3,15 +3,9 @@
 source flow/load.tcl
 open_stage 3_scan
 
-# Limit fanout for the flow only
-# The routed wires of dts_r7 broke the slew limit on nets of 50 and more
-# loads with 300 to 400 um of wire, so such nets get buffer trees here, and
-# design repair keeps a fifth of the limits free for the detours of routing.
-set_max_fanout 24 [current_design]
-
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 
 # Legalize the repaired placement
 detailed_placement
@@ -22,7 +16,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 # Repair slew and capacitance that timing repair left
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 
 # Legalize again
 detailed_placement
