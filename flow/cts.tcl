@@ -51,59 +51,6 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Size the clock gates to their registers
-# The tree builder puts no buffer below a gate with a small cluster, so an
-# ICGx1 drives its registers itself: in run dts_r7 such gates left 43 clock
-# pins over the 60 ps slew limit at TT, the worst at 212 ps. The kit's gate
-# slews are about 1.6 times larger at SS than at TT, so every gate whose
-# registers see more than 80 ps at SS steps up in size, and one that is
-# still over at ICGx5 gets a BUFx12f below it.
-set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set gate_slew_limit 80.0
-proc gate_load_slew {inst} {
-  set slew 0.0
-  set net [[$inst findITerm GCLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins [$iterm getName]]
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
-  }
-  return $slew
-}
-set resized 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(.+)$} $master_name -> size flavour]} continue
-  set step [lsearch $gate_sizes $size]
-  if {$step < 0} continue
-  while {[gate_load_slew $inst] > $gate_slew_limit && $step < [llength $gate_sizes] - 1} {
-    incr step
-    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $step]_ASAP7_75t_$flavour]
-  }
-  if {[[$inst getMaster] getName] ne $master_name} {
-    incr resized
-  }
-}
-
-# Buffer the gates that are still over
-# insert_buffer stops with EST-0104 after an edit that has no estimate yet.
-estimate_parasitics -placement
-set heavy {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [gate_load_slew $inst] > $gate_slew_limit} {
-    lappend heavy $inst
-  }
-}
-foreach inst $heavy {
-  estimate_parasitics -placement
-  set net [[$inst findITerm GCLK] getNet]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
-    -buffer_name gate_leaf -net_name gate_leaf_net
-}
-estimate_parasitics -placement
-set buffered [llength $heavy]
-puts "Sized $resized clock gates up and gave $buffered of them a leaf buffer"
-
 # Balance the leaves of clk
 # Early branches are delayed towards the 98% point of the register arrivals
 # (flow/clock_balance.tcl), in up to five passes of at most two buffers.
@@ -483,6 +430,19 @@ for {set pass 0} {$pass < 4} {incr pass} {
       }
     }
     if {$grandparent eq "" || ![string match BUF* [[$grandparent getMaster] getName]]} continue
+
+    # Keep the leaf below a gate's own buffer
+    # In run dts_r10 the passes moved 14 leaf buffers onto the output of
+    # u_cpl/u_pin_clock_gate, whose ICGx1 then drove 76 fF at 1,053 ps of
+    # slew and clocked the completion port registers 270 ps late.
+    set target_net [[$grandparent findITerm A] getNet]
+    set target_driver ""
+    foreach iterm [$target_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set target_driver [$iterm getInst]
+      }
+    }
+    if {$target_driver eq "" || ![string match BUF* [[$target_driver getMaster] getName]]} continue
     disconnect_pin [get_nets [$parent_net getName]] [get_pins [$driver getName]/A]
     connect_pin [get_nets [[[$grandparent findITerm A] getNet] getName]] [get_pins [$driver getName]/A]
   }
@@ -499,6 +459,62 @@ for {set pass 0} {$pass < 4} {incr pass} {
       -buffer_name clock_port_delay -net_name clock_port_net
   }
 }
+
+estimate_parasitics -placement
+
+# Size the clock gates to their registers
+# Sizing follows the balancing, which can add loads to a gate.
+# The tree builder puts no buffer below a gate with a small cluster, so an
+# ICGx1 drives its registers itself: in run dts_r7 such gates left 43 clock
+# pins over the 60 ps slew limit at TT, the worst at 212 ps. The kit's gate
+# slews are about 1.6 times larger at SS than at TT, so every gate whose
+# registers see more than 80 ps at SS steps up in size, and one that is
+# still over at ICGx5 gets a BUFx12f below it.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set gate_slew_limit 80.0
+proc gate_load_slew {inst} {
+  set slew 0.0
+  set net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [$iterm getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+set resized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(.+)$} $master_name -> size flavour]} continue
+  set step [lsearch $gate_sizes $size]
+  if {$step < 0} continue
+  while {[gate_load_slew $inst] > $gate_slew_limit && $step < [llength $gate_sizes] - 1} {
+    incr step
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $step]_ASAP7_75t_$flavour]
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    incr resized
+  }
+}
+
+# Buffer the gates that are still over
+# insert_buffer stops with EST-0104 after an edit that has no estimate yet.
+estimate_parasitics -placement
+set heavy {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [gate_load_slew $inst] > $gate_slew_limit} {
+    lappend heavy $inst
+  }
+}
+foreach inst $heavy {
+  estimate_parasitics -placement
+  set net [[$inst findITerm GCLK] getNet]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name gate_leaf -net_name gate_leaf_net
+}
+estimate_parasitics -placement
+set buffered [llength $heavy]
+puts "Sized $resized clock gates up and gave $buffered of them a leaf buffer"
 
 # Take the port budgets from the tree
 set ::clock_tree_built 1
