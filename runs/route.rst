@@ -808,3 +808,66 @@ double width and spacing on M4 to M7 and the default rule on M1 to M3,
 which is the rule that trial e carries. The padded placement costs 17% of
 wire length (HPWL +13%) against ``dts_r8`` and starts setup repair 155 ps
 further back, which is what the repair rounds of trial e have to recover.
+
+Run dts_r10: fanout limit at placement, and a late gate
+-------------------------------------------------------
+
+The placement stage of ``dts_r10`` (commit 67a310a) set a fanout limit of
+24 and 20% slew and capacitance margins for design repair, to build
+buffer trees at placement for the long, heavily loaded nets that broke
+the slew limit on the routed wires of ``dts_r7``. Design repair then
+inserted 16,488 buffers in 7,605 nets::
+
+   [INFO RSZ-0034] Found 7861 slew violations.
+   [INFO RSZ-0035] Found 1825 fanout violations.
+   [INFO RSZ-0038] Inserted 16488 buffers in 7605 nets.
+
+The buffers formed chains rather than trees on the wide select nets. The
+path from ``u_sched/grant_message[1]`` to
+``u_ctx/u_table_lower/u_macro/addr_in[3]`` passed eleven buffers in a row
+(``place*``, ``load_slew*``, ``fanout*``, ``wire*``) and reached the NAND of
+the select after 715 ps. Setup repair brought the stage to -18.17 ps, and
+utilization rose from 48.8% to 49.9%.
+
+The clock tree on this placement started repair at -422.46 ps setup and
+-559.46 ps hold. The worst hold endpoints were completion port registers
+(``u_cpl/cpl_data_q[*]``), clocked 270 ps after the rest of clk at the
+fast corner::
+
+   254.17 ^ clkbal_978/Y (BUFx4f_ASAP7_75t_L)
+   463.26 ^ u_cpl/u_pin_clock_gate/u_cell/GCLK (ICGx1_ASAP7_75t_R)
+            fanout 15, 76.22 fF, slew 489.27 ps
+
+The passes that move a late port-register leaf up one level of the tree
+had moved 14 leaf buffers, one level at a time, onto the gate's own
+output, so each pass made the gate slower and found more late leaves
+(67, then 61, then 231 late port registers). At the slow corner the gate's
+loads saw 1,053 ps of slew. The gate sizing added in commit 39ec579 found
+no gate to size, because it ran before these passes. Hold repair stalled
+at -431.11 ps after 7,072 buffers and the run was stopped.
+
+Both changes were taken back or fixed before the next run:
+
+- ``flow/place.tcl`` has no fanout limit and no margins again (cc7f723).
+  Slew on routed wires is left to repair on the extracted database.
+- A leaf now moves only onto a net that a buffer drives, never onto a
+  gate's output, and the gate sizing runs after the passes (2ba84f0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dts_r9`` placement (commit 7be9f8e)
+     - ``dts_r10`` placement (commit 67a310a)
+   * - buffers from design repair
+     - 3,787 in global placement, 0 added here
+     - 16,488 more
+   * - setup after placement
+     - -0.11 ps
+     - -18.17 ps
+   * - utilization
+     - 48.8%
+     - 49.9%
+   * - grant loop slack
+     - +139.85 ps
+     - +155.71 ps

@@ -41,3 +41,4 @@ dts_r9 global route trial c,global route,-492.69,-255198.92,-252.77,0,,,"reserve
 dts_r9 global route trial d,global route,-656.62,,-219.65,0,,,"clocks on M4 to M7, trunk at default width; 3,766,712 um; latest clk arrival 838.3 ps; -458.53 ps after the first repair round; stopped"
 dts_r9 global route trial e,global route,-599.46,,-129.56,0,,,"trunk at double width on M4 to M7; 3,725,502 um; latest clk arrival 591.1 ps; before repair (runs/route.rst)"
 dts_r10 placement,placement,-18.17,-60.48,-6.98,,,20643,"fanout limit 24 and 20% slew and capacitance margins in placement repair: 16,488 buffers in 7,605 nets (7,861 slew and 1,825 fanout misses at those margins); 49.9%; grant loop +155.71 ps; commit 67a310a"
+dts_r10 clock tree (stopped),clock tree,-40.78,-4192.5,-431.11,,,,"before repair -422.46 / -559.46 ps; port-register passes piled 14 leaf buffers on the ICGx1 of u_cpl/u_pin_clock_gate (1,053 ps slew, completion port registers 270 ps late); hold repair stalled at -431.11 ps after 7,072 buffers and was stopped; commit 39ec579"
