@@ -859,9 +859,9 @@ Both changes were taken back or fixed before the next run:
    * - Figure
      - ``dts_r9`` placement (commit 7be9f8e)
      - ``dts_r10`` placement (commit 67a310a)
-   * - buffers from design repair
-     - 3,787 in global placement, 0 added here
-     - 16,488 more
+   * - buffers from the first design repair of the stage
+     - 8,520 in 4,444 nets (4,446 slew misses)
+     - 16,488 in 7,605 nets (7,861 slew and 1,825 fanout misses)
    * - setup after placement
      - -0.11 ps
      - -18.17 ps
