@@ -30,6 +30,9 @@ puts "Global-route reserve: $route_reserve"
 global_route -congestion_iterations 100 \
   -congestion_report_file $build_dir/logs/5_1_congestion.rpt -verbose
 
+# Save the routed database ahead of repair
+write_db $build_dir/5_1_grt_routed.odb
+
 # Report timing on the global routes
 # The worst hold path is printed with its clock paths expanded, since the
 # hold misses at this point come from the clock arrivals on routed wires
