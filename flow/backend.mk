@@ -5,7 +5,7 @@ BACKEND_CORES := 8
 BACKEND_STAGE = DTS_BUILD=$(BUILD) NUM_CORES=$(BACKEND_CORES) openroad -no_init -no_splash -threads $(BACKEND_CORES) -exit
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts groute route final gds views signoff
+.PHONY: cts groute route closing final gds views signoff
 
 # Clock tree
 cts: $(BUILD)/4_cts.odb
@@ -37,6 +37,17 @@ route: $(BUILD)/5_route.odb
 $(eval $(call stamp,5_route,$(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON)))
 $(BUILD)/5_route.odb: $(STAMPS)/5_route.sum
 	QT_QPA_PLATFORM=offscreen $(ROUTE_STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log; test $${PIPESTATUS[0]} -eq 0
+
+# Closing repairs on the routed database
+# Slew, setup and hold are repaired on the extracted wires, slow clock
+# leaves are split, and only the changed nets are routed again. The stage
+# has not yet run on a routed database, so the final stage still starts
+# from 5_route.odb.
+closing: $(BUILD)/5_closing.odb
+
+$(eval $(call stamp,5_closing,$(BUILD)/5_route.odb flow/closing.tcl flow/clock_leaves.tcl $(FLOW_COMMON)))
+$(BUILD)/5_closing.odb: $(STAMPS)/5_closing.sum
+	$(ROUTE_STAGE) flow/closing.tcl 2>&1 | tee $(BUILD)/logs/5_closing.log; test $${PIPESTATUS[0]} -eq 0
 
 # Fill, final database, netlist and the timing report on extracted wires
 final: $(BUILD)/6_final.odb

@@ -1,0 +1,75 @@
+# Clock leaf splitting
+
+# Split the slow leaves of a clock tree
+# A leaf buffer whose registers spread along a port edge drove 23 of them at
+# 206 ps of slew at SS (run dts_r10). Each such leaf gets a twin on the same
+# input net, placed at the centre of the half of its registers that lies
+# furthest along their wider spread, which keeps their latency and halves
+# the load. Returns the names of the nets whose pins changed.
+proc split_slow_leaves {block limit} {
+  set changed {}
+  set index 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+
+    # Collect the register loads and their worst slew
+    set loads {}
+    set slew 0.0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      lappend loads $iterm
+      set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+    if {$slew <= $limit || [llength $loads] < 4} continue
+
+    # Order the loads along their wider spread
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ordered {}
+    foreach iterm $loads x $xs y $ys {
+      lappend ordered [list $iterm $x $y]
+    }
+    set ordered [lsort -integer -index $axis $ordered]
+    set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+
+    # Place the twin at the centre of the moved half
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set name clock_leaf_split_$index
+    while {[$block findInst $name] ne "NULL"} {
+      set name clock_leaf_split_[incr index]
+    }
+    set twin [odb::dbInst_create $block $master $name]
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    set input [[$inst findITerm A] getNet]
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $twin_net
+    foreach entry $moved {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lappend changed [$output getName] [$input getName] [$twin_net getName]
+    incr index
+  }
+  puts "Split [expr {[llength $changed] / 3}] clock leaves over [format %.0f $limit] ps of slew"
+  return $changed
+}

@@ -1,0 +1,128 @@
+# dts closing repairs on the routed database
+
+source flow/load.tcl
+set ::clock_tree_built 1
+open_stage 5_route
+set_propagated_clock [all_clocks]
+
+# Drop the scan enable paths into ring_clk
+# As in the clock tree stage, the flow's free scan_en and scan_mode would
+# otherwise reach ring_clk flops under the one-period bound of the core to
+# ring crossings, which sign-off never times.
+set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
+
+set block [ord::get_db_block]
+
+# Record every instance's place and master
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Time on the extracted routed wires
+# The kit has one set of extraction rules, which serves both corners. New
+# buffers have no extracted wires until they are routed, so the repairs
+# below see them without wire load; the report at the end is extracted
+# again.
+define_process_corner -ext_model_index 0 X
+proc extract_and_read {label} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_closing_$label.spef
+  read_spef -corner slow $build_dir/5_closing_$label.spef
+  read_spef -corner fast $build_dir/5_closing_$label.spef
+  puts "Timing on the extracted wires ($label)"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+extract_and_read routed
+report_checks -path_delay max -corner slow -format end -group_path_count 10
+report_checks -path_delay min -corner fast -format end -group_path_count 10
+
+# Open an incremental global route
+global_route -start_incremental
+
+# Split the clock leaves that break the slew limit
+# 80 ps at SS holds about 50 ps at TT, against the 60 ps limit there.
+source flow/clock_leaves.tcl
+set split_nets [split_slow_leaves $block 80.0]
+
+# Repair slew and capacitance on the routed wires
+repair_design -verbose
+
+# Repair setup, then hold
+# Hold repair may use the delay cells, as in the clock tree stage.
+repair_timing -setup -repair_tns 100 -max_iterations 2000 -verbose
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_iterations 4000 -verbose
+set_dont_use $delay_cells
+
+# Legalize only what changed
+# Unchanged cells are locked, so that only new and resized cells move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+# Take the wires off every net whose pins changed or moved
+set touched_nets {}
+set changed_insts 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} continue
+  set changed [expr {![dict exists $before $name]}]
+  if {!$changed} {
+    lassign [dict get $before $name] x y master
+    lassign [$inst getLocation] new_x new_y
+    set changed [expr {$x != $new_x || $y != $new_y || $master ne [[$inst getMaster] getName]}]
+  }
+  if {!$changed} continue
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+foreach name $split_nets {
+  dict set touched_nets $name 1
+}
+set rewired 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "Changed $changed_insts instances; took the wires off $rewired of [dict size $touched_nets] touched nets"
+global_route -end_incremental -congestion_report_file $build_dir/logs/5_closing_congestion.rpt
+
+# Route the changed nets in detail
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+detailed_route -output_drc $build_dir/logs/5_closing_drc.rpt \
+  -drc_report_iter_step 5 -droute_end_iter $droute_end_iter -verbose 1
+
+# Report the repaired design
+extract_and_read closed
+report_checks -path_delay max -corner slow -format end -group_path_count 10
+report_checks -path_delay min -corner fast -format end -group_path_count 10
+
+write_db $build_dir/5_closing.odb
