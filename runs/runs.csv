@@ -42,3 +42,6 @@ dts_r9 global route trial d,global route,-656.62,,-219.65,0,,,"clocks on M4 to M
 dts_r9 global route trial e,global route,-599.46,,-129.56,0,,,"trunk at double width on M4 to M7; 3,725,502 um; latest clk arrival 591.1 ps; before repair (runs/route.rst)"
 dts_r10 placement,placement,-18.17,-60.48,-6.98,,,20643,"fanout limit 24 and 20% slew and capacitance margins in placement repair: 16,488 buffers in 7,605 nets (7,861 slew and 1,825 fanout misses at those margins); 49.9%; grant loop +155.71 ps; commit 67a310a"
 dts_r10 clock tree (stopped),clock tree,-40.78,-4192.5,-431.11,,,,"before repair -422.46 / -559.46 ps; port-register passes piled 14 leaf buffers on the ICGx1 of u_cpl/u_pin_clock_gate (1,053 ps slew, completion port registers 270 ps late); hold repair stalled at -431.11 ps after 7,072 buffers and was stopped; commit 39ec579"
+dts_r10b placement,placement,-0.11,-0.11,-6.98,,,19687,"flow of dts_r9 again (fanout limit taken out, cc7f723); the same database as dts_r9"
+dts_r10b clock tree,clock tree,-3.86,-22.61,-17.08,,,,"commit 2ba84f0; before repair -208.35 / -100.64 ps; one port-register pass (22 late on 1 leaf); no clock gate over 80 ps at SS to size; 9,942 hold buffers; 40 register clock pins over 100 ps at SS, the worst 206.3 ps behind a 23-load BUFx12f leaf"
+dts_r10b global route,global route,-599.46,,-129.56,0,,,"commit 2ba84f0; before repair, identical to dts_r9 trial e: 3,725,502 um in 34 minutes"
