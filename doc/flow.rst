@@ -242,7 +242,13 @@ Clock tree
   reach the target (design review R12).
 * The registers behind the data ports are moved towards the mean arrival of
   ``clk``: early ones get a delay buffer on their leaf net, late leaves move
-  up a level.
+  up a level. A leaf never moves onto the output of a clock gate, because
+  in run ``dts_r10`` the passes piled 14 leaf buffers onto one ``ICGx1``
+  and clocked the completion port registers 270 ps late.
+* Every clock gate whose loads see more than 80 ps of slew at SS steps up
+  from ``ICGx1`` to at most ``ICGx5``, and one that is still over gets a
+  ``BUFx12f`` below it. The kit's gate slews at SS are about 1.6 times
+  those at TT, so 80 ps holds the 60 ps limit at TT with room for routing.
 * The functional constraints are read again with ``::clock_tree_built`` set,
   so that the port budgets follow the mean arrival, and setup and then hold
   are repaired with both corners loaded. Hold repair alone may use the
@@ -286,6 +292,19 @@ report against cell and pin density, and ``scripts/drc_classes.py`` sorts
 the violations by where they lie (near the grid's via stacks, in dense
 tiles, near macro pins, on clock nets with a non-default rule).
 ``scripts/marker_zoom.tcl`` draws the markers of a small area at high zoom.
+
+Closing repairs
+---------------
+
+``make closing`` (``flow/closing.tcl``) starts from ``5_route.odb`` and
+repairs what the routed wires show. It extracts the wires, splits every
+clock leaf whose registers see more than 80 ps of slew at SS
+(``flow/clock_leaves.tcl``: a twin buffer on the same input net takes the
+half of the registers that lies furthest along their spread), and repairs
+slew, setup and then hold. Unchanged cells are locked while the new and
+resized ones are legalized, and only the nets whose pins changed or moved
+lose their wires and are routed again. The stage has not yet run on a
+routed database, so ``make final`` still starts from ``5_route.odb``.
 
 Final database and GDS
 ----------------------
