@@ -39,3 +39,34 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 .PHONY: eco
 eco: $(ECO_REVISIONS)
+
+# Synthesis of each revision
+# The revision's sources replace the base's through VERILOG_FILES on ORFS's
+# command line, and its results go to a work folder of its own, so the base's
+# synthesis is untouched. Everything else comes from flow/config.mk.
+ECO_CORES := 4
+
+define eco_synthesis
+$(1)_RTL_DIR := $(CURDIR)/build/$(1)/src/rtl
+$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1)/orfs FLOW_VARIANT=base \
+	NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	VERILOG_FILES="$$($(1)_RTL_DIR)/dts_pkg.sv $$(filter-out %/dts_pkg.sv,$$(sort $$(wildcard $$($(1)_RTL_DIR)/*.sv)))"
+
+.PHONY: $(1)-synth
+$(1)-synth: build/$(1)/1_synth.v
+
+build/$(1)/stamps/1_synth.sum: build/$(1)/src/patches.sum build/$(1)/stamps/src.sum flow/config.mk \
+		constraints/dts_func.sdc constraints/dts_common.sdc FORCE
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/1_synth.v: build/$(1)/stamps/1_synth.sum
+	mkdir -p build/$(1)/logs
+	$$($(1)_ORFS) $(CURDIR)/build/$(1)/orfs/results/asap7/dts/base/1_2_yosys.v
+	cp build/$(1)/orfs/results/asap7/dts/base/1_2_yosys.v $$@
+	cp build/$(1)/orfs/reports/asap7/dts/base/synth_stat.txt build/$(1)/logs/1_synth_stat.txt
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_synthesis,$(revision))))
