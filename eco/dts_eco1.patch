@@ -1,18 +1,28 @@
 diff --git a/rtl/dts_sched.sv b/rtl/dts_sched.sv
-index 930938f..156c2f7 100644
+index 930938f..9f80ccf 100644
 --- a/rtl/dts_sched.sv
 +++ b/rtl/dts_sched.sv
-@@ -77,6 +77,9 @@ module dts_sched
+@@ -77,6 +77,10 @@ module dts_sched
    logic                 pointer_clk_1;
    logic [7:0]           chosen_message;
    logic                 grant_class;
 +  logic [1:0]           class_1_count;
 +  logic                 class_0_due;
 +  logic                 class_1_chosen;
++  logic                 search_1_enable;
  
    // groups above a one-hot group
    function automatic logic [15:0] after_group(input logic [15:0] group);
-@@ -184,16 +187,31 @@ module dts_sched
+@@ -164,7 +168,7 @@ module dts_sched
+     .pointer_select(pointer_select_1),
+     .groups_after  (pointer_after_1),
+     .pointer_member(pointer_member_1),
+-    .enable        (proceed),
++    .enable        (search_1_enable),
+     .found         (found_1),
+     .grant         (grant_1),
+     .grant_group   (group_1),
+@@ -184,16 +188,36 @@ module dts_sched
      .grant_member  (member_0)
    );
  
@@ -26,7 +36,12 @@ index 930938f..156c2f7 100644
 +  // after the two found signals and nothing inside the searches.
 +  assign class_0_due = class_1_count == 2'd3 && found_0;
 +  assign class_1_chosen = found_1 && !class_0_due;
-+  assign grant_select = (grant_1 & {MESSAGES{!class_0_due}}) | (grant_0 & {MESSAGES{!class_1_chosen}});
++
++  // The class-1 grant is withheld through its search's enable, which gates only
++  // the grant vector at the search's output, so the 256 grant-select gates of
++  // the base keep their form and take class_1_chosen in place of found_1.
++  assign search_1_enable = proceed && !class_0_due;
++  assign grant_select = grant_1 | (grant_0 & {MESSAGES{!class_1_chosen}});
 +
 +  // count class-1 grants made while class 0 waits
 +  always_ff @(posedge clk) begin
@@ -48,7 +63,7 @@ index 930938f..156c2f7 100644
          chosen_message[7:4] |= 4'(g);
      end
    end
-@@ -212,14 +230,14 @@ module dts_sched
+@@ -212,14 +236,14 @@ module dts_sched
    // move the class pointers
    dts_clock_gate u_pointer_gate_1 (
      .clk        (clk),
@@ -65,7 +80,7 @@ index 930938f..156c2f7 100644
      .test_enable(test_enable),
      .gated_clk  (pointer_clk_0)
    );
-@@ -263,7 +281,7 @@ module dts_sched
+@@ -263,7 +287,7 @@ module dts_sched
    always_ff @(posedge clk) begin
      grant_message <= chosen_message;
      grant_lane <= lane_choice;
