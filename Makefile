@@ -89,6 +89,9 @@ include model/model.mk
 # Source copies of the functional ECO revisions
 include eco/eco.mk
 
+# Physical ECOs of the revisions
+include flow/eco.mk
+
 # Sign-off
 SIGNOFF = signoff run signoff/dts.toml -j $(SIGNOFF_CORES)
 SIGNOFF_CORES ?= 8

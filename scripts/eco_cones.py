@@ -19,6 +19,10 @@ RARE_BITS = 48
 
 SCAN_PORTS_LOW = ("scan_en", "scan_mode")
 
+# The chains are stitched on the database, so the revision's synthesis still
+# ties the scan outputs low.
+SCAN_OUTPUTS = "scan_out"
+
 
 def message(text):
     print(f"eco_cones: {text}", flush=True)
@@ -464,6 +468,8 @@ class Patch:
         differences = []
         for key, net in sorted(self.new.sinks.items()):
             name, pin = key
+            if name == "port" and pin.startswith(SCAN_OUTPUTS):
+                continue
             start_name = name if name == "port" else self.start_registers.get(identity(name), name)
             start_key = (start_name, pin)
             if start_key not in self.base.sinks:
@@ -478,7 +484,7 @@ def main():
     parser.add_argument("--start", required=True, help="netlist of the start database")
     parser.add_argument("--revision", required=True, help="flat netlist of the revision's synthesis")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--rewire", help="start nets whose loads move to a revision net")
+    parser.add_argument("--rewire", help="functions whose loads move to another revision net")
     parser.add_argument("--tag", required=True, help="prefix of new cell names")
     parser.add_argument("--out", required=True, help="Tcl patch to write")
     arguments = parser.parse_args()
@@ -542,12 +548,29 @@ def main():
                     continue
                 if len(words) not in (2, 3):
                     raise SystemExit(f"eco_cones: unread line in {arguments.rewire}: {line.strip()}")
-                start_net, revision_net = words[0], words[1]
-                if start_net not in patch.base.values or revision_net not in new.values:
-                    raise SystemExit(f"eco_cones: {start_net} or {revision_net} is not in its netlist")
-                loads = patch.loads_through_buffers(start_net, words[2]) if len(words) == 3 else list(patch.base.loads[start_net])
+                old_net, revision_net = words[0], words[1]
+                if old_net not in new.values or revision_net not in new.values:
+                    raise SystemExit(f"eco_cones: {old_net} or {revision_net} is not in the revision netlist")
+
+                # Find the start nets of the old function by value, since repair
+                # renames nets, and keep the roots of their buffer trees
+                carriers = set(patch.by_value.get(new.values[old_net], []))
+                roots = []
+                for carrier in sorted(carriers):
+                    name, _ = patch.base.driver.get(carrier, ("port", None))
+                    if name != "port":
+                        master, connections = start.instances[name]
+                        if master.startswith("BUF") and connections.get("A") in carriers:
+                            continue
+                    roots.append(carrier)
+                if not roots:
+                    raise SystemExit(f"eco_cones: no start net carries {old_net}")
+                loads = []
+                for root in roots:
+                    loads.extend(patch.loads_through_buffers(root, words[2]) if len(words) == 3 else patch.base.loads[root])
                 if not loads:
-                    raise SystemExit(f"eco_cones: {start_net} has no loads to move ({line.strip()})")
+                    raise SystemExit(f"eco_cones: {old_net} has no loads to move ({line.strip()})")
+                message(f"{old_net} is carried by {', '.join(roots)}")
                 moves.append((loads, revision_net))
         for loads, revision_net in moves:
             target = patch.realize(revision_net)
