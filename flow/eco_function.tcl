@@ -63,11 +63,6 @@ proc report_grant_loop {when} {
 }
 report_grant_loop before
 
-# Take the fill out
-if {$fill} {
-  remove_fillers
-}
-
 # Start an incremental global route
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 foreach {layer share} $route_reserve {
@@ -252,10 +247,11 @@ set candidates {}
 dict for {net flag} $dirty_nets {
   lappend candidates $net
 }
+set destroyed {}
 while {[llength $candidates]} {
   set net [lindex $candidates end]
   set candidates [lrange $candidates 0 end-1]
-  if {[catch {$net getName}]} continue
+  if {[dict exists $destroyed $net]} continue
   if {[llength [$net getBTerms]] > 0} continue
   set loads 0
   set drivers {}
@@ -298,6 +294,7 @@ while {[llength $candidates]} {
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     dict unset dirty_nets $net
+    dict set destroyed $net 1
     odb::dbNet_destroy $net
   }
 }
@@ -347,24 +344,61 @@ foreach inst $new_insts {
   }
 }
 
-# Legalize the new cells alone
-# Every other placed cell is locked around the legalizer and released after.
-set locked {}
-set new_set {}
-foreach inst $new_insts {
-  dict set new_set $inst 1
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_set $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Free the fill around new cells
+# Only fill cells within a few microns of a new cell are taken out, so the
+# rest of the base's fill keeps its names and places.
+set fill_removed 0
+set fill_bins {}
+set fill_bin [expr {5 * $dbu}]
+if {$fill} {
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      dict lappend fill_bins "[expr {$x / $fill_bin}] [expr {$y / $fill_bin}]" $inst
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+proc free_fill {insts} {
+  global fill_bins fill_bin fill_removed
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    for {set column -1} {$column <= 1} {incr column} {
+      for {set row -1} {$row <= 1} {incr row} {
+        set key "[expr {$x / $fill_bin + $column}] [expr {$y / $fill_bin + $row}]"
+        if {![dict exists $fill_bins $key]} continue
+        foreach filler [dict get $fill_bins $key] {
+          odb::dbInst_destroy $filler
+          incr fill_removed
+        }
+        dict unset fill_bins $key
+      }
+    }
+  }
 }
-set moved 0
+
+# Legalize the new cells alone
+# Every other placed cell is locked around the legalizer and released after.
+proc legalize_new {} {
+  global block new_insts
+  set new_set {}
+  foreach inst $new_insts {
+    dict set new_set $inst 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_set $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Legalized [llength $new_insts] new cells with [llength $locked] cells locked"
+}
+free_fill $new_insts
+legalize_new
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -372,7 +406,6 @@ foreach inst $new_insts {
     }
   }
 }
-puts "Legalized [llength $new_insts] new cells with [llength $locked] cells locked"
 
 # Hang each new flop on the clock leaf and in the chain of its nearest peer
 # The peers are the flops that share the new flop's clock in the revision's
@@ -429,7 +462,6 @@ foreach entry $new_flops {
   }
 }
 dict for {net flag} $dirty_nets {
-  if {[catch {$net getName}]} continue
   foreach load [$net getITerms] {
     set load_inst [$load getInst]
     if {[regexp {^(SDF|DFF|ICG)} [[$load_inst getMaster] getName]] && [$load isInputSignal] \
@@ -462,7 +494,8 @@ for {set round 0} {$round < 4} {incr round} {
     incr fixed
   }
   if {$fixed == 0} break
-  detailed_placement
+  free_fill $new_insts
+  legalize_new
   estimate_parasitics -placement
 }
 set_dont_use $delay_cells
@@ -483,7 +516,6 @@ puts [format "Hold on the %d ECO endpoints after %d delay cells: worst %.1f ps" 
 # incremental global route and the detailed router take them again.
 set rerouted 0
 dict for {net flag} $dirty_nets {
-  if {[catch {$net getName}]} continue
   if {[$net getSigType] ne "SIGNAL"} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -513,6 +545,7 @@ global_connect
 check_placement -verbose
 
 report_grant_loop after
+puts "Fill: $fill_removed cells taken out around the new cells before filling again"
 puts "ECO cells: [llength $new_insts] added ([llength $new_flops] flops, $hold_buffers delay cells), [llength $removed_cells] combinational cells and $removed_count flops removed, $rewired pins rewired"
 
 # Write the final database, DEF and netlist

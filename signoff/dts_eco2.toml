@@ -18,10 +18,14 @@ gds = "$build/6_final.gds"
 
 # What the ECO keeps of the base
 # The patch adds gates in free sites with every base cell locked, so no base
-# cell moves, and the clock tree keeps its sinks.
+# cell moves, and the clock tree keeps its sinks. The eight gates listed are
+# the base's compare of the next credit count against 2, which drive nothing
+# once the stall registers read the compare against 4.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_pay._1285_", "u_pay._1286_", "u_pay._1287_", "u_pay._1288_", "u_pay._1289_", "u_pay._1290_", "u_pay._1292_", "u_pay._1293_"]
+reason = "the compare against the old threshold of 2 credits is removed with nothing left to drive"
 
 # Revision targets
 # A functional ECO adds or moves at most 300 instances.
