@@ -327,6 +327,108 @@ in fresh sessions. ``tests/test_check_views.sh`` shows it failing on a
 missing Liberty, an empty LEF, a SPEF without its header and a fast view
 copied from the slow one.
 
+Functional ECOs
+---------------
+
+The revisions ``dts_eco1`` and ``dts_eco2`` (doc/interface.rst, Revisions)
+are made from the base's final database by a patch, so macros, pins, the
+outline and the clock tree stay as they are. Each revision's RTL and bench
+changes are patches in ``eco/``, applied to a copy of ``rtl/`` and ``tb/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make dts_eco1``
+     - the patched sources in ``build/dts_eco1/src``
+   * - ``make dts_eco1-synth``
+     - ``build/dts_eco1/1_synth.v``, by the base's ORFS synthesis with the
+       patched sources and a work folder of its own
+   * - ``make dts_eco1-final``
+     - ``build/dts_eco1/6_final.odb``, its DEF and netlist, and the
+       instance count (``logs/6_eco.log``, ``logs/6_eco_count.log``)
+   * - ``make dts_eco1-gds``
+     - ``build/dts_eco1/6_final.gds``, streamed by the base's ``gds`` target
+   * - ``make eco-count-test``
+     - the instance count on database pairs at and over the limit
+
+The same targets exist for ``dts_eco2``. ``ECO_START`` names the database
+that the ECO starts from, ``build/dts/6_final.odb`` unless you give another,
+for example ``make dts_eco1-final ECO_START=build/dts/5_1_grt.odb``.
+``signoff/dts_eco1.toml`` and ``signoff/dts_eco2.toml`` judge the results,
+with ``-D start=FILE`` when the ECO started from another database.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+``flow/eco_function.tcl`` writes the start database's netlist, and
+``scripts/eco_cones.py`` compares it with the revision's synthesized netlist,
+which ``flow/eco_netlist.tcl`` flattens as the flow links the base. Gate and
+net names differ between the two syntheses, so both netlists are simulated
+on 16,384 random patterns in which every register output, input port and
+macro output takes the same values in both, found by its name. Yosys appends
+the flop's cell type to a register's name, and that suffix is dropped. The
+values are biased per register group, so that the 256-input searches of the
+scheduler also see patterns in which nothing is eligible. ``scan_en`` and
+``scan_mode`` are held at 0, and the scan outputs are not compared, because
+the chains exist only in the database.
+
+A register input, clock-gate enable, macro input or output port whose values
+differ takes a new cone. The revision's cone is copied down to nets whose
+values the start netlist already has, the least loaded copy of a buffer tree
+first. A net that differs from a constant in fewer than 48 patterns is reused
+only under its own name. A flop that only the revision has is added as the
+``SDFH`` of its drive and flavour. The script simulates the patched netlist
+again and fails if any compared pin still differs. Random patterns prove
+nothing, so the equivalence check of sign-off on the final netlist is what
+decides.
+
+A change that reaches many registers through one shared signal is cheaper
+when that signal's loads move than when every cone is copied. The list
+``eco/dts_eco1.rewire`` names, by revision net, a function whose loads in
+the start netlist move to another revision net. In ``dts_eco1`` every
+in-flight bit changes, and copying the cones replaced all 256 grant-select
+gates (618 new cells on the floorplan netlist). The revision's RTL withholds
+the class-1 grant through the search's enable instead, and the list moves
+the loads of ``found_1`` to ``class_1_chosen`` and the class-1 search's
+loads of ``proceed`` to ``search_1_enable``. Only the class-1 count is then
+copied.
+
+Placing and routing the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gates behind the nets that the patch touched are removed once they drive
+nothing. Each new cell is placed at the mean of the cells that it connects
+to, and a new gate that drives four or more pins takes the strongest drive
+of its function. The fill within a few microns of the new cells is taken
+out, and the new cells are legalized with every other cell ``LOCKED`` and
+``PLACED`` again after, so that no base cell moves. A new flop takes the
+clock and scan-enable nets of the nearest flop that shares its clock in the
+revision's synthesis, which on a built tree is a leaf net, and it enters
+that flop's chain just ahead of it. The stage prints every chain's length.
+
+Hold is checked at every register and clock-gate input on a touched net.
+A failing pin gets an ``HB1xp67`` delay cell ahead of it, because
+``repair_timing`` would also change paths of the base. Wires of every net
+whose pins changed are destroyed, and the global routes are renewed between
+``global_route -start_incremental`` and ``-end_incremental``. The detailed
+router runs only when the start database is routed in detail, and it then
+works on the whole block. Fill, ``global_connect`` and ``check_placement``
+follow, and the stage writes ``6_final.odb``, ``6_final.def`` and
+``6_final.v``. The grant loop is reported at SS before and after the patch,
+both times on placement parasitics. ``scripts/eco_count.py`` then counts the
+instances added, removed, resized or moved against the start database, fill
+aside, and fails above 300.
+
+Limits
+~~~~~~
+
+* The rewire list is written by hand for each revision.
+* A revision that adds a clock gate or a macro stops the stage.
+* Setup is reported for the grant loop and not repaired, and hold repair
+  inserts one kind of delay cell.
+
 Checks
 ------
 

@@ -397,6 +397,87 @@ proc legalize_new {} {
   }
   puts "Legalized [llength $new_insts] new cells with [llength $locked] cells locked"
 }
+# Size the new gates by their load
+# The patch copies gates as synthesis sized them for a netlist without wires.
+# A new gate that drives four or more pins takes the strongest drive of its
+# function and flavour, and a new gate that drives such a gate takes the next
+# drive up.
+proc drive_of {name} {
+  if {[regexp {x(\d+)_ASAP7_75t_} $name -> drive]} {
+    return $drive
+  }
+  return 0
+}
+proc drives {master_name} {
+  global db
+  set found {}
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)_ASAP7_75t_(R|L|SL)$} $master_name -> function drive flavour]} {
+    return {}
+  }
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      set candidate [$master getName]
+      if {[regexp "^${function}x(\\d+)_ASAP7_75t_${flavour}\$" $candidate]} {
+        lappend found [list [drive_of $candidate] $candidate]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $found]
+}
+proc output_loads {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load ne $iterm} {
+          lappend loads [$load getInst]
+        }
+      }
+      return $loads
+    }
+  }
+  return {}
+}
+proc resize {inst choice reason} {
+  global db
+  set master_name [[$inst getMaster] getName]
+  set options [drives $master_name]
+  if {[llength $options] == 0} return
+  if {$choice eq "largest"} {
+    set target [lindex $options end 1]
+  } else {
+    set target $master_name
+    foreach option $options {
+      if {[lindex $option 0] > [drive_of $master_name]} {
+        set target [lindex $option 1]
+        break
+      }
+    }
+  }
+  if {$target ne $master_name} {
+    $inst swapMaster [$db findMaster $target]
+    puts "Sized [$inst getName] from $master_name to $target ($reason)"
+  }
+}
+set strong {}
+foreach inst $new_insts {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set loads [output_loads $inst]
+  if {[llength $loads] >= 4} {
+    resize $inst largest "[llength $loads] loads"
+    dict set strong $inst 1
+  }
+}
+foreach inst $new_insts {
+  if {[dict exists $strong $inst] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  foreach load [output_loads $inst] {
+    if {[dict exists $strong $load]} {
+      resize $inst next "drives [$load getName]"
+      break
+    }
+  }
+}
+
 free_fill $new_insts
 legalize_new
 foreach inst $new_insts {

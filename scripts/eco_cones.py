@@ -368,6 +368,7 @@ class Patch:
         self.counter = 0
         self.added_cells = []
         self.realized = {}
+        self.forbidden = set()
         self.new = Design(revision, cells, sources)
         self.refresh()
 
@@ -401,19 +402,19 @@ class Patch:
         self.start.instances[name][1][pin] = net
         self.lines.append(f"eco_rewire {tcl(name)} {pin} {tcl(net)}")
 
+    # A start net of the same function, the least loaded copy of a buffer tree
+    # first, so that a new gate does not slow a net that repair has buffered
     def reusable(self, net):
         value = self.new.values.get(net)
         if value is None:
             return None
-        if net in self.base.values and self.base.values[net] == value:
-            return net
+        candidates = [candidate for candidate in self.by_value.get(value, []) if candidate not in self.forbidden]
         bits = popcount(value)
         if min(bits, WIDTH - bits) < RARE_BITS:
-            return None
-        candidates = self.by_value.get(value)
+            candidates = [net] if net in self.base.values and self.base.values[net] == value else []
         if not candidates:
             return None
-        return min(candidates, key=lambda candidate: (-len(self.base.loads.get(candidate, [])), candidate))
+        return min(candidates, key=lambda candidate: (len(self.base.loads.get(candidate, [])), candidate))
 
     # Copy a revision net's cone down to nets that the start netlist has
     def realize(self, net):
@@ -462,6 +463,22 @@ class Patch:
                 output = self.start.instances[name][1].get("Y")
                 if output is not None:
                     found.extend(self.loads_through_buffers(output, prefix))
+        return found
+
+    # Nets behind the given pins, which must not feed the cones that take their place
+    def fanout_nets(self, pins):
+        found = set()
+        stack = list(pins)
+        while stack:
+            name, _ = stack.pop()
+            master, connections = self.start.instances[name]
+            if self.cells[master].sequential:
+                continue
+            for pin in self.cells[master].outputs:
+                net = connections.get(pin)
+                if net is not None and net not in found:
+                    found.add(net)
+                    stack.extend(self.base.loads.get(net, []))
         return found
 
     def sink_differences(self):
@@ -572,11 +589,13 @@ def main():
                     raise SystemExit(f"eco_cones: {old_net} has no loads to move ({line.strip()})")
                 message(f"{old_net} is carried by {', '.join(roots)}")
                 moves.append((loads, revision_net))
+        patch.forbidden = patch.fanout_nets([pin for loads, _ in moves for pin in loads])
         for loads, revision_net in moves:
             target = patch.realize(revision_net)
             for name, pin in loads:
                 patch.rewire(name, pin, target)
             message(f"moved {len(loads)} loads to {revision_net}")
+        patch.forbidden = set()
         patch.refresh()
 
     # Sinks whose function still differs, and clock gates that the flow cloned
