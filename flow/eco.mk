@@ -24,10 +24,12 @@ build/$(1)/1_synth_flat.v: build/$(1)/stamps/1_synth_flat.sum
 # Patch, place, route and fill, then count what changed
 $(1)-final: build/$(1)/6_final.odb
 
-build/$(1)/stamps/6_final.sum: $$(ECO_START) build/$(1)/1_synth_flat.v flow/eco_function.tcl \
+# The start database is read, never built, from here: a missing one stops
+# the checksum instead of starting the base's flow.
+build/$(1)/stamps/6_final.sum: build/$(1)/1_synth_flat.v flow/eco_function.tcl \
 		scripts/eco_cones.py $$(wildcard eco/$(1).rewire) $$(FLOW_COMMON) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@sha256sum $$(ECO_START) $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 build/$(1)/6_final.odb: build/$(1)/stamps/6_final.sum
@@ -41,7 +43,8 @@ $(1)-count:
 		2>&1 | tee build/$(1)/logs/6_eco_count.log; test $$$${PIPESTATUS[0]} -eq 0
 
 # GDS, streamed by the base's gds target from the revision's final DEF
-$(1)-gds: build/$(1)/6_final.odb
+$(1)-gds:
+	test -f build/$(1)/6_final.odb
 	$$(MAKE) --no-print-directory BUILD=build/$(1) -o build/$(1)/6_final.odb build/$(1)/6_final.gds
 endef
 
