@@ -40,3 +40,5 @@ dts_r9 global route trial b,global route,,,,"not removed after 14 extra iteratio
 dts_r9 global route trial c,global route,-492.69,-255198.92,-252.77,0,,,"reserves 20% on M2 to M4, none above; clocks on M2 to M7; 3,759,941 um; latest clk arrival 883.6 ps; repair held at -263.96 ps; stopped"
 dts_r9 global route trial d,global route,-656.62,,-219.65,0,,,"clocks on M4 to M7, trunk at default width; 3,766,712 um; latest clk arrival 838.3 ps; -458.53 ps after the first repair round; stopped"
 dts_r9 global route trial e,global route,-599.46,,-129.56,0,,,"trunk at double width on M4 to M7; 3,725,502 um; latest clk arrival 591.1 ps; before repair (runs/route.rst)"
+dts_eco1 on 3_place,ECO placed (no routes),,,,,,,"15 gates and 2 flops added, none removed or moved; grant loop +155.71 to +13.40 ps; equiv and frozen pass (runs/eco.rst)"
+dts_eco2 on 3_place,ECO placed (no routes),,,,,,,"22 gates added, 8 removed, none moved; grant loop unchanged at +155.71 ps; equiv and frozen pass (runs/eco.rst)"
