@@ -623,11 +623,13 @@ foreach flavour {R L SL} {
 }
 filler_placement $fill_masters
 global_connect
-check_placement -verbose
 
 report_grant_loop after
 puts "Fill: $fill_removed cells taken out around the new cells before filling again"
 puts "ECO cells: [llength $new_insts] added ([llength $new_flops] flops, $hold_buffers delay cells), [llength $removed_cells] combinational cells and $removed_count flops removed, $rewired pins rewired"
+
+# Check the placement before anything is written
+check_placement -verbose
 
 # Write the final database, DEF and netlist
 write_db $build_dir/6_final.odb

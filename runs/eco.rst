@@ -99,6 +99,24 @@ equal to the revision's synthesis, with ``scan_en`` and ``scan_mode`` at 0.
 the patched RTL (``--only design,bench``, 16 items each), with
 ``eco1_class1_run_max`` 3 and ``eco2_min_credits_at_send`` 4.
 
+On the clock tree
+-----------------
+
+The base run wrote ``4_cts_tree.odb`` with its trees built and before their
+timing repair and legalization. Both ECOs ran on it, with propagated clocks.
+The new flops of ``dts_eco1`` took the leaf net of their nearest peer::
+
+   New flop u_sched/class_1_count\[0\]$_SDFFE_PP0P_: clock clkbal_225_net and chain of u_sched/in_flight\[153\]$_SDFF_PP0_, 7.0 um away
+   New flop u_sched/class_1_count\[1\]$_SDFFE_PP0P_: clock clkbal_225_net and chain of u_sched/class_1_count\[0\]$_SDFFE_PP0P_, 1.2 um away
+   Hold on the 19 ECO endpoints after 0 delay cells: worst 27.8 ps
+   Grant loop slack before the ECO: 110.04 ps
+   Grant loop slack after the ECO: -39.95 ps
+
+``dts_eco2`` left the loop at 110.04 ps, with 2.3 ps of hold at its 16
+endpoints. Both stages then stopped at ``check_placement``, which found the
+start's own 7,035 clock buffers off the site grid (``DPL-0006``), so neither
+wrote a database. The stage checks the placement before it writes anything.
+
 What was not run
 ----------------
 
