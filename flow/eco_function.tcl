@@ -581,6 +581,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set_dont_use $delay_cells
 set worst_hold 1e30
+set worst_setup 1e30
 foreach endpoint [dict keys $endpoints] {
   set pin [get_pins -quiet $endpoint]
   if {$pin eq ""} continue
@@ -588,9 +589,14 @@ foreach endpoint [dict keys $endpoints] {
   if {$slack ne "INF" && $slack ne "" && $slack < $worst_hold} {
     set worst_hold $slack
   }
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF" && $slack ne "" && $slack < $worst_setup} {
+    set worst_setup $slack
+  }
 }
 puts [format "Hold on the %d ECO endpoints after %d delay cells: worst %.1f ps" \
   [dict size $endpoints] $hold_buffers $worst_hold]
+puts [format "Setup on the %d ECO endpoints: worst %.1f ps" [dict size $endpoints] $worst_setup]
 
 # Route the changed nets
 # Wires of every net whose pins changed or moved are destroyed, so that the
