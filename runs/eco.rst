@@ -85,7 +85,10 @@ Results
      - pass
      - pass
 
-``scripts/eco_count.py`` gave 17 and 30 instances, the same as the figures
+The ``dts_eco2`` row is from a second run with the gate sizing, which
+resized two of the copied gates and changed no count, and sign-off's
+structure check passed on both final netlists. ``scripts/eco_count.py``
+gave 17 and 30 instances, the same as the figures
 ``cells_added`` and ``cells_removed`` of sign-off's frozen check. No base
 cell moved or changed size. The two new flops of ``dts_eco1`` went into
 chain 6, which grew from 1,593 to 1,595 flops, and ``make check-scan
