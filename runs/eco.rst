@@ -120,10 +120,32 @@ endpoints. Both stages then stopped at ``check_placement``, which found the
 start's own 7,035 clock buffers off the site grid (``DPL-0006``), so neither
 wrote a database. The stage checks the placement before it writes anything.
 
+On global routes
+----------------
+
+No global-route database of the base existed either, so the placed base was
+routed globally in a scratch session with the flow's layers and reserves
+(41 minutes on four threads, no overflow, 3,837,454 um) and both ECOs ran on
+that. ``global_route -start_incremental`` took the routes from the database,
+and ``-end_incremental`` routed the changed nets again::
+
+   ECO start .../3_place_grt.odb: clock tree 0, global routes 1, detailed routes 0, fill 0
+   Setup on the 19 ECO endpoints: worst 170.5 ps
+   Global routes renewed on 29 changed nets
+   Not routed in detail: the start database has only global routes
+   Grant loop slack after the ECO: 13.40 ps
+
+``dts_eco2`` renewed 56 nets, with 509.0 ps of setup and 31.5 ps of hold at
+its 16 endpoints. Every signal net of the ``dts_eco1`` result has guides,
+the new ones included (``u_sched/eco1_net12`` 71). The counts were the same
+as on the placed base (17 and 30), and sign-off's equiv and frozen checks
+passed on both results again.
+
 What was not run
 ----------------
 
-The placed base has no clock tree and no routes, so these trials connect the
-new flops to ``clk`` itself, check hold with ideal clocks and route nothing.
-The detailed router, the antenna check, extraction and the rest of sign-off
-were not run on either revision.
+No trial had the base's repaired clock tree or detailed routes, so hold was
+checked only with ideal clocks or on the unrepaired tree, and the detailed
+router, the antenna check, extraction, the GDS of a routed revision and the
+rest of sign-off were not run on either revision. The GDS target was tried
+once, on the placed ``dts_eco2``.
