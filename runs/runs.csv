@@ -42,7 +42,7 @@ dts_r9 global route trial d,global route,-656.62,,-219.65,0,,,"clocks on M4 to M
 dts_r9 global route trial e,global route,-599.46,,-129.56,0,,,"trunk at double width on M4 to M7; 3,725,502 um; latest clk arrival 591.1 ps; before repair (runs/route.rst)"
 dts_eco1 on 3_place,ECO placed (no routes),,,,,,,"15 gates and 2 flops added, none removed or moved; grant loop +155.71 to +13.40 ps; equiv and frozen pass (runs/eco.rst)"
 dts_eco2 on 3_place,ECO placed (no routes),,,,,,,"22 gates added, 8 removed, none moved; grant loop unchanged at +155.71 ps; equiv and frozen pass (runs/eco.rst)"
-dts_eco1 on 4_cts_tree,ECO (stopped at check_placement),,,27.8,,,,"clock tree before its repair; grant loop +110.04 to -39.95 ps; new flops on leaf clkbal_225_net; the start's 7035 clock buffers are off the site grid"
-dts_eco2 on 4_cts_tree,ECO (stopped at check_placement),,,2.3,,,,"clock tree before its repair; grant loop unchanged at +110.04 ps; the start's 7035 clock buffers are off the site grid"
-dts_eco1 on 3_place global-routed,ECO global route,,,27.8,0,,,"scratch global route of the placed base; 29 nets routed again incrementally; grant loop +155.71 to +13.40 ps; equiv and frozen pass"
-dts_eco2 on 3_place global-routed,ECO global route,,,31.5,0,,,"scratch global route of the placed base; 56 nets routed again incrementally; equiv and frozen pass"
+dts_eco1 on 4_cts_tree,ECO (stopped at check_placement),,,,,,,clock tree before its repair; grant loop +110.04 to -39.95 ps; new flops on leaf clkbal_225_net; the start's 7035 clock buffers are off the site grid; worst hold 27.8 ps at the ECO's endpoints
+dts_eco2 on 4_cts_tree,ECO (stopped at check_placement),,,,,,,clock tree before its repair; grant loop unchanged at +110.04 ps; the start's 7035 clock buffers are off the site grid; worst hold 2.3 ps at the ECO's endpoints
+dts_eco1 on 3_place global-routed,ECO global route,,,,0,,,scratch global route of the placed base; 29 nets routed again incrementally; grant loop +155.71 to +13.40 ps; equiv and frozen pass; worst hold 27.8 ps at the ECO's endpoints
+dts_eco2 on 3_place global-routed,ECO global route,,,,0,,,scratch global route of the placed base; 56 nets routed again incrementally; equiv and frozen pass; worst hold 31.5 ps at the ECO's endpoints
