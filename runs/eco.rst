@@ -141,11 +141,35 @@ the new ones included (``u_sched/eco1_net12`` 71). The counts were the same
 as on the placed base (17 and 30), and sign-off's equiv and frozen checks
 passed on both results again.
 
+On the base's global routes
+---------------------------
+
+The base run of commit 67a310a then wrote a global-route database with its
+repaired clock tree, and both ECOs ran on a copy of it. The patch and the
+counts were the same as before. Both new flops took the leaf net
+``clkbal_884_net`` and entered chains next to ``message_active`` flops 1.0
+and 1.6 um away, and no endpoint needed a delay cell::
+
+   ECO start .../r10b_5_1_grt.odb: clock tree 1, global routes 1, detailed routes 0, fill 0
+   Grant loop slack before the ECO: 117.24 ps
+   Hold on the 28 ECO endpoints after 0 delay cells: worst 19.1 ps
+   Setup on the 28 ECO endpoints: worst 216.9 ps
+   Global routes renewed on 29 changed nets
+   Grant loop slack after the ECO: -166.04 ps
+
+On this database the patch takes 283 ps of the loop. The class-0 search's
+last gate now drives the new inverter as well and slows by 43 ps, the new
+inverter takes 64 ps on its wire, and the class-1 search has no buffer
+behind the gate that the enable enters, whose NOR2 takes 82 ps in place of
+31. The clock reaches the launching in-flight flop 86 ps later than the
+capturing one. ``dts_eco2`` left the loop at 117.24 ps, with 19.0 ps of
+hold and 469.7 ps of setup at its 15 endpoints, and renewed 56 nets.
+Sign-off's equiv and frozen checks passed on both.
+
 What was not run
 ----------------
 
-No trial had the base's repaired clock tree or detailed routes, so hold was
-checked only with ideal clocks or on the unrepaired tree, and the detailed
-router, the antenna check, extraction, the GDS of a routed revision and the
+No trial had a routed base in detail, so hold was checked on placement
+parasitics only, and the detailed router, the antenna check, extraction, the GDS of a routed revision and the
 rest of sign-off were not run on either revision. The GDS target was tried
 once, on the placed ``dts_eco2``.

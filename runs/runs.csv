@@ -46,3 +46,5 @@ dts_eco1 on 4_cts_tree,ECO (stopped at check_placement),,,,,,,clock tree before 
 dts_eco2 on 4_cts_tree,ECO (stopped at check_placement),,,,,,,clock tree before its repair; grant loop unchanged at +110.04 ps; the start's 7035 clock buffers are off the site grid; worst hold 2.3 ps at the ECO's endpoints
 dts_eco1 on 3_place global-routed,ECO global route,,,,0,,,scratch global route of the placed base; 29 nets routed again incrementally; grant loop +155.71 to +13.40 ps; equiv and frozen pass; worst hold 27.8 ps at the ECO's endpoints
 dts_eco2 on 3_place global-routed,ECO global route,,,,0,,,scratch global route of the placed base; 56 nets routed again incrementally; equiv and frozen pass; worst hold 31.5 ps at the ECO's endpoints
+dts_eco1 on the base's 5_1_grt,ECO global route,,,,0,,,"base run of commit 67a310a; 17 instances; new flops on leaf clkbal_884_net; 29 nets routed again; grant loop +117.24 to -166.04 ps; worst hold 19.1 ps at the ECO's endpoints; equiv and frozen pass"
+dts_eco2 on the base's 5_1_grt,ECO global route,,,,0,,,"base run of commit 67a310a; 30 instances; 56 nets routed again; grant loop unchanged at +117.24 ps; worst hold 19.0 ps at the ECO's endpoints; equiv and frozen pass"
