@@ -45,3 +45,11 @@ dts_r10 clock tree (stopped),clock tree,-40.78,-4192.5,-431.11,,,,"before repair
 dts_r10b placement,placement,-0.11,-0.11,-6.98,,,19687,"flow of dts_r9 again (fanout limit taken out, cc7f723); the same database as dts_r9"
 dts_r10b clock tree,clock tree,-3.86,-22.61,-17.08,,,,"commit 2ba84f0; before repair -208.35 / -100.64 ps; one port-register pass (22 late on 1 leaf); no clock gate over 80 ps at SS to size; 9,942 hold buffers; 40 register clock pins over 100 ps at SS, the worst 206.3 ps behind a 23-load BUFx12f leaf"
 dts_r10b global route,global route,-599.46,,-129.56,0,,,"commit 2ba84f0; before repair, identical to dts_r9 trial e: 3,725,502 um in 34 minutes"
+dts_eco1 on 3_place,ECO placed (no routes),,,,,,,"15 gates and 2 flops added, none removed or moved; grant loop +155.71 to +13.40 ps; equiv and frozen pass (runs/eco.rst)"
+dts_eco2 on 3_place,ECO placed (no routes),,,,,,,"22 gates added, 8 removed, none moved; grant loop unchanged at +155.71 ps; equiv and frozen pass (runs/eco.rst)"
+dts_eco1 on 4_cts_tree,ECO (stopped at check_placement),,,,,,,clock tree before its repair; grant loop +110.04 to -39.95 ps; new flops on leaf clkbal_225_net; the start's 7035 clock buffers are off the site grid; worst hold 27.8 ps at the ECO's endpoints
+dts_eco2 on 4_cts_tree,ECO (stopped at check_placement),,,,,,,clock tree before its repair; grant loop unchanged at +110.04 ps; the start's 7035 clock buffers are off the site grid; worst hold 2.3 ps at the ECO's endpoints
+dts_eco1 on 3_place global-routed,ECO global route,,,,0,,,scratch global route of the placed base; 29 nets routed again incrementally; grant loop +155.71 to +13.40 ps; equiv and frozen pass; worst hold 27.8 ps at the ECO's endpoints
+dts_eco2 on 3_place global-routed,ECO global route,,,,0,,,scratch global route of the placed base; 56 nets routed again incrementally; equiv and frozen pass; worst hold 31.5 ps at the ECO's endpoints
+dts_eco1 on the base's 5_1_grt,ECO global route,,,,0,,,"base run dts_r10b (commit 2ba84f0), its global routes before repair; 17 instances; new flops on leaf clkbal_884_net; 29 nets routed again; grant loop +117.24 to -166.04 ps; worst hold 19.1 ps at the ECO's endpoints; equiv and frozen pass"
+dts_eco2 on the base's 5_1_grt,ECO global route,,,,0,,,"base run dts_r10b (commit 2ba84f0), its global routes before repair; 30 instances; 56 nets routed again; grant loop unchanged at +117.24 ps; worst hold 19.0 ps at the ECO's endpoints; equiv and frozen pass"
