@@ -31,11 +31,12 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Same, after the clock tree | WNS -16.2 ps; clk skew 71.6 ps at SS, 41.8 ps at FF, with the clock gates split at macro columns | `dts_r7` clock tree (runs/cts.rst), commit d684a37 | open |
 | Same, after the clock tree, spread placement | WNS -6.19 ps, hold -9.90 ps after the tree's repair (4,757 hold buffers); clk skew 88.0 ps late, 53.6 ps early | `dts_r8` clock tree (runs/route.rst), commit 210df4c | open |
 | Same, on global routes | WNS -593.0 ps before repair; -23.14 ps (one endpoint) after two rounds of setup repair, each closed by an incremental route | `dts_r7` global route (runs/route.rst), commit 048b515 | open |
-| Same, after the clock tree, padded placement | WNS -3.86 ps, hold -17.08 ps after the tree's repair (9,942 hold buffers); densest 10 um tile 63.4% of its area, none above the 75% ceiling (93.0% in `dts_r7`) | `dts_r9` clock tree (runs/route.rst), commit 7be9f8e | open |
+| Same, after the clock tree, padded placement | WNS -3.86 ps, hold -17.08 ps after the tree's repair (9,942 hold buffers); densest 10 um tile 63.4% of its area, none above the 75% ceiling (93.0% in `dts_r7`); the same figures again from the committed flow, with the port-leaf rule and gate sizing | `dts_r9` clock tree (runs/route.rst), commit 7be9f8e; `dts_r10b` clock tree, commit 2ba84f0 | open |
 | Same, on global routes, spread placement | WNS -1.78 ps (one endpoint) after two setup rounds; hold -3.26 ps after hold repair (341 buffers); no overflow | `dts_r8` global route (runs/route.rst), commit 210df4c | open: the detailed route of `dts_r8` had 178,821 violations at 80% of iteration 0 and had not finished (runs/route.rst) |
-| Same, on global routes, padded placement | no overflow, 3,725,502 um; setup -599.46 ps and hold -129.56 ps before repair, latest clk arrival 591.1 ps once the trunk has double width on M4 to M7 (838.3 ps without) | `dts_r9` global route trial e (runs/route.rst), commit a3ec3c8 | open: setup repair on these routes had not finished; not routed in detail |
+| Same, on global routes, padded placement | no overflow, 3,725,502 um; setup -599.46 ps and hold -129.56 ps before repair, latest clk arrival 591.1 ps once the trunk has double width on M4 to M7 (838.3 ps without); the same figures again from the committed flow | `dts_r9` global route trial e (runs/route.rst), commit a3ec3c8; `dts_r10b` global route, commit 2ba84f0 | open: setup repair on these routes had not finished at the stop |
 | Same, sign-off on the final layout | setup -278.0 ps at func SS (3,250 endpoints), -69.8 ps at func TT, -33.2 ps at shift SS, on wires that still hold the detailed router's shorts | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | open |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
+| Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` has not run on a routed database |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
 | Modes func and shift (100 MHz), full scan, clock gating | 16 chains (1,591 to 1,594 flops on clk, 222 on ring_clk), scan shift simulation passes on every chain, about 400 ICGx1 gates | `placement` and scripts/scan_shift.py, RTL 4898126 | shift timing not signed off |
 | Port budgets (commands 450 ps, completions 500, credits 500, receive bus 600, reads 550, payload 650, ring 4 ns) | in constraints/ from the mean clock arrival; sign-off sdc, constrained and exceptions pass; port registers within 29.8 ps of their mean at SS (limit 62.5 ps), every domain and corner passes | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | met; the own script, which measures against the mean of all clk registers, finds 172 beyond 30 ps at SS |
@@ -49,7 +50,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`) | `dts_r9` placement (runs/route.rst), commit 7be9f8e | met after placement |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
-| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the base's global-route database with its repaired tree: `dts_eco1` adds 15 gates and 2 flops (17 instances, both flops on an existing leaf net and in existing chains), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's equiv and frozen checks pass on both; the changed nets are routed again by the incremental global router; grant loop -166.04 ps after ECO 1 (+117.24 ps before; +13.40 ps against +155.71 ps on the placed base) | runs/eco.rst, base run `dts_r10b` (commit 2ba84f0), global routes before repair | open: the grant loop after ECO 1, and neither revision is routed in detail or signed off |
+| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the base's global-route database with its repaired tree: `dts_eco1` adds 15 gates and 2 flops (17 instances, both flops on an existing leaf net and in existing chains), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's equiv and frozen checks pass on both; the changed nets are routed again by the incremental global router; grant loop -166.04 ps after ECO 1 (+117.24 ps before; +13.40 ps against +155.71 ps on the placed base of `dts_r10`, commit 67a310a) | runs/eco.rst, base run `dts_r10b` (commit 2ba84f0), global routes before repair | open: the grant loop after ECO 1, and neither revision is routed in detail or signed off |
 
 Cell counts are well above the plan's estimate of about 48,000 instances:
 synthesis of the frozen RTL gives 113,846 cells (runs/synthesis.rst gives
