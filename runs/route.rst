@@ -871,3 +871,33 @@ Both changes were taken back or fixed before the next run:
    * - grant loop slack
      - +139.85 ps
      - +155.71 ps
+
+Run dts_r10b: the committed flow again, clock-pin slew, detailed route
+----------------------------------------------------------------------
+
+With the fanout limit taken out, placement gave the database of
+``dts_r9`` again (-0.11 ps, 48.8%), and the tree stage of commit 2ba84f0
+reproduced the tree of ``dts_r9`` (-3.86 ps setup, -17.08 ps hold, 9,942
+hold buffers, clk skew 92.9 ps late and 62.7 ps early). The port-register
+passes found 22 late registers on one leaf and then none. The first global
+route gave the figures of trial e exactly (3,725,502 um, -599.46 ps setup,
+-129.56 ps hold before repair), so the flow repeats at a fixed thread count.
+
+No clock gate's loads were over 80 ps at SS, so the gate sizing changed
+nothing: the tree builder puts buffers below every gate. The slow clock pins
+lie behind leaf buffers whose registers spread along a port edge. At SS,
+with placement estimates, 40 register clock pins are over 100 ps (about 60
+ps at TT), the worst::
+
+   206.3 u_cpl/cpl_data_q[195]$_DFF_P_/CLK
+         leaf clkbuf_3_5__f_u_cpl/pin_clock_side6 (BUFx12f_ASAP7_75t_L), 23 loads
+
+``flow/clock_leaves.tcl`` gives such a leaf a twin buffer on the same input
+net for the half of its registers that lies furthest along their spread.
+Tried on the tree database of this run, with placement estimates, it split
+5 leaves and took the pins over 80 ps at SS from 79 to 21 and the worst
+from 208.8 to 141.7 ps, while hold before repair went from -14.75 to -43.63
+ps. The split is part of ``make closing``, which has not yet run on a routed
+database. The same trial session read -620.47 ps of setup with and without
+the split after a fresh ``detailed_placement``, against -3.86 ps at the end
+of the tree stage; that difference was not traced.
