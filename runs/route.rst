@@ -901,3 +901,19 @@ ps. The split is part of ``make closing``, which has not yet run on a routed
 database. The same trial session read -620.47 ps of setup with and without
 the split after a fresh ``detailed_placement``, against -3.86 ps at the end
 of the tree stage; that difference was not traced.
+
+The global-route stage of ``dts_r10b`` stopped in its first repair round.
+Setup repair on the global routes reached only -294.35 ps (from -599.46 ps,
+worst ``u_ctx/bypass_row[175]``), and the incremental global route that
+closes the round then failed::
+
+   final | 0 | 567 | 6 | 0 | 20 | +0.0% | -294.352 | -21210.0 | -95084.1 | 1437 | u_ctx/bypass_row\[175\]$_DFF_P_/D
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (323, 176) usage=65535 limit=3300
+
+A usage of 65,535 is a count that went below zero. This is the first
+incremental route since the trunk nets got their double-width rule (trial
+e of ``dts_r9`` was stopped in this step), and the legalization after repair
+moves registers and buffers on those nets. Taking the rule off the trunk
+nets around the incremental routes, or holding the cells of the clock nets
+in place while repair legalizes, are the next things to try; neither was
+run. The stage wrote no ``5_1_grt.odb``.
