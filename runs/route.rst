@@ -917,3 +917,48 @@ moves registers and buffers on those nets. Taking the rule off the trunk
 nets around the incremental routes, or holding the cells of the clock nets
 in place while repair legalizes, are the next things to try; neither was
 run. The stage wrote no ``5_1_grt.odb``.
+
+Detailed route of the unrepaired global routes (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To learn how the router meets the padded placement and the M5 straps at
+10.8 um before the repair rounds were settled, ``flow/route.tcl`` was run
+on the global-route database saved ahead of repair (``5_1_grt_routed.odb``)
+on eight threads, since the repair stage held the other cores. Iteration 0
+took 57 minutes at a peak of 27.0 GB and ended with 169,446 violations,
+against 273,487 in 1 hour 41 minutes and 47.8 GB for ``dts_r7``::
+
+   Viol/Layer      M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl        0      0      0   3424      0  10311      0    734      0    557      0
+   EOL           4441      0   2955      0   2320      0   1109      0    220      0    140
+   Metal Spacing 2081      0   5450      0   9979      0  12192      0    662      0    296
+   Recheck       4110      0   3029      0   2851      0   1560      0    399      0     51
+   Rect Only        0      0      0      0   7109      0   3895      0    101      0     10
+   Short         8042    760   6935    211   4772    761   9690    167   2027    140   1235
+   eolKeepOut   21660      0   9371      0  13974      0   7530      0   1334      0    479
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration 0
+     - ``dts_r7``
+     - ``dts_r10b`` trial
+   * - violations
+     - 273,487
+     - 169,446
+   * - end-of-line keep-out / shorts / metal spacing
+     - 89,408 / 61,906 / 54,833
+     - 54,348 / 37,069 / 30,742
+   * - cut spacing / rectangle-only
+     - 18,071 / 16,688
+     - 15,026 / 11,115
+   * - time, threads, peak memory
+     - 1 h 41 min, 12, 47.8 GB
+     - 57 min, 8, 27.0 GB
+
+The M2 and M3 counts fell most, as the padding and the sparser M5 straps
+intended. M4 and M5 now lead in metal spacing (9,979 and 12,192), and the
+rectangle-only markers lie on M4 and M5, the layers of the clock trunk's
+double-width rule, so the trunk rule is the first suspect for them. The
+router's report is written only every fifth iteration, so these markers
+have not yet been sorted by place with ``scripts/drc_classes.py``.
