@@ -928,7 +928,7 @@ on eight threads, since the repair stage held the other cores. Iteration 0
 took 57 minutes at a peak of 27.0 GB and ended with 169,446 violations,
 against 273,487 in 1 hour 41 minutes and 47.8 GB for ``dts_r7``::
 
-   Viol/Layer      M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Viol/Layer      M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7   (M1 holds 340 metal spacing and 5 recheck)
    CutSpcTbl        0      0      0   3424      0  10311      0    734      0    557      0
    EOL           4441      0   2955      0   2320      0   1109      0    220      0    140
    Metal Spacing 2081      0   5450      0   9979      0  12192      0    662      0    296
@@ -948,7 +948,7 @@ against 273,487 in 1 hour 41 minutes and 47.8 GB for ``dts_r7``::
      - 169,446
    * - end-of-line keep-out / shorts / metal spacing
      - 89,408 / 61,906 / 54,833
-     - 54,348 / 37,069 / 30,742
+     - 54,348 / 34,740 / 31,000
    * - cut spacing / rectangle-only
      - 18,071 / 16,688
      - 15,026 / 11,115
