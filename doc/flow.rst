@@ -274,7 +274,8 @@ on M2, 30% on M3, 25% on M4 and 15% above) were tried on the padded
 placement of run ``dts_r9``, and were still removing overflow after 17
 extra iterations and 90 minutes, against 23 minutes for these.
 
-The stage stops if any overflow is left. It reports timing and clock skew on the global
+The stage stops if any overflow is left. It saves the routed database as
+``5_1_grt_routed.odb`` ahead of repair, reports timing and clock skew on the global
 routes, repairs setup in two rounds and then hold with a margin of 5 ps,
 each step closed by an incremental global route of the changed nets,
 checks antennas and saves ``5_1_grt.odb``.
