@@ -962,3 +962,23 @@ rectangle-only markers lie on M4 and M5, the layers of the clock trunk's
 double-width rule, so the trunk rule is the first suspect for them. The
 router's report is written only every fifth iteration, so these markers
 have not yet been sorted by place with ``scripts/drc_classes.py``.
+
+Two trials of the first repair round were run from the saved
+``5_1_grt_routed.odb``, whose guides the incremental router reads back
+(setup before repair -599.46 ps, as in the stage)::
+
+   trial                          setup after repair   incremental route
+   trunk rule kept, clock cells   -304.8 ps (stopped   GRT-0228 at (336, 175),
+   held in place while legalizing  at the same point)  usage 65535
+   trunk rule taken off           -132.00 ps, 9        GRT-0183 heap underflow
+   (-577.72 ps before repair)     endpoints left       on gen_lane[3]...held[37]
+
+Holding the clock cells still fails in the same way, and with the rule
+off the router fails on a signal net instead, so the incremental global
+route fails on these routes whatever the trunk rule. Repair without the
+rule got much further (-132.00 ps against -294.35 ps). The next stage to
+try is a fresh global route after each repair round in place of the
+incremental one.
+
+The detailed-route trial's iteration 1 was at 138,071 violations after
+30% when the session ended; no later figure exists.
