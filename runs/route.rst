@@ -967,13 +967,13 @@ Two trials of the first repair round were run from the saved
 ``5_1_grt_routed.odb``, whose guides the incremental router reads back
 (setup before repair -599.46 ps, as in the stage)::
 
-   trial                          setup after repair   incremental route
-   trunk rule kept, clock cells   -304.8 ps (stopped   GRT-0228 at (336, 175),
-   held in place while legalizing  at the same point)  usage 65535
+   trial                          setup reached        incremental route
+   trunk rule kept, clock cells   -304.81 ps when      GRT-0228 at (336, 175),
+   held in place while legalizing  repair stopped       usage 65535, inside repair
    trunk rule taken off           -132.00 ps, 9        GRT-0183 heap underflow
    (-577.72 ps before repair)     endpoints left       on gen_lane[3]...held[37]
 
-Holding the clock cells still fails in the same way, and with the rule
+Holding the clock cells still fails in the same way, here within repair itself, and with the rule
 off the router fails on a signal net instead, so the incremental global
 route fails on these routes whatever the trunk rule. Repair without the
 rule got much further (-132.00 ps against -294.35 ps). The next stage to

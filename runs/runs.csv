@@ -55,5 +55,5 @@ dts_eco1 on the base's 5_1_grt,ECO global route,,,,0,,,"base run dts_r10b (commi
 dts_eco2 on the base's 5_1_grt,ECO global route,,,,0,,,"base run dts_r10b (commit 2ba84f0), its global routes before repair; 30 instances; 56 nets routed again; grant loop unchanged at +117.24 ps; worst hold 19.0 ps at the ECO's endpoints; equiv and frozen pass"
 dts_r10b global route repair (failed),global route,-294.35,-21210.0,,,,,"commit 2ba84f0; setup round 1 reached -294.35 ps (u_ctx/bypass_row[175]); the incremental route then stopped with GRT-0228 (edge usage 65535); no 5_1_grt.odb"
 dts_r10b detailed route trial (iteration 0),detailed route (trial),,,,,169446,,"commit 2ba84f0; on the global routes before repair (5_1_grt_routed.odb), eight threads; iteration 0 in 57 minutes at 27.0 GB peak (dts_r7: 273,487 in 1 h 41 min on 12 threads); M4 and M5 lead metal spacing and rectangle-only"
-dts_r10b repair trial (rule kept; clock cells held),global route (trial),-304.8,,,,,,"from 5_1_grt_routed.odb; incremental route stopped with GRT-0228"
+dts_r10b repair trial (rule kept; clock cells held),global route (trial),-304.81,,,,,,"from 5_1_grt_routed.odb; the incremental router stopped with GRT-0228 inside setup repair"
 dts_r10b repair trial (trunk rule off),global route (trial),-132.00,-6556.9,,,,,"from 5_1_grt_routed.odb; 9 endpoints left; incremental route stopped with GRT-0183 heap underflow on a signal net"
