@@ -563,7 +563,9 @@ global_connect
 # where its stacks land on the buffer pins, it keeps the default rule, since
 # double width there (run dts_r7) left jogs that broke the rectangle-only
 # rule. At the default width on M4 to M7 the latest clk arrival on the
-# global routes rose from 591 to 838 ps (runs/route.rst).
+# global routes rose from 591 to 838 ps (runs/route.rst). The global-route
+# stage takes the rule off again, since the incremental global router fails
+# with it in place.
 create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2} -width {M1:M3 *1 M4:M7 *2}
 set trunk 0
 foreach net [$block getNets] {

@@ -11,6 +11,22 @@ set_propagated_clock [all_clocks]
 # ring crossings, which sign-off never times.
 set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
 
+# Route the clock trunk at the default width and spacing
+# The tree stage's trunk rule (double width and spacing on M4 to M7) broke
+# every incremental global route of run dts_r10b with an edge usage below
+# zero (GRT-0228, GRT-0229), and with the rule taken off a routed database
+# the router failed on signal nets instead (GRT-0183). The rule is taken off
+# before the first global route, as in trial d of run dts_r9, whose
+# incremental route closed (runs/route.rst).
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Took the trunk rule off $ndr_nets nets"
+
 # Set the routing layers
 # Signals take M2 to M7 and the clock trees M4 to M7. M1 holds only the
 # cells' own pins, and M8 and M9 carry power only.
@@ -41,43 +57,48 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -format end -group_path_count 10
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 
-# Repair timing on the global routes
-# In run dts_r6 one round reached -0.18 ps, and the incremental route of
-# the repaired nets then lost 280 ps on one net of 69 loads whose new route
-# was far longer than the estimate that repair had used. A second round
-# repairs on the routes of the first.
-for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -verbose
-  detailed_placement
-  global_route -end_incremental \
-    -congestion_report_file $build_dir/logs/5_1_congestion_repair_$round.rpt
+# Close an incremental global route
+# Where the incremental router still fails, every net is routed globally
+# again from the repaired placement.
+proc close_incremental_route {label} {
+  global build_dir
+  if {[catch {global_route -end_incremental \
+        -congestion_report_file $build_dir/logs/5_1_congestion_$label.rpt} message]} {
+    puts "Incremental global route after $label failed: $message"
+    global_route -congestion_iterations 100 \
+      -congestion_report_file $build_dir/logs/5_1_congestion_${label}_full.rpt -verbose
+  }
   estimate_parasitics -global_routing
-  puts "After repair round $round:"
+  puts "After $label:"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
 }
 
-# Repair hold on the global routes
-# On the first full global route (run dts_r6) hold repair found 8,199
-# endpoints behind clock gates whose registers lay on both sides of a
-# context-bank column, and had not converged after 3 hours 20 minutes. With
-# the gates split at the columns and the placement at a density of 0.45, a
-# trial on the same netlist found 714 endpoints within the 5 ps margin and
-# reached +0.24 ps with 899 buffers in about two minutes, setup unchanged
-# (runs/route.rst).
+# Repair slew and capacitance on the global routes
+# The worst setup path of run dts_r10b on its global routes (-599.46 ps)
+# ran through an INVx1 that drove 66.7 fF of routed wire at 1,077 ps of
+# slew, 590 ps on one stage, which placement's estimate had not shown.
 global_route -start_incremental
+repair_design -verbose
+detailed_placement
+close_incremental_route design_repair
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Repair setup and hold on the global routes
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $build_dir/logs/5_1_congestion_hold.rpt
+close_incremental_route timing_repair
 
 # Check antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so the

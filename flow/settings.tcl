@@ -39,10 +39,6 @@ if {[info exists ::env(DTS_ROUTE_RESERVE)]} {
   set route_reserve $::env(DTS_ROUTE_RESERVE)
 }
 
-# Rounds of setup repair on the global routes, each closed by an
-# incremental global route of the changed nets
-set route_repair_rounds 2
-
 # Last iteration of the detailed router (its own default is 64)
 set droute_end_iter 64
 if {[info exists ::env(DTS_DROUTE_END_ITER)]} {
