@@ -483,35 +483,73 @@ Class 1 grant limit
 
 In ``dts_eco1`` class 1 loses strict priority. A grant is the choice of one
 quantum of one message for one lane, and the scheduler makes at most one grant
-a cycle. A message is waiting when it is active, has no quantum in flight and
-its context bank (bank ``m mod 4`` for message ``m``) is not blocked. A
-quantum is in flight from its grant until its lane queues the message's
-context writeback. A bank is blocked while its writeback queue is nearly full,
-and every bank is blocked for a cycle when a datatype registration competes
-with a context load for the table.
+a cycle. A grant cycle is a cycle in which some lane can take a quantum (its
+next-context slot is empty and it was not granted in the previous cycle) and
+the quantum order queue has room. A message is waiting when it is active, has
+no quantum in flight and its context bank (bank ``m mod 4`` for message ``m``)
+is not blocked. A quantum is in flight from its grant until its lane queues
+the message's context writeback. A bank is blocked while its writeback queue
+is nearly full, and every bank is blocked for a cycle when a datatype
+registration competes with a context load for the table.
 
-The scheduler keeps a count of class 1 grants from 0 to 3. Between resets the
-count changes only with a grant, as the table gives, and waiting is judged in
-the cycle of the grant.
+The scheduler keeps a count of class 1 grants from 0 to 3, and class 1 is
+barred while the count is 3. The count changes only in a grant cycle in which
+some message waits, and waiting is judged in that cycle. The table gives the
+grant and the count that follows it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Grant
-     - Count after the grant
-   * - Class 1, with a class 0 message waiting
+   * - Count
+     - Class 1 waits
+     - Class 0 waits
+     - Grant
+     - Count after the cycle
+   * - 0 to 2
+     - Yes
+     - Yes
+     - Class 1
      - One more
-   * - Class 1, with no class 0 message waiting
+   * - 0 to 2
+     - Yes
+     - No
+     - Class 1
      - 0
-   * - Class 0
+   * - 0 to 2
+     - No
+     - Yes
+     - Class 0
      - 0
+   * - 3
+     - Yes or no
+     - Yes
+     - Class 0
+     - 0
+   * - 3
+     - Yes
+     - No
+     - None
+     - 0
+   * - 0 to 3
+     - No
+     - No
+     - None
+     - Unchanged
 
-When the count is 3 and a class 0 message is waiting, the grant goes to class
-0 even though a class 1 message is waiting. Otherwise class 1 goes first, as in
-the base. While class 0 has a waiting message, at most three class 1 grants
-are therefore made in a row, and class 1 takes every grant while no class 0
-message waits. The end of a quantum does not change the count, and within each
-class the round-robin order is that of the base.
+While class 0 has a waiting message, at most three class 1 grants are
+therefore made in a row, and class 1 takes every grant while no class 0
+message waits. The end of a quantum does not change the count, and within
+each class the round-robin order is that of the base.
+
+The bar is taken from the count alone, so that the search for a waiting class
+0 message stays out of the class 1 grant path. A barred grant cycle with only
+class 1 waiting grants nothing, and the lane that could have taken a quantum
+takes the next grant one cycle later. This can happen only when every class 0
+message that waited at the third class 1 grant has since had its bank blocked
+by a nearly full writeback queue. A waiting message leaves that state only by
+its own grant or by such a block, because a release acts on a message in
+flight and a start only adds waiting messages. The block of every bank for a
+datatype registration loses no grant, because class 1 waits in no bank then.
 
 A core reset clears the count to 0, so after a reset in mid-count up to three
 class 1 grants can again come before a waiting class 0 message. A ring reset
