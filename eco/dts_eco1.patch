@@ -1,5 +1,5 @@
 diff --git a/rtl/dts_sched.sv b/rtl/dts_sched.sv
-index 930938f..9f80ccf 100644
+index 930938f..46d6829 100644
 --- a/rtl/dts_sched.sv
 +++ b/rtl/dts_sched.sv
 @@ -77,6 +77,10 @@ module dts_sched
@@ -7,7 +7,7 @@ index 930938f..9f80ccf 100644
    logic [7:0]           chosen_message;
    logic                 grant_class;
 +  logic [1:0]           class_1_count;
-+  logic                 class_0_due;
++  logic                 class_1_barred;
 +  logic                 class_1_chosen;
 +  logic                 search_1_enable;
  
@@ -22,25 +22,28 @@ index 930938f..9f80ccf 100644
      .found         (found_1),
      .grant         (grant_1),
      .grant_group   (group_1),
-@@ -184,16 +188,36 @@ module dts_sched
+@@ -184,16 +188,37 @@ module dts_sched
      .grant_member  (member_0)
    );
  
 -  // Select the class after both searches, class 1 first. Gating the class-0
-+  // Select the class after both searches, class 1 first unless it has taken
-+  // three grants in a row past a waiting class-0 message. Gating the class-0
-   // search with found_1 put the 256-input OR of class 1 in series with the
-   // whole class-0 search. Now found_1 meets the class-0 grant only at the end.
+-  // search with found_1 put the 256-input OR of class 1 in series with the
+-  // whole class-0 search. Now found_1 meets the class-0 grant only at the end.
 -  assign grant_select = grant_1 | (grant_0 & {MESSAGES{!found_1}});
-+  // Decode the count straight from its flops, so that the rule adds one gate
-+  // after the two found signals and nothing inside the searches.
-+  assign class_0_due = class_1_count == 2'd3 && found_0;
-+  assign class_1_chosen = found_1 && !class_0_due;
++  // Select the class after both searches, class 1 first unless it is barred.
++  // Gating the class-0 search with found_1 put the 256-input OR of class 1 in
++  // series with the whole class-0 search. Now found_1 meets the class-0 grant
++  // only at the end.
++  // Decode the bar from the count's flops alone, to keep found_0 out of the
++  // class-1 grant gates. A barred cycle with no class-0 message waiting then
++  // grants nothing.
++  assign class_1_barred = class_1_count == 2'd3;
++  assign class_1_chosen = found_1 && !class_1_barred;
 +
 +  // The class-1 grant is withheld through its search's enable, which gates only
 +  // the grant vector at the search's output, so the 256 grant-select gates of
 +  // the base keep their form and take class_1_chosen in place of found_1.
-+  assign search_1_enable = proceed && !class_0_due;
++  assign search_1_enable = proceed && !class_1_barred;
 +  assign grant_select = grant_1 | (grant_0 & {MESSAGES{!class_1_chosen}});
 +
 +  // count class-1 grants made while class 0 waits
@@ -49,7 +52,7 @@ index 930938f..9f80ccf 100644
 +      class_1_count <= 2'd0;
 +    else if (proceed && class_1_chosen && found_0)
 +      class_1_count <= class_1_count + 2'd1;
-+    else if (proceed && (class_1_chosen || found_0))
++    else if (proceed && (found_1 || found_0))
 +      class_1_count <= 2'd0;
 +  end
  
@@ -63,7 +66,7 @@ index 930938f..9f80ccf 100644
          chosen_message[7:4] |= 4'(g);
      end
    end
-@@ -212,14 +236,14 @@ module dts_sched
+@@ -212,14 +237,14 @@ module dts_sched
    // move the class pointers
    dts_clock_gate u_pointer_gate_1 (
      .clk        (clk),
@@ -80,7 +83,14 @@ index 930938f..9f80ccf 100644
      .test_enable(test_enable),
      .gated_clk  (pointer_clk_0)
    );
-@@ -263,7 +287,7 @@ module dts_sched
+@@ -257,13 +282,13 @@ module dts_sched
+     if (reset_q)
+       grant_valid <= 1'b0;
+     else
+-      grant_valid <= proceed && (found_1 || found_0);
++      grant_valid <= proceed && (class_1_chosen || found_0);
+   end
+ 
    always_ff @(posedge clk) begin
      grant_message <= chosen_message;
      grant_lane <= lane_choice;
