@@ -1,7 +1,8 @@
-diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
+diff --git a/tb/dts_tb.sv b/tb/dts_tb.sv
+index f1533a3..6c1ff3b 100644
 --- a/tb/dts_tb.sv
 +++ b/tb/dts_tb.sv
-@@ -51,6 +51,7 @@
+@@ -51,6 +51,7 @@ module dts_tb;
    logic [15:0]  scan_out;
  
    string       test;
@@ -9,7 +10,7 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
    longint      cycle_budget;
    int unsigned errors;
    shape_t      shapes [256];
-@@ -491,6 +492,15 @@
+@@ -491,6 +492,15 @@ module dts_tb;
      note("lanes released with 8 class 0 and 8 class 1 messages waiting");
      wait_idle(20000);
  
@@ -25,7 +26,7 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
      // class 1 goes strictly first
      first_class_0 = u_scoreboard.quantum_order.size();
      last_class_1 = -1;
-@@ -503,6 +513,7 @@
+@@ -503,6 +513,7 @@ module dts_tb;
      note($sformatf("last class 1 quantum at %0d, first waiting class 0 quantum at %0d", last_class_1, first_class_0));
      if (last_class_1 < 0 || last_class_1 > first_class_0)
        fail("a waiting class 0 message went ahead of a waiting class 1 message");
@@ -33,7 +34,7 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
  
      // quanta against limits in both classes
      set_quanta(2, 7);
-@@ -656,6 +667,252 @@
+@@ -656,6 +667,280 @@ module dts_tb;
                     observed[0]));
    endfunction
  
@@ -254,6 +255,34 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
 +    wait_idle(40000);
 +    check_share("ring resets", history, first, u_scoreboard.quantum_order.size(), 88, 32, 0);
 +
++    // A table write that meets a grant blocks every bank for a cycle. Nothing
++    // waits then, so the count must hold through it.
++    hold_lanes(1'b0, 184, history);
++    start_long_messages(192, 16, 2, 64'h2a00_0000);
++    release_lanes(history, 184, first);
++    for (int registration = 0; registration < 8; registration++) begin
++      wait_cycles(40 + 17 * registration);
++      note("datatype registered while the count runs");
++      register_datatype(9 + registration % 2, make_shape(16, 4 + registration, 32, 1, 0, 1, 0, 512));
++    end
++    wait_idle(40000);
++    check_share("registrations", history, first, u_scoreboard.quantum_order.size(), 192, 32, 0);
++
++    // Crowd bank 0 so that its writeback queue blocks it, with all of class 0
++    // there and a few class 1 messages in bank 1. A barred cycle that finds
++    // bank 0 blocked must grant nothing, and message 0 is left idle so that a
++    // stray grant shows as a beat of an inactive message. The bench cannot see
++    // when a bank blocks, so the share is not judged here.
++    history = u_scoreboard.quantum_order.size();
++    for (int i = 0; i < 16; i++) begin
++      start_message(4 * i + 4, 7, 1'b0, 1, 8, 64'h2b00_0000 + i * 64'h1_0000);
++      start_message(4 * i + 68, 7, 1'b1, 1, 8, 64'h2c00_0000 + i * 64'h1_0000);
++    end
++    for (int i = 0; i < 4; i++)
++      start_message(4 * i + 129, 7, 1'b1, 1, 64, 64'h2d00_0000 + i * 64'h1_0000);
++    wait_idle(40000);
++    note($sformatf("blocked bank: %0d quanta arrived whole", u_scoreboard.quantum_order.size() - history));
++
 +    // A core reset while the count runs. Only grants made in the window can be judged.
 +    hold_lanes(1'b0, 120, history);
 +    start_long_messages(128, 16, 2, 64'h2700_0000);
@@ -286,7 +315,7 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
    task automatic test_starve();
      longint unsigned beats_before;
      u_builder.delay_min = 20;
-@@ -1285,6 +1542,10 @@
+@@ -1285,6 +1570,10 @@ module dts_tb;
          cycle_budget = 40000;
          test_ring_reset();
        end
