@@ -1,19 +1,29 @@
 diff --git a/rtl/dts_sched.sv b/rtl/dts_sched.sv
-index 930938f..46d6829 100644
+index 930938f..86bfe3a 100644
 --- a/rtl/dts_sched.sv
 +++ b/rtl/dts_sched.sv
-@@ -77,6 +77,10 @@ module dts_sched
+@@ -77,6 +77,20 @@ module dts_sched
    logic                 pointer_clk_1;
    logic [7:0]           chosen_message;
    logic                 grant_class;
 +  logic [1:0]           class_1_count;
-+  logic                 class_1_barred;
++
++  // Keep the bar and the gates that it enters as nets of their own, so that
++  // found_1 and proceed each meet the bar in one gate that can drive their
++  // loads, and the grant select takes the inverted class-1 choice straight
++  // from its NAND.
++  (* keep *)
++  logic                 class_1_allowed;
++  (* keep *)
++  logic                 class_1_withheld;
++  (* keep *)
 +  logic                 class_1_chosen;
++  (* keep *)
 +  logic                 search_1_enable;
  
    // groups above a one-hot group
    function automatic logic [15:0] after_group(input logic [15:0] group);
-@@ -164,7 +168,7 @@ module dts_sched
+@@ -164,7 +178,7 @@ module dts_sched
      .pointer_select(pointer_select_1),
      .groups_after  (pointer_after_1),
      .pointer_member(pointer_member_1),
@@ -22,7 +32,7 @@ index 930938f..46d6829 100644
      .found         (found_1),
      .grant         (grant_1),
      .grant_group   (group_1),
-@@ -184,16 +188,37 @@ module dts_sched
+@@ -184,16 +198,38 @@ module dts_sched
      .grant_member  (member_0)
    );
  
@@ -37,14 +47,15 @@ index 930938f..46d6829 100644
 +  // Decode the bar from the count's flops alone, to keep found_0 out of the
 +  // class-1 grant gates. A barred cycle with no class-0 message waiting then
 +  // grants nothing.
-+  assign class_1_barred = class_1_count == 2'd3;
-+  assign class_1_chosen = found_1 && !class_1_barred;
++  assign class_1_allowed = class_1_count != 2'd3;
++  assign class_1_withheld = !(found_1 && class_1_allowed);
++  assign class_1_chosen = !class_1_withheld;
 +
 +  // The class-1 grant is withheld through its search's enable, which gates only
 +  // the grant vector at the search's output, so the 256 grant-select gates of
-+  // the base keep their form and take class_1_chosen in place of found_1.
-+  assign search_1_enable = proceed && !class_1_barred;
-+  assign grant_select = grant_1 | (grant_0 & {MESSAGES{!class_1_chosen}});
++  // the base keep their form and take class_1_withheld in place of !found_1.
++  assign search_1_enable = proceed && class_1_allowed;
++  assign grant_select = grant_1 | (grant_0 & {MESSAGES{class_1_withheld}});
 +
 +  // count class-1 grants made while class 0 waits
 +  always_ff @(posedge clk) begin
@@ -66,7 +77,7 @@ index 930938f..46d6829 100644
          chosen_message[7:4] |= 4'(g);
      end
    end
-@@ -212,14 +237,14 @@ module dts_sched
+@@ -212,14 +248,14 @@ module dts_sched
    // move the class pointers
    dts_clock_gate u_pointer_gate_1 (
      .clk        (clk),
@@ -83,7 +94,7 @@ index 930938f..46d6829 100644
      .test_enable(test_enable),
      .gated_clk  (pointer_clk_0)
    );
-@@ -257,13 +282,13 @@ module dts_sched
+@@ -257,13 +293,13 @@ module dts_sched
      if (reset_q)
        grant_valid <= 1'b0;
      else

@@ -453,6 +453,18 @@ class Patch:
                 self.connect(cell_name, input_pin, self.realize(connections[input_pin]))
         return self.realized[net]
 
+    # Skip the buffers that synthesis put ahead of a net. It buffered for a
+    # netlist without wires, and the ECO stage sizes new gates by their load.
+    def unbuffered(self, net):
+        while True:
+            name, _ = self.new.driver.get(net, ("port", None))
+            if name == "port":
+                return net
+            master, connections = self.revision.instances[name]
+            if not master.startswith("BUF") or self.cells[master].sequential or "A" not in connections:
+                return net
+            net = connections["A"]
+
     def loads_through_buffers(self, net, prefix):
         found = []
         for name, pin in self.base.loads.get(net, []):
@@ -566,12 +578,18 @@ def main():
                 if len(words) not in (2, 3):
                     raise SystemExit(f"eco_cones: unread line in {arguments.rewire}: {line.strip()}")
                 old_net, revision_net = words[0], words[1]
+
+                # A leading ! names the inverse of a revision net, so that the
+                # loads of an inverter in the start netlist can move as well
+                inverted = old_net.startswith("!")
+                old_net = old_net.lstrip("!")
                 if old_net not in new.values or revision_net not in new.values:
                     raise SystemExit(f"eco_cones: {old_net} or {revision_net} is not in the revision netlist")
+                old_value = new.values[old_net] ^ MASK if inverted else new.values[old_net]
 
                 # Find the start nets of the old function by value, since repair
                 # renames nets, and keep the roots of their buffer trees
-                carriers = set(patch.by_value.get(new.values[old_net], []))
+                carriers = set(patch.by_value.get(old_value, []))
                 roots = []
                 for carrier in sorted(carriers):
                     name, _ = patch.base.driver.get(carrier, ("port", None))
@@ -587,11 +605,11 @@ def main():
                     loads.extend(patch.loads_through_buffers(root, words[2]) if len(words) == 3 else patch.base.loads[root])
                 if not loads:
                     raise SystemExit(f"eco_cones: {old_net} has no loads to move ({line.strip()})")
-                message(f"{old_net} is carried by {', '.join(roots)}")
+                message(f"{'!' if inverted else ''}{old_net} is carried by {', '.join(roots)}")
                 moves.append((loads, revision_net))
         patch.forbidden = patch.fanout_nets([pin for loads, _ in moves for pin in loads])
         for loads, revision_net in moves:
-            target = patch.realize(revision_net)
+            target = patch.realize(patch.unbuffered(revision_net))
             for name, pin in loads:
                 patch.rewire(name, pin, target)
             message(f"moved {len(loads)} loads to {revision_net}")
