@@ -412,16 +412,24 @@ in-flight bit changes, and copying the cones replaced all 256 grant-select
 gates (618 new cells on the floorplan netlist). The revision's RTL withholds
 the class-1 grant through the search's enable instead, and the list moves
 the loads of ``found_1`` to ``class_1_chosen`` and the class-1 search's
-loads of ``proceed`` to ``search_1_enable``. Only the class-1 count is then
-copied.
+loads of ``proceed`` to ``search_1_enable``. A name with a leading ``!``
+stands for the inverse of the revision net, so that the loads of the base's
+inverter of ``found_1``, which heads the grant-select buffer tree, move to
+the NAND gate ``class_1_withheld``, and the inverter is removed. A moved load
+takes the gate behind the buffers that synthesis put ahead of the target net,
+because synthesis buffered for a netlist without wires. Only the class-1
+count is then copied.
 
 Placing and routing the patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Gates behind the nets that the patch touched are removed once they drive
 nothing. Each new cell is placed at the mean of the cells that it connects
-to, and a new gate that drives four or more pins takes the strongest drive
-of its function. The fill within a few microns of the new cells is taken
+to. An input that the patch took from a buffered net then moves to another
+copy in the same buffer tree: the copy that arrives first among those whose
+driver lies within the reach of the gate's own loads, else the nearest one,
+and the cells are placed again. A new gate that drives four or more pins
+takes the strongest drive of its function. The fill within a few microns of the new cells is taken
 out, and the new cells are legalized with every other cell ``LOCKED`` and
 ``PLACED`` again after, so that no base cell moves. A new flop takes the
 clock and scan-enable nets of the nearest flop that shares its clock in the

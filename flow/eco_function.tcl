@@ -344,6 +344,124 @@ foreach inst $new_insts {
   }
 }
 
+# Take each new gate's inputs from the best copy of a buffered net
+# The patch takes the least loaded copy of a buffer tree, which can be a
+# root far from the gate. Every buffer below it carries the same function.
+# Among the copies whose driver lies within the reach of the gate's own
+# loads, the one that arrives first is taken, else the nearest.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc driver_distance {net x y} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 1e30
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+}
+proc driver_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 1e30
+  }
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$pin eq ""} {
+    return 1e30
+  }
+  set arrival 1e30
+  catch {
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  }
+  return $arrival
+}
+proc load_reach {inst x y} {
+  set reach 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  return $reach
+}
+set new_set {}
+foreach inst $new_insts {
+  dict set new_set $inst 1
+}
+set moved_inputs 0
+foreach inst $new_insts {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set reach [load_reach $inst $x $y]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    set copies [list $net]
+    set stack [list $net]
+    while {[llength $stack]} {
+      set copy [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach load [$copy getITerms] {
+        set buffer [$load getInst]
+        if {[$load isOutputSignal] || [dict exists $new_set $buffer]} continue
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set output [[$buffer findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend stack $output
+        lappend copies $output
+      }
+    }
+    if {[llength $copies] == 1} continue
+    set best ""
+    set best_arrival 1e30
+    foreach copy $copies {
+      if {[driver_distance $copy $x $y] > $reach} continue
+      set arrival [driver_arrival $copy]
+      if {$best eq "" || $arrival < $best_arrival} {
+        set best $copy
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      set best $net
+      set best_distance [driver_distance $net $x $y]
+      foreach copy $copies {
+        set distance [driver_distance $copy $x $y]
+        if {$distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      dict set dirty_nets $net 1
+      dict set dirty_nets $best 1
+      puts "Took [$inst getName]/[[$iterm getMTerm] getName] from [$best getName] in place of [$net getName]"
+      incr moved_inputs
+    }
+  }
+}
+if {$moved_inputs} {
+  for {set round 0} {$round < 4} {incr round} {
+    foreach inst $new_insts {
+      set place [connected_mean $inst]
+      if {[llength $place]} {
+        $inst setLocation {*}$place
+      }
+    }
+  }
+}
+
 # Free the fill around new cells
 # Only fill cells within a few microns of a new cell are taken out, so the
 # rest of the base's fill keeps its names and places.
