@@ -19,12 +19,14 @@ gds = "$build/6_final.gds"
 # What the ECO keeps of the base
 # The two flops of the class-1 count are new sinks of the clock tree, hung on
 # an existing leaf. The cells that the patch adds are placed in free sites
-# with every base cell locked, so no base cell moves.
+# with every base cell locked, so no base cell moves. The base's inverter of
+# found_1 at the head of the grant-select tree is removed, because the NAND
+# class_1_withheld takes its loads.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_sched/class_1_count*"]
-reason = "the class-1 grant count of the revision adds two flops on an existing leaf of the clk tree"
+except = ["u_sched/class_1_count*", "u_sched._13657_"]
+reason = "the class-1 grant count of the revision adds two flops on an existing leaf of the clk tree, and its NAND class_1_withheld replaces the base's inverter of found_1, which is removed with nothing left to drive"
 
 # Revision targets
 # A functional ECO adds or moves at most 300 instances.
