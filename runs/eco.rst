@@ -166,6 +166,145 @@ capturing one. ``dts_eco2`` left the loop at 117.24 ps, with 19.0 ps of
 hold and 469.7 ps of setup at its 15 endpoints, and renewed 56 nets.
 Sign-off's equiv and frozen checks passed on both.
 
+A bar from the count's flops
+----------------------------
+
+The patch above withholds class 1 with ``class_0_due``, the count's decode
+ANDed with ``found_0``, so the class-0 search's output reaches the class-1
+grant gates through two new gates. The revision now bars class 1 from the
+count alone (DTS interface, section Revisions). ``class_1_allowed`` is the
+decode of the count's flops, ``search_1_enable`` is ``proceed`` ANDed with
+it, and ``class_1_withheld`` is the NAND of it and ``found_1``. No output of
+the class-0 search is in front of the class-1 grant gates or the in-flight
+registers, and the grant-select tree takes ``class_1_withheld`` where the
+base has its inverter of ``found_1``. A barred grant cycle in which only
+class 1 waits grants nothing and clears the count, and a grant cycle in which
+nothing waits leaves the count as it is.
+
+The first form of the patch kept the base's ``grant_valid`` from ``found_1``
+or ``found_0``, so such a barred cycle registered a grant of message 0, the
+class-0 search's idle encoding, without setting its in-flight bit. A scratch
+run of crowded bank-0 traffic showed it as a second quantum of message 0 in
+flight and corrupt payload. ``grant_valid`` now follows ``class_1_chosen``,
+and the share run crowds bank 0 with message 0 left idle, where that RTL
+fails::
+
+   7659000 ERROR payload: beat of message 0, which is not active
+
+The share run also registers datatypes during traffic, which blocks every
+bank for a cycle. A variant of the RTL that clears the count in a grant
+cycle with nothing waiting fails there and passes every other part::
+
+   7224000 ERROR bench: registrations: 2 grants break the class 1 share, first quantum 175 (message 212) is a class 1 grant after 3 more while class 0 waits
+
+On the unpatched RTL every judged part of the share run fails, and
+``eco1_class1_run_max`` is 448::
+
+   1719000 ERROR bench: long messages: classes in grant order 111111111111, expected 111011101110
+   2555000 ERROR bench: class 0 after idle: classes in grant order 111111110000, expected 111011101100
+   4901000 ERROR bench: ring resets: 445 grants break the class 1 share, first quantum 3 (message 107) is a class 1 grant after 3 more while class 0 waits
+   10273000 ERROR bench: after the core reset: classes in grant order 1111111100000000, expected 1110111011000000
+
+The bench may not reach inside the design, so the lost grant cycles were
+counted in a scratch copy of the bench with a probe on the scheduler, which
+is not committed. Over the twelve runs there were 1,066 barred grant cycles,
+and one of them, in the crowded-bank part of the share run, granted nothing.
+
+Trials on the base's global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every trial ran on a copy of ``r10b_5_1_grt.odb``, where the grant loop has
+117.24 ps before the ECO. Each row is a full ``make dts_eco1-final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Instances
+     - Grant loop after (ps)
+     - Worst stage
+   * - ``class_0_due`` (above)
+     - 17
+     - -166.04
+     - ``found_0`` into the class-1 enable
+   * - Bar from the count, synthesized freely
+     - 16
+     - -117.61
+     - ``OA21x2`` enable driving 18 pins, 310.69 ps
+   * - Bar, enable and choice kept as nets
+     - 18
+     - -21.52
+     - ``found_1`` through ``NAND2``, ``INV``, ``BUFx24`` and the base's inverter
+   * - ``class_1_withheld`` takes the loads of the base's inverter
+     - 21
+     - -10.23
+     - ``AND2x6`` enable fed from the ``proceed`` tree's root 190 um away, 261.07 ps
+   * - Synthesis buffers skipped at rewire targets, inputs from a near copy
+     - 18
+     - +8.67
+     - enable behind the base's ``BUFx2`` ``place8380``
+   * - Earliest copy within the loads' reach
+     - 18
+     - +8.67
+     - the same choices as the row above
+
+The last run adds 15 gates and 2 flops and removes the base's inverter
+``_13657_``; ``scripts/eco_count.py`` gives 18 instances. The critical path
+of the loop now runs from ``grant_lane`` through the ``proceed`` tree::
+
+   126.39 1198.94 v u_sched/place8380/Y (BUFx2_ASAP7_75t_L)
+    73.11 1272.05 v u_sched/eco1_11/Y (AND2x6_ASAP7_75t_R)
+    87.48 1359.53 ^ u_sched/u_search_1/_1592_/Y (INVx1_ASAP7_75t_R)
+             8.67   slack (MET)
+
+In the base, ``_1592_`` hangs on ``place8381``, one buffer higher, whose
+driver is 132 um from the search. The new gate takes its input from
+``place8380`` because ``place8381`` lies outside the reach of its loads, so
+the enable pays that buffer and the AND (about 200 ps). A copy of
+``proceed`` of its own for the class-1 search was not tried.
+
+The grant loop counts only paths between the scheduler's grant, in-flight
+and count registers. Paths into it from other flops lose more, measured with
+placement parasitics in scratch sessions on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Base (ps)
+     - After the ECO (ps)
+   * - lane ``available`` flop through ``_1592_`` and the enable to ``in_flight``
+     - +25.8
+     - -93.5
+   * - ``blocked_copy`` flop through ``class_1_withheld`` to ``grant_valid``
+     - (no such gate)
+     - -79.8
+
+The base's worst path from a ``blocked_copy`` flop through its inverter of
+``found_1`` to ``in_flight`` already had -3.7 ps. The path to
+``grant_valid`` after the ECO goes through ``class_1_chosen``, whose inverter
+takes its input behind the grant-select buffer ``place7880`` (77.0 ps).
+
+Both new flops took leaf nets of the tree (``clkbal_218_net`` and
+``clkbal_219_net``) and entered chain 5, which grew from 1,594 to 1,596
+flops. Hold at the 32 ECO endpoints was 23.1 ps at worst with no delay
+cell, and 31 changed nets were routed again globally.
+
+``signoff run signoff/dts_eco1.toml --only design,bench,frozen,equiv -j 4
+-D start=...`` on the last result passed all four groups. Equivalence proved
+all 24,129 registers' next states, clocks and resets, 1,177 outputs and
+2,600 macro inputs equal to the revision's synthesis with ``scan_en`` and
+``scan_mode`` at 0. The frozen check counted 17 cells added and 1 removed,
+and ``frozen.except`` now names the removed inverter. The bench passed 16
+items with ``eco1_class1_run_max`` 3 and ``payload_rate_pct`` 97.5.
+
+No run of this form was routed in detail, so hold and setup rest on
+placement parasitics, and the detailed router, extraction, sign-off timing,
+the antenna check and the GDS were not run. ``dts_eco2`` was not run again
+after the changes to ``flow/eco_function.tcl`` and ``scripts/eco_cones.py``,
+so its figures above are from the earlier stage. The grant loop misses the
+100 ps that the plan keeps for it by 91.33 ps.
+
 What was not run
 ----------------
 

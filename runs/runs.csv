@@ -57,3 +57,7 @@ dts_r10b global route repair (failed),global route,-294.35,-21210.0,,,,,"commit 
 dts_r10b detailed route trial (iteration 0),detailed route (trial),,,,,169446,,"commit 2ba84f0; on the global routes before repair (5_1_grt_routed.odb), eight threads; iteration 0 in 57 minutes at 27.0 GB peak (dts_r7: 273,487 in 1 h 41 min on 12 threads); M4 and M5 lead metal spacing and rectangle-only"
 dts_r10b repair trial (rule kept; clock cells held),global route (trial),-304.81,,,,,,"from 5_1_grt_routed.odb; the incremental router stopped with GRT-0228 inside setup repair"
 dts_r10b repair trial (trunk rule off),global route (trial),-132.00,-6556.9,,,,,"from 5_1_grt_routed.odb; 9 endpoints left; incremental route stopped with GRT-0183 heap underflow on a signal net"
+dts_eco1 bar from the count (free synthesis) on the base's 5_1_grt,ECO global route,,,,,,,"bar from the count's flops alone; 16 instances; the OA21x2 enable drives 18 pins in 310.69 ps; grant loop +117.24 to -117.61 ps (runs/eco.rst)"
+dts_eco1 bar with kept nets on the base's 5_1_grt,ECO global route,,,,,,,"18 instances; found_1 through NAND2, INV, BUFx24 and the base's inverter; grant loop +117.24 to -21.52 ps"
+dts_eco1 class_1_withheld on the base's 5_1_grt,ECO global route,,,,,,,"21 instances, the base's inverter of found_1 removed; AND2x6 enable fed from the proceed tree's root 190 um away; grant loop +117.24 to -10.23 ps"
+dts_eco1 near buffer copies on the base's 5_1_grt,ECO global route,,,,0,,,"18 instances (15 gates and 2 flops added, 1 removed); grant loop +117.24 to +8.67 ps; worst hold 23.1 ps at the 32 ECO endpoints; 31 nets routed again; design, bench, equiv and frozen pass"

@@ -51,7 +51,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
 | Detailed routing of the padded placement | iteration 0 of the router on the global routes before repair: 169,446 violations in 57 minutes on eight threads at 27.0 GB (273,487 in `dts_r7`), M4 and M5 now leading in metal spacing and rectangle-only; iteration 1 at 138,071 after 30% when the session ended; the global-route stage's first repair round reached -294.35 ps and its incremental route then stopped with GRT-0228, and two repair trials from the saved routes stopped with GRT-0228 and GRT-0183 (-132.00 ps with the trunk rule off) | `dts_r10b` detailed route trial and global route (runs/route.rst), commit 2ba84f0 | open: no iteration after the first has finished, and no repaired global-route database exists |
-| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the base's global-route database with its repaired tree: `dts_eco1` adds 15 gates and 2 flops (17 instances, both flops on an existing leaf net and in existing chains), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's equiv and frozen checks pass on both; the changed nets are routed again by the incremental global router; grant loop -166.04 ps after ECO 1 (+117.24 ps before; +13.40 ps against +155.71 ps on the placed base of `dts_r10`, commit 67a310a) | runs/eco.rst, base run `dts_r10b` (commit 2ba84f0), global routes before repair | open: the grant loop after ECO 1, and neither revision is routed in detail or signed off |
+| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the base's global-route database with its repaired tree: `dts_eco1` bars class 1 from its count's flops alone, adds 15 gates and 2 flops and removes 1 inverter (18 instances, both flops on existing leaf nets and in an existing chain), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's equiv and frozen checks pass on both; the changed nets are routed again by the incremental global router; grant loop +8.67 ps after ECO 1 (+117.24 ps before, -166.04 ps with the earlier form that took `found_0` into the class-1 enable) | runs/eco.rst, base run `dts_r10b` (commit 2ba84f0), global routes before repair | open: the grant loop after ECO 1 misses 100 ps, and neither revision is routed in detail or signed off |
 
 Cell counts are well above the plan's estimate of about 48,000 instances:
 synthesis of the frozen RTL gives 113,846 cells (runs/synthesis.rst gives
