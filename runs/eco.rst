@@ -184,8 +184,8 @@ nothing waits leaves the count as it is.
 The first form of the patch kept the base's ``grant_valid`` from ``found_1``
 or ``found_0``, so such a barred cycle registered a grant of message 0, the
 class-0 search's idle encoding, without setting its in-flight bit. A scratch
-run of crowded bank-0 traffic showed it as a second quantum of message 0 in
-flight and corrupt payload. ``grant_valid`` now follows ``class_1_chosen``,
+run of crowded bank-0 traffic, in which message 0 was active, ended with
+wrong payload bytes of message 0 after the first such cycle. ``grant_valid`` now follows ``class_1_chosen``,
 and the share run crowds bank 0 with message 0 left idle, where that RTL
 fails::
 
