@@ -111,7 +111,8 @@ set record_height [expr {[$ram_64 getHeight] / double($dbu)}]
 set pair_width [expr {2 * $tall_width + $pair_channel}]
 set stack_gap 12.0
 set ring_space 14.0
-set needed_height [expr {$tall_height + $stack_gap + 2 * $bank_height + $ring_space}]
+set bank_gap 1.08
+set needed_height [expr {$tall_height + $stack_gap + 2 * $bank_height + $bank_gap + $ring_space}]
 if {$core_height < $needed_height} {
   set core_height [expr {ceil($needed_height / $row_height) * $row_height}]
   set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
@@ -183,13 +184,17 @@ proc place_facing_east {inst x y} {
 # routing overflowed over it by 47,634 at the platform's reserves, because
 # both columns' 1,040 data wires had to cross it on M6 beside the receive
 # bus (runs/route.rst). Facing east, only the west column's wires cross it.
-set context_y [expr {$datatype_y - $stack_gap - 2 * $bank_height}]
+# The banks of a column stand four rows apart. Abutted (run dts_r11), the
+# lower bank's top pin met the upper bank's M4 obstruction, and the detailed
+# router left one metal-spacing marker at each column.
+set context_y [expr {$datatype_y - $stack_gap - 2 * $bank_height - $bank_gap}]
 lassign $context_banks bank_0 bank_1 bank_2 bank_3
 set context_east_x [expr {$core_left + $bank_width + $context_channel}]
+set upper_bank_y [expr {$context_y + $bank_height + $bank_gap}]
 place_facing_east $bank_0 $core_left $context_y
 place_facing_east $bank_2 $context_east_x $context_y
-place_facing_east $bank_1 $core_left [expr {$context_y + $bank_height}]
-place_facing_east $bank_3 $context_east_x [expr {$context_y + $bank_height}]
+place_facing_east $bank_1 $core_left $upper_bank_y
+place_facing_east $bank_3 $context_east_x $upper_bank_y
 
 # Place the staging pairs along the north edge at the east
 # Pair k holds bits 128k to 128k+127 of both banks, so the pairs go west to
@@ -246,7 +251,7 @@ foreach {x bottom} [list \
 }
 set context_channel_left [expr {$core_left + $bank_width}]
 set context_channel_right [expr {$context_channel_left + $context_channel}]
-set context_top [expr {$context_y + 2 * $bank_height}]
+set context_top [expr {$upper_bank_y + $bank_height}]
 block_mouth $context_channel_left $context_y $context_channel_right [expr {$context_y + $mouth_depth}]
 block_mouth $context_channel_left [expr {$context_top - $mouth_depth}] $context_channel_right $context_top
 
