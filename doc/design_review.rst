@@ -238,3 +238,146 @@ the workload run or makes an estimate wrong.
 R11, R12 and R14 have only planned checks so far, and the ECO 2 part of R3 is
 planned too. Their rows get results when CI and the first full sign-off run
 have been made.
+
+Context bank floorplan
+----------------------
+
+The four context banks (``fakeram7_64x256``, 33.25 x 46.8 um) form a 2 x 2
+block at the west side. All four stand in ``MY`` with their M4 pins on the
+east edge. The west column spans x = 2.70 to 35.95 um, the central channel
+35.95 to 59.95 um and the east column 59.95 to 93.20 um. Commit 64b2966 stands
+the two banks of a column 1.08 um (four row heights) apart, where they used to
+abut at y = 91.056 um. Only the floorplan stage has run with it, and it placed
+the lower banks at y = 43.152 um and the upper banks at 91.056 um. Rows F1 to
+F4 judge that change against the requirements and the floorplan of
+doc/plan.rst. The channel figures in F3 come from the placement and global
+routes of the abutted floorplan, because nothing after the floorplan stage has
+run on the new one.
+
+In these rows a serious fault leaves a detailed-route marker, or setup slack
+outside the placement target of -62 ps. A minor fault wastes rows or leaves a
+rule of the plan unchecked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - With the banks of a column abutted, the detailed route of run
+       ``dts_r11`` left two M4 spacing markers, one in each column, at the
+       top pin of the lower bank where the M4 obstruction of the upper bank
+       begins.
+     - serious
+     - The banks of a column stand apart (commit 64b2966). As placed, the gap
+       is 91.056 - 43.152 - 46.8 = 1.104 um, many times the M4 spacing of
+       the PDK. The height that the floorplan stage needs grows to 84.0 + 12
+       + 2 x 46.8 + 1.08 + 14 = 204.7 um, below the locked core height of
+       231.12 um, so the outline does not change. The lower banks move down
+       by 1.1 um and still leave 40.45 um above the south core edge for the
+       ring.
+     - Planned: detailed route of the new floorplan, which has not run.
+   * - F2
+     - Because 46.8 um is not a whole number of 0.27 um rows, the gap holds
+       three whole rows (y = 90.18 to 90.99 um) and two partial ones, not
+       the four rows that the comment and the commit name. The change puts
+       no blockage over these 33.25 um strips, and the plan gives no halo
+       width. Unless the halos of the two banks cover the 1.104 um between
+       them, the placer can fill the strips with cells beside the same top
+       pins that the gap is meant to free.
+     - minor
+     - Proposed: cover each strip with a placement blockage in the floorplan
+       stage, as is done at the channel mouths, and state the gap in the
+       plan in micrometres, as a strip that holds no cells.
+     - Planned: the floorplan check of R11 finds no cell in the strips, and
+       the detailed route of the new floorplan.
+   * - F3
+     - On the placement of the abutted floorplan the central channel holds
+       3,944 cells on 27% of its area. Among them are about 100 cells of
+       each of the four writeback queues (``gen_queue[0..3]``, those of the
+       east banks included), all 280 cells of the decoder ``gen_decode[3]``
+       and 132 of the OA222 gates of the bank muxes. The plan lets the
+       channel hold only the address and write-data registers of the west
+       column and the hold buffers of its 528 macro inputs, and it puts the
+       muxes, decoders and encoders beside the lanes. (The 257 cells of the
+       bank wrappers in the channel may include the permitted registers.) On
+       the global routes the worst setup paths at SS, -600 to -800 ps, run
+       from the read data of an east bank through a bank mux in the channel,
+       and from queue logic in the channel to the ``wd_in`` of an east bank.
+       These wires cross the east column, where only M5 to M7 are free, and
+       the read data cross it twice. The global router sent some of them
+       round the west column, and one 92 um connection carried about four
+       times that length of wire. That slack is far outside the placement
+       target and the margin of about 295 ps of the context read.
+     - serious
+     - Proposed: keep the shared context logic out of the channel with a
+       placement region (see the fixes below). The bank gap does not change
+       this fault.
+     - Not covered. The floorplan check of R11 measures channel widths and
+       keep-outs, not what the channel holds. Planned: the check counts the
+       cells in the channel by module and fails on any cell that is not an
+       input register of the west column or a hold buffer, followed by
+       placement and global route of the new floorplan.
+   * - F4
+     - The channel is about 24 um wide, the width that the plan set when it
+       held the registers of 1,056 macro inputs. Since the east column faces
+       east, it holds those of 528 inputs, about 190 um2 of scan flops at
+       the 0.36 um2 a flop of R11, in 24 x 94.7 = 2,270 um2. Most of its
+       rows are spare, and those rows beside the west bank pins are where
+       the placer put the logic of F3.
+     - minor
+     - Proposed: narrow the channel towards 10 um, whose 560 um2 of rows
+       (R11) still hold the 528 flops with room for hold buffers. Every wire
+       that crosses the block gets shorter by the width saved. A narrower
+       channel leaves less room to fan out the pins of the west banks, and
+       it only helps together with the region of F3.
+     - Planned: placement and global route of a narrower channel.
+
+Three fixes keep the shared context logic out of the channel. Only the first
+carries out the plan as written, and none of them has been built or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Fix
+     - Plan
+     - Cost
+   * - Placement region over the channel that admits only the input
+       registers of the west column and their hold buffers (proposed)
+     - Supported. It enforces the channel rule of R11.
+     - The installed OpenROAD makes such a region only through its
+       voltage-area commands (``create_voltage_area``), and a placement must
+       show that global and detailed placement keep the listed cells inside
+       it and all other cells out. The simpler form places the 528
+       registers by query beside their pins and covers the rest of the
+       channel with a partial blockage
+       (``create_blockage -max_density``), which leaves room for hold
+       buffers but also lets some logic back in. The read data of the west
+       banks then cross the east column once on their way to the muxes, as
+       the plan assumes, and the wires of the east banks cross no macro.
+   * - East column turned towards the channel (``R0``)
+     - Not supported. The plan records it as the first floorplan.
+     - Global routing of that floorplan overflowed by 47,634, because the
+       data wires of both columns crossed the east column on M6 beside the
+       receive bus. Keeping those wires in the channel would put the bank
+       muxes there, which reverses R11 and places shared logic in the
+       channel by design.
+   * - One column of four banks at the west edge, all facing east (proposed)
+     - Needs a change of the plan and a new review.
+     - No bank wire crosses another bank, and the central channel goes away.
+       The column is 4 x 46.8 + 3 x 1.104 = 190.5 um tall and with the
+       14 um ring space takes 204.5 um of the 231.12 um core, so the
+       datatype pair leaves the north-west corner for a place east of the
+       column under the command pins. The row of macro pairs along the north
+       edge then starts about 36 um further east and needs about 297 um of
+       the 369.2 um, and the command unit, scheduler and lanes move east by
+       about a bank width. The outer banks lie about 70 um from a mux at the
+       middle of the column, against about 57 um for the read data of the
+       west column to reach the east side of the present block.
+
+F1 to F4 get results when the new floorplan has been placed and routed.
