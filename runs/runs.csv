@@ -61,3 +61,6 @@ dts_eco1 bar from the count (free synthesis) on the base's 5_1_grt,ECO global ro
 dts_eco1 bar with kept nets on the base's 5_1_grt,ECO global route,,,,,,,"18 instances; found_1 through NAND2, INV, BUFx24 and the base's inverter; grant loop +117.24 to -21.52 ps"
 dts_eco1 class_1_withheld on the base's 5_1_grt,ECO global route,,,,,,,"21 instances, the base's inverter of found_1 removed; AND2x6 enable fed from the proceed tree's root 190 um away; grant loop +117.24 to -10.23 ps"
 dts_eco1 near buffer copies on the base's 5_1_grt,ECO global route,,,,0,,,"18 instances (15 gates and 2 flops added, 1 removed); grant loop +117.24 to +8.67 ps; worst hold 23.1 ps at the 32 ECO endpoints; 31 nets routed again; design, bench, equiv and frozen pass"
+dts_r11 global route (repair stopped),global route,-379.90,-33762.6,,0,,,"commit 2cc961d on the tree of dts_r10b; trunk at the default width; 3,739,848 um, no overflow, setup -807.70 ps before repair; repair_design 2,941 buffers, setup then stalled on u_ctx/gen_bank[3] wd_in[45]; stopped"
+dts_r11 detailed route (unrepaired global routes),detailed route,,,,0,2,,"commit 2cc961d; 64 iterations, 1 h 42 min on six threads, 27.1 GB; 75,457 / 18,218 / 16,342 / 1,210 / 185 / 29 after iterations 0 to 5, 2 from iteration 9 (M4 spacing where context banks abut)"
+dts_r11 sign-off (stopped),sign-off,-1077.7,,-166.9,,,,"drc and lvs pass; slack, electrical, clocks and ir open (VSS 4.05%); routing check not reached"

@@ -34,7 +34,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Same, after the clock tree, padded placement | WNS -3.86 ps, hold -17.08 ps after the tree's repair (9,942 hold buffers); densest 10 um tile 63.4% of its area, none above the 75% ceiling (93.0% in `dts_r7`); the same figures again from the committed flow, with the port-leaf rule and gate sizing | `dts_r9` clock tree (runs/route.rst), commit 7be9f8e; `dts_r10b` clock tree, commit 2ba84f0 | open |
 | Same, on global routes, spread placement | WNS -1.78 ps (one endpoint) after two setup rounds; hold -3.26 ps after hold repair (341 buffers); no overflow | `dts_r8` global route (runs/route.rst), commit 210df4c | open: the detailed route of `dts_r8` had 178,821 violations at 80% of iteration 0 and had not finished (runs/route.rst) |
 | Same, on global routes, padded placement | no overflow, 3,725,502 um; setup -599.46 ps and hold -129.56 ps before repair, latest clk arrival 591.1 ps once the trunk has double width on M4 to M7 (838.3 ps without); the same figures again from the committed flow | `dts_r9` global route trial e (runs/route.rst), commit a3ec3c8; `dts_r10b` global route, commit 2ba84f0 | open: setup repair on these routes had not finished at the stop |
-| Same, sign-off on the final layout | setup -278.0 ps at func SS (3,250 endpoints), -69.8 ps at func TT, -33.2 ps at shift SS, on wires that still hold the detailed router's shorts | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | open |
+| Same, sign-off on the final layout | setup -1,077.7 ps at func SS (5,134 endpoints), -502.7 ps at TT; hold -166.9 ps at FF, on wires routed without any repair on the global routes. The worst paths cross the east context-bank column because the placer puts bank muxes, a decoder and queue logic of all four banks in the central channel (doc/design_review.rst F3) | whole sign-off run on `dts_r11`, stopped after the ir group (runs/signoff.rst), commit 2cc961d | open |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
 | Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` has not run on a routed database |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
@@ -44,13 +44,13 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Pin sides and bit order, receive bus west to east | scripts/check_floorplan.py passes | CI, commit e01a434 | met |
 | Signals on M1 to M7 | flow settings, checked by scripts/check_floorplan.py; the routed database uses M2 to M7 | CI, commit e01a434; `dts_r7` detailed route, commit f383747 | met |
 | SLVT at most 28% of instances | 13.4% after placement; 13.6% of 132,586 logic instances on the final database | `dts_r6` placement, commit 93f4d35; scripts/slvt_share.py on `dts_r7` final, commit f383747 | met |
-| Static IR drop 2.5% per rail, macro powers as locked | VDD 3.73% (26.1 mV), VSS 5.71% (40 mV, on the west edge) at 99.5 mW with the workload's activity and the locked macro powers | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | open: the M8 and M9 mesh at half the pitch and the bump-pad feed points of commit 210df4c are not yet measured |
+| Static IR drop 2.5% per rail, macro powers as locked | VSS 4.05% (28.4 mV, at x = 3.6 um on the west edge), VDD within 2.5%, with the M8 and M9 mesh at 10.8 um and the M5 straps at 10.8 um; VDD 3.73% and VSS 5.71% on `dts_r7` | sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d | open: the west edge of VSS; the bump-map derivation in doc/integration.rst is not written |
 | Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
 | Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`) | `dts_r9` placement (runs/route.rst), commit 7be9f8e | met after placement |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
-| Detailed routing of the padded placement | iteration 0 of the router on the global routes before repair: 169,446 violations in 57 minutes on eight threads at 27.0 GB (273,487 in `dts_r7`), M4 and M5 now leading in metal spacing and rectangle-only; iteration 1 at 138,071 after 30% when the session ended; the global-route stage's first repair round reached -294.35 ps and its incremental route then stopped with GRT-0228, and two repair trials from the saved routes stopped with GRT-0228 and GRT-0183 (-132.00 ps with the trunk rule off) | `dts_r10b` detailed route trial and global route (runs/route.rst), commit 2ba84f0 | open: no iteration after the first has finished, and no repaired global-route database exists |
+| Detailed routing of the padded placement | with the clock trunk at the default width, the router converged on the global routes before repair: 75,457 violations after iteration 0, 18,218 after 1, 1,210 after 3, 2 from iteration 9 to its limit of 64 (M4 spacing where two context banks abut), 1 h 42 min on six threads at 27.1 GB; sign-off drc and lvs pass on its GDS. The trunk rule had caused the rectangle-only markers and most M4 and M5 spacing (169,446 after iteration 0 with it) and broke every incremental global route | `dts_r11` detailed route and sign-off (runs/route.rst, runs/signoff.rst), commit 2cc961d on the tree of `dts_r10b` | open: the bank gap (commit 64b2966) and the route of the repaired global routes have not run; the sign-off run was stopped before its routing check |
 | ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the base's global-route database with its repaired tree: `dts_eco1` bars class 1 from its count's flops alone, adds 15 gates and 2 flops and removes 1 inverter (18 instances, both flops on existing leaf nets and in an existing chain), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's equiv and frozen checks pass on both; the changed nets are routed again by the incremental global router; grant loop +8.67 ps after ECO 1 (+117.24 ps before, -166.04 ps with the earlier form that took `found_0` into the class-1 enable) | runs/eco.rst, base run `dts_r10b` (commit 2ba84f0), global routes before repair | open: the grant loop after ECO 1 misses 100 ps, and neither revision is routed in detail or signed off |
 
 Cell counts are well above the plan's estimate of about 48,000 instances:
