@@ -110,7 +110,23 @@ the west, ``R0`` on the east) with the pins facing a 10 um channel; the
 context banks all face east (doc/plan.rst, Floorplan). Macros
 are found by master and hierarchy name, placed flush with the core edges
 that they touch, and fixed. Rows are cut 2 um around every macro, and soft
-placement blockages cover the open end of every channel.
+placement blockages cover the open end of every channel. Hard blockages
+cover the 1.104 um gaps between the banks of a column.
+
+The central channel is an exclusive fence region (``context_channel``)
+through global placement and scan stitching. Its group holds the writeback
+queue entries of banks 0 and 1, their clock gates and every cell whose loads
+are only those banks' inputs or other members (4,168 cells, 971 um2 of the
+channel's 1,891 um2 of rows). The fence spans the mouths as well, since the
+members take about 64% of the rows with their padding, and the placer then
+raises the region's density on its own (GPL-0302). The global placer keeps
+the fence only loosely: it left 77 logic cells of ``u_ctx`` inside. So the
+scan stage, after stitching, adds to the group every buffer in the channel
+that sits on a net of a member or a west bank (repair buffers of the bank
+outputs and scan buffers, 269 of them), and legalizes with the fence, which
+moves the other cells out by up to 45.9 um. The placement stage removes the
+region before it repairs, so that repair and hold buffers can stand beside
+the bank pins.
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +485,9 @@ Checks
 * ``scripts/check_floorplan.py`` on ``3_scan.odb``: the settings in
   ``flow/settings.tcl``, the utilization at the floorplan, outline, macro orientation, channels,
   flush edges and keep-outs, pin sides and bit order, pin and routing
-  layers, the 16 chains and their clocks, and the SLVT share.
+  layers, the 16 chains and their clocks, the SLVT share, no cell in the
+  channel outside the fence group and none outside the channel in it, and
+  no cell in the bank gaps.
 * ``tests/check_floorplan_test.sh``: the check must miss on a settings file
-  that routes on M8 and on a database with ``rx_out[0]`` moved north.
+  that routes on M8, on a database with ``rx_out[0]`` moved north, and on
+  databases with a scheduler cell moved into the channel or into a bank gap.

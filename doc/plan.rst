@@ -382,8 +382,14 @@ pair at the middle of the north edge beside the read pins.
 The four context banks form a 2 x 2 block at the west side, under the datatype
 pair. All four stand in ``MY`` with their pins on the east side. The west
 column (banks 0 and 1) faces the central channel of about 24 um, which holds
-only their address and write-data registers and the hold buffers of their
-528 macro inputs. The east column (banks 2 and 3) faces the bank muxes,
+only what feeds their 528 macro inputs: the two writeback queues (four
+entries of 256 data and 6 row bits each, with their clock gates), the select
+logic between the queues and the bank pins, and later the hold buffers of
+those pins. A fence region keeps every other cell out of the channel during
+global placement, because without it the placer filled the channel with
+bank muxes, a decoder and the east banks' queues (run dts_r11), whose wires
+then crossed the east column. The banks of a column stand 1.104 um apart,
+and a placement blockage keeps cells out of that gap. The east column (banks 2 and 3) faces the bank muxes,
 SEC-DED decoders and writeback encoders, which stand east of the block beside
 the lanes, together with the east column's own address and write-data
 registers. The first floorplan mirrored the east column to face the channel

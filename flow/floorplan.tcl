@@ -255,6 +255,16 @@ set context_top [expr {$upper_bank_y + $bank_height}]
 block_mouth $context_channel_left $context_y $context_channel_right [expr {$context_y + $mouth_depth}]
 block_mouth $context_channel_left [expr {$context_top - $mouth_depth}] $context_channel_right $context_top
 
+# Block the bank gaps
+# The 1.104 um between the banks of a column holds three whole rows, and
+# cells there would crowd the pins that the gap frees.
+foreach x [list $core_left $context_east_x] {
+  set gap [odb::dbBlockage_create $block \
+    [expr {round(($x - $macro_halo) * $dbu)}] [expr {round(($context_y + $bank_height) * $dbu)}] \
+    [expr {round(($x + $bank_width + $macro_halo) * $dbu)}] [expr {round($upper_bank_y * $dbu)}]]
+  puts [format "Placement blockage over the bank gap at x = %.2f um" $x]
+}
+
 # Place pins along one edge in the order given
 # Pins sit on the layer's tracks, evenly spread between the two positions.
 proc place_pin_row {names side from to} {
@@ -338,6 +348,100 @@ place_pin_row [bus rx_out 544] east $rx_bottom $rx_top
 
 # Swap flops for scan flops
 source scripts/scan_swap.tcl
+
+# Fence the central channel for the west column's inputs
+# The channel admits only the queue entries of banks 0 and 1, their clock
+# gates and the logic that feeds nothing but those banks' inputs. Without
+# the fence, the placer filled it with bank muxes, decoders and the east
+# banks' queues (run dts_r11), whose wires then crossed the east column.
+# The region holds through global placement and scan stitching only, so
+# that repair and hold buffers can later stand beside the bank pins.
+set west_banks [list $bank_0 $bank_1]
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ctx/gen_queue\\?\[[01]\\?\]\.} [$inst getName]]} {
+    dict set members [$inst getName] $inst
+  }
+}
+set queue_cells [dict size $members]
+if {$queue_cells == 0} {
+  error "found no queue entry of banks 0 and 1"
+}
+
+# Collect the logic cone in front of the west banks' inputs
+proc drivers_of {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend found [$driver getInst]
+      }
+    }
+  }
+  return $found
+}
+set cone {}
+set pending {}
+foreach bank $west_banks {
+  lappend pending {*}[drivers_of $bank]
+}
+while {[llength $pending]} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set name [$inst getName]
+  if {[dict exists $cone $name] || [dict exists $members $name]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} continue
+  if {[string match ICG* [$master getName]]} continue
+  dict set cone $name $inst
+  lappend pending {*}[drivers_of $inst]
+}
+
+# Keep only the cells whose every load is a member or a west bank
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name inst} $cone {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        set load_name [$load_inst getName]
+        if {$load_inst in $west_banks || [dict exists $cone $load_name] || [dict exists $members $load_name]} continue
+        dict unset cone $name
+        set changed 1
+        break
+      }
+      if {![dict exists $cone $name]} break
+    }
+  }
+}
+set members [dict merge $members $cone]
+
+# Create the fence
+# It spans the whole channel, mouths included, because the queue entries
+# alone fill about 60% of its rows with their padding.
+set fence_box [list [expr {round($context_channel_left * $dbu)}] [expr {round($context_y * $dbu)}] \
+  [expr {round($context_channel_right * $dbu)}] [expr {round($context_top * $dbu)}]]
+set region [odb::dbRegion_create $block context_channel]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}$fence_box
+set group [odb::dbGroup_create $region context_channel]
+set member_area 0.0
+dict for {name inst} $members {
+  $group addInst $inst
+  set master [$inst getMaster]
+  set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+lassign $fence_box x1 y1 x2 y2
+puts [format "Fence over the central channel: %d queue cells and %d cone cells, %.0f um2 in %.0f um2" \
+  $queue_cells [dict size $cone] $member_area [expr {double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]]
 
 # Find the flop behind an output port
 # The path from a receive bus flop to its pin holds at most an inverter or a buffer.

@@ -192,6 +192,62 @@ def check_macros(check, block, halo):
     check.expect(len(soft) >= 8, f"{len(soft)} soft blockages in channel mouths")
 
 
+def check_channel(check, block):
+    print("Central channel")
+    region = block.findRegion("context_channel")
+    if not check.expect(region is not None, "fence region context_channel present"):
+        return
+    boxes = region.getBoundaries()
+    if not check.expect(len(boxes) == 1, f"fence has one box ({len(boxes)} found)"):
+        return
+    fence = boxes[0]
+    members = set()
+    for group in region.getGroups():
+        members.update(inst.getName() for inst in group.getInsts())
+    check.expect(len(members) > 0, f"{len(members)} cells in the fence group")
+
+    # Count cells inside and outside by unit
+    strays = {}
+    outside = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() == "CORE_WELLTAP":
+            continue
+        box = inst.getBBox()
+        inside = (box.xMin() < fence.xMax() and box.xMax() > fence.xMin()
+                  and box.yMin() < fence.yMax() and box.yMax() > fence.yMin())
+        if inst.getName() in members:
+            if not inside:
+                outside += 1
+        elif inside:
+            unit = inst.getName().rsplit("/", 1)[0] if "/" in inst.getName() else "top"
+            strays[unit] = strays.get(unit, 0) + 1
+    for unit, count in sorted(strays.items(), key=lambda item: -item[1])[:10]:
+        print(f"  info  {count} cells of {unit} in the channel")
+    check.expect(not strays, f"no other cell in the channel ({sum(strays.values())} found)")
+    check.expect(outside == 0, f"every fence cell in the channel ({outside} outside)")
+
+
+def check_bank_gaps(check, block):
+    print("Bank gaps")
+    banks = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram7_64x256"),
+                   key=lambda inst: (inst.getBBox().xMin(), inst.getBBox().yMin()))
+    for lower, upper in zip(banks[0::2], banks[1::2]):
+        low, high = lower.getBBox(), upper.getBBox()
+        if not check.expect(low.xMin() == high.xMin() and high.yMin() > low.yMax(),
+                            f"{upper.getName()} stands above {lower.getName()} with a gap"):
+            continue
+        found = 0
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            if inst.getMaster().isBlock():
+                continue
+            if (box.xMin() < low.xMax() and box.xMax() > low.xMin()
+                    and box.yMin() < high.yMin() and box.yMax() > low.yMax()):
+                found += 1
+        check.expect(found == 0, f"no cell between {lower.getName()} and {upper.getName()} ({found} found)")
+
+
 def pin_position(block, bterm):
     box = bterm.getBBox()
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
@@ -361,6 +417,8 @@ def main():
     block = database.getChip().getBlock()
     check_outline(check, block)
     check_macros(check, block, float(settings["macro_halo"]))
+    check_channel(check, block)
+    check_bank_gaps(check, block)
     check_pins(check, block)
     check_routing_layers(check, block)
     check_chains(check, block)
