@@ -290,11 +290,13 @@ rule of the plan unchecked.
        them, the placer can fill the strips with cells beside the same top
        pins that the gap is meant to free.
      - minor
-     - Proposed: cover each strip with a placement blockage in the floorplan
-       stage, as is done at the channel mouths, and state the gap in the
-       plan in micrometres, as a strip that holds no cells.
-     - Planned: the floorplan check of R11 finds no cell in the strips, and
-       the detailed route of the new floorplan.
+     - Fixed in commit 5fa11e0: a hard placement blockage covers each strip
+       and the halo beside it, and the plan states the gap as 1.104 um that
+       hold no cells.
+     - ``scripts/check_floorplan.py`` fails on any cell between the banks of
+       a column, and ``tests/check_floorplan_test.sh`` sees it fail on a
+       cell moved into the west gap. The detailed route of the new
+       floorplan is still to run.
    * - F3
      - On the placement of the abutted floorplan the central channel holds
        3,944 cells on 27% of its area. Among them are about 100 cells of
@@ -314,14 +316,18 @@ rule of the plan unchecked.
        times that length of wire. That slack is far outside the placement
        target and the margin of about 295 ps of the context read.
      - serious
-     - Proposed: keep the shared context logic out of the channel with a
-       placement region (see the fixes below). The bank gap does not change
-       this fault.
-     - Not covered. The floorplan check of R11 measures channel widths and
-       keep-outs, not what the channel holds. Planned: the check counts the
-       cells in the channel by module and fails on any cell that is not an
-       input register of the west column or a hold buffer, followed by
-       placement and global route of the new floorplan.
+     - Fixed in commit 5fa11e0 with the first of the fixes below, in a
+       wider form than the plan wrote: the RTL feeds each bank's inputs
+       from a writeback queue of four entries, so the fence admits both
+       west queues (2,104 cells) and the select logic between them and the
+       bank pins (2,064 cells), 971 um2 in all. The bank gap does not
+       change this fault.
+     - ``scripts/check_floorplan.py`` on ``3_scan.odb`` fails on any cell in
+       the channel outside the fence group and any group cell outside the
+       channel, and ``tests/check_floorplan_test.sh`` sees it fail on a
+       scheduler cell moved into the channel. The first placement with the
+       fence has 4,205 group cells in the channel and no other. Its effect
+       on the paths of this row is measured at global route.
    * - F4
      - The channel is about 24 um wide, the width that the plan set when it
        held the registers of 1,056 macro inputs. Since the east column faces
@@ -338,7 +344,9 @@ rule of the plan unchecked.
      - Planned: placement and global route of a narrower channel.
 
 Three fixes keep the shared context logic out of the channel. Only the first
-carries out the plan as written, and none of them has been built or run.
+carries out the plan as written. It was built in commit 5fa11e0, with the
+region made by ``odb::dbRegion_create`` rather than a voltage area, and the
+other two have not been built.
 
 .. list-table::
    :header-rows: 1
