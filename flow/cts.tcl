@@ -25,7 +25,9 @@ split_clock_gates $block ICG*
 # (run dts_r7) and 1,126.8 ps (trial at density 0.45) against 320 ps.
 estimate_parasitics -placement
 repair_design
-detailed_placement
+# Cells in the full central channel reach a free site only beyond a bank or
+# past a mouth, further than the legalizer's default reach.
+detailed_placement -max_displacement {1000 200}
 global_connect
 
 # Take the macro clock pins off the net
@@ -551,7 +553,7 @@ repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $delay_cells
 
 # Legalize the repaired placement
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -88,16 +88,17 @@ proc close_incremental_route {label} {
 # slew, 590 ps on one stage, which placement's estimate had not shown.
 global_route -start_incremental
 repair_design -verbose
-detailed_placement
+# The legalizer's reach spans a bank, as in the earlier stages.
+detailed_placement -max_displacement {1000 200}
 close_incremental_route design_repair
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Repair setup and hold on the global routes
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 close_incremental_route timing_repair
 
 # Check antennas

@@ -17,7 +17,9 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize the repaired placement
-detailed_placement
+# Repair buffers crowd the central channel, whose cells reach a free site
+# only beyond a bank or past a mouth, further than the legalizer's default.
+detailed_placement -max_displacement {1000 200}
 
 # Repair setup at the slow corner
 # Both corners are loaded, and setup binds at the slow one.
@@ -28,7 +30,7 @@ repair_timing -setup -repair_tns 100
 repair_design
 
 # Legalize again
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 
