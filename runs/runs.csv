@@ -64,3 +64,5 @@ dts_eco1 near buffer copies on the base's 5_1_grt,ECO global route,,,,0,,,"18 in
 dts_r11 global route (repair stopped),global route,-379.90,-33762.6,,0,,,"commit 2cc961d on the tree of dts_r10b; trunk at the default width; 3,739,848 um, no overflow, setup -807.70 ps before repair; repair_design 2,941 buffers, setup then stalled on u_ctx/gen_bank[3] wd_in[45]; stopped"
 dts_r11 detailed route (unrepaired global routes),detailed route,,,,0,2,,"commit 2cc961d; 64 iterations, 1 h 42 min on six threads, 27.1 GB; 75,457 / 18,218 / 16,342 / 1,210 / 185 / 29 after iterations 0 to 5, 2 from iteration 9 (M4 spacing where context banks abut)"
 dts_r11 sign-off (stopped),sign-off,-1077.7,,-166.9,,,,"drc and lvs pass; slack, electrical, clocks and ir open (VSS 4.05%); routing check not reached"
+dts_r12 placement,placement,-4.27,-4.27,-7.18,,,20176,"commits 5fa11e0 and e73beb6: channel fence (4,168 cells at the floorplan, 4,205 after stitching) and bank-gap blockages; 49.4%; grant loop +133.19 ps; no other cell in the channel (runs/route.rst)"
+dts_r12 clock tree,clock tree,-37.96,-983.47,-62.11,,,,"before repair -322.56 / -90.39 ps; setup repair held at -112.61 ps on u_ctx/u_table_lower addr and ended at -47.37 ps; 9,073 hold buffers; clk skew 199.0 ps late; worst clock pin slew 131.8 ps; six 10 um tiles in the channel above the 75% ceiling (78.6%); 87 minutes"
