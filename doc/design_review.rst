@@ -326,8 +326,11 @@ rule of the plan unchecked.
        the channel outside the fence group and any group cell outside the
        channel, and ``tests/check_floorplan_test.sh`` sees it fail on a
        scheduler cell moved into the channel. The first placement with the
-       fence has 4,205 group cells in the channel and no other. Its effect
-       on the paths of this row is measured at global route.
+       fence has 4,205 group cells in the channel and no other. Its global
+       route (run ``dts_r12``) did not remove overflow after 9 extra
+       iterations, because each west queue entry also feeds the shared
+       bypass select, now east of the east column, so 2,706 nets cross that
+       column (runs/route.rst). The row stays open.
    * - F4
      - The channel is about 24 um wide, the width that the plan set when it
        held the registers of 1,056 macro inputs. Since the east column faces
