@@ -79,6 +79,7 @@ ci-flow: $(BUILD)/3_scan.odb
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 		--floorplan $(BUILD)/2_floorplan.odb --placed $(BUILD)/3_scan.odb
 	DTS_BUILD=$(BUILD) tests/check_floorplan_test.sh
+	DTS_BUILD=$(BUILD) tests/test_bump_sources.sh
 
 # Clock tree, routing, final views and sign-off
 include flow/backend.mk

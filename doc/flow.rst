@@ -175,6 +175,15 @@ the bumps. M6 keeps the kit's 5.4 um, since it is a horizontal layer with
 a third of its tracks in use on the global routes, and its vias land on M5
 only.
 
+Sign-off feeds the grid at the points of the ``[power]`` table in
+``signoff/dts_common.toml``, which stand for the assumed bump array (DTS
+integration notes, section Supplies and bumps). ``scripts/bump_sources.py``
+writes that table from ``2_power.odb`` and stops when a bump misses the
+straps of its rail or a pad leaves the die. ``tests/test_bump_sources.sh``,
+run by ``make ci-flow``, fails when the committed points differ from the
+script's output, and shows the script stopping on a copy of the grid with the
+``VSS`` straps moved 5.4 um east and on one with a die 30 um shorter.
+
 Scan
 ----
 

@@ -154,30 +154,65 @@ M7, and M8 and M9 hold only its power mesh. Chip signals are not routed over
 the block. The receive bus is the one chip signal path through it.
 
 The block's static IR-drop target is 2.5% per rail, which is 17.5 mV at 0.7 V.
-It is measured from bumps that land on the M9 straps, in this assumed array:
+It is measured from bumps that land on the M9 straps. Until your bump map is
+known, the block assumes this array, in which both rails are spread alike:
 
-=============================  =====================================================
-Item                           Assumption
-=============================  =====================================================
-Pitch of one rail's bumps      43.2 um across, 47 um up the block
-``VDD`` and ``VSS`` bumps      Same rows, each ``VSS`` bump 18.4 um east of a ``VDD``
-                               bump
-Pad                            16 um across, centred on a strap of its rail
-First row, first columns       y = 24 um, ``VDD`` at x = 9.9 um, ``VSS`` at 28.3 um
-Bumps over the block           45 on ``VDD``, 40 on ``VSS``
-=============================  =====================================================
+==================  ==========================================================
+Item                Assumption
+==================  ==========================================================
+Grid                32.4 um square, 12 columns by 7 rows, centred on the die
+Rails               Alternate along every row and every column, ``VDD`` where
+                    row and column numbers add up to an even number
+Columns             ``VDD`` at x = 9.9 + 32.4 j um (j = 0 to 11), ``VSS`` on
+                    the strap 3.2 um west of its column's ``VDD`` strap, and
+                    in column 0 on the strap 7.6 um east of it (x = 17.5 um)
+Rows                y = 21.06 + 32.4 i um (i = 0 to 6)
+Pad                 16 um across, centred on a strap of its rail, inside the
+                    die
+Bumps               42 on ``VDD`` and 42 on ``VSS`` (the first array had 45
+                    and 40)
+==================  ==========================================================
 
-Each pad feeds its strap at three points 6 um apart. The drop from your supply
-down to these bumps (package, bumps and anything above M9) is your share of the
-chip's IR budget and adds to the block's 2.5%. If your bump map differs from
-this array, the block's figure no longer holds and must be measured again with
-your bumps, because M9 is thin and the drop depends on where the bumps land.
+Each pad feeds its strap at three points 6 um apart. The array follows from
+the straps and from the bump density that the block was first measured with.
+The M9 straps of each rail stand 10.8 um apart, and a ``VSS`` strap lies 3.2
+um west of every ``VDD`` strap, so the bumps of one rail can only stand a
+whole number of strap pitches apart across the block. The first assumed array
+gave each rail one bump per 43.2 x 47 um (2,030 um2), with both rails in the
+same rows and every ``VSS`` bump 18.4 um east of a ``VDD`` bump. Its ``VSS``
+columns began 25 um in from the west edge of the core and its ``VDD`` columns
+7 um in, and sign-off of run ``dts_r11`` found ``VSS`` at 4.05% at that
+edge, with ``VDD`` within 2.5%.
+
+In the array above the rails share one grid of three strap pitches. Each rail
+has a bump every 64.8 um along a row, and in the next row its bumps stand
+halfway between, so its bumps form a square lattice turned 45 degrees, 45.8
+um on a side, with one bump per 64.8 x 32.4 um (2,099 um2). That is 3% fewer
+bumps per area than before. The point farthest from one rail's bumps is a bump
+of the other rail, so inside the array no point is more than 32.4 um from a
+bump of either rail, apart from the strap offsets of a few um. The twelve
+columns run from the first ``VDD`` strap to the last, and the seven rows are
+as many as the die's height holds at this pitch with the pads inside. The
+outermost bumps therefore stand 6 to 15 um in from the west and east edges of
+the core and 18 um in from the north and south edges.
+
+These pitches are those of a fine-pitch flip-chip bump array. Two neighbouring
+bumps stand at least 29.2 um apart (24.8 um beside column 0), which leaves 13
+um (9 um) between 16 um pads, so a bump takes about half the pitch, as is
+usual. The first array put a ``VSS`` pad 2.4 um from a ``VDD`` pad, which is
+closer than a bump array can be built.
 
 With the workload's activity and the specified macro powers, the block draws
 99.5 mW, about 142 mA at 0.7 V (Full sign-off run, section Results by check).
-On ``dts_r7`` the drop was 3.73% on ``VDD`` and 5.71% on ``VSS``, above the
-target. The mesh has since been doubled, and its drop has not yet been
-measured.
+The drop from your supply down to these bumps (package, bumps and anything
+above M9) is your share of the chip's IR budget and adds to the block's, so
+your package side must keep its static drop within your chip budget less 2.5%
+on each rail. Every 1% of 0.7 V that you give it allows 49 mohm from your
+supply to the 42 bumps of one rail, taken together. A chip budget of 5% per
+rail, for example, leaves the package side 17.5 mV, or 123 mohm. If your bump
+map differs from the array, the block's figure no longer holds and must be
+measured again with your bumps, because M9 is thin and the drop depends on
+where the bumps land.
 
 Hand-off views
 --------------

@@ -83,101 +83,100 @@ reason = "the counter snapshot is held stable while its request is high, and the
 
 # Power
 # Until the chip's bump map is known, the feed points stand for a bump array:
-# each rail has a bump every 43.2 um across and every 47 um up the block,
-# the two rails 18.4 um apart. A bump feeds the M9 strap of its rail under
-# it at three points 6 um apart, along its 16 um pad. The points below are
-# generated from the power database by scripts/bump_sources.py and must
-# follow the grid.
+# a square grid of 32.4 um, 12 columns by 7 rows centred on the die, with
+# the rails alternating along every row and column, 42 bumps on each rail.
+# A bump feeds the M9 strap of its rail under it at three points 6 um apart,
+# along its 16 um pad. The points below are generated from the power
+# database by scripts/bump_sources.py and must follow the grid.
 [power]
 workload = "test=workload"
 from_ns = "payload_rate_pct_start_ns"
 to_ns = "payload_rate_pct_end_ns"
 sources.VDD = [
-  ["M9", 9.90, 18.0], ["M9", 9.90, 24.0], ["M9", 9.90, 30.0],
-  ["M9", 9.90, 65.0], ["M9", 9.90, 71.0], ["M9", 9.90, 77.0],
-  ["M9", 9.90, 112.0], ["M9", 9.90, 118.0], ["M9", 9.90, 124.0],
-  ["M9", 9.90, 159.0], ["M9", 9.90, 165.0], ["M9", 9.90, 171.0],
-  ["M9", 9.90, 206.0], ["M9", 9.90, 212.0], ["M9", 9.90, 218.0],
-  ["M9", 53.10, 18.0], ["M9", 53.10, 24.0], ["M9", 53.10, 30.0],
-  ["M9", 53.10, 65.0], ["M9", 53.10, 71.0], ["M9", 53.10, 77.0],
-  ["M9", 53.10, 112.0], ["M9", 53.10, 118.0], ["M9", 53.10, 124.0],
-  ["M9", 53.10, 159.0], ["M9", 53.10, 165.0], ["M9", 53.10, 171.0],
-  ["M9", 53.10, 206.0], ["M9", 53.10, 212.0], ["M9", 53.10, 218.0],
-  ["M9", 96.30, 18.0], ["M9", 96.30, 24.0], ["M9", 96.30, 30.0],
-  ["M9", 96.30, 65.0], ["M9", 96.30, 71.0], ["M9", 96.30, 77.0],
-  ["M9", 96.30, 112.0], ["M9", 96.30, 118.0], ["M9", 96.30, 124.0],
-  ["M9", 96.30, 159.0], ["M9", 96.30, 165.0], ["M9", 96.30, 171.0],
-  ["M9", 96.30, 206.0], ["M9", 96.30, 212.0], ["M9", 96.30, 218.0],
-  ["M9", 139.50, 18.0], ["M9", 139.50, 24.0], ["M9", 139.50, 30.0],
-  ["M9", 139.50, 65.0], ["M9", 139.50, 71.0], ["M9", 139.50, 77.0],
-  ["M9", 139.50, 112.0], ["M9", 139.50, 118.0], ["M9", 139.50, 124.0],
-  ["M9", 139.50, 159.0], ["M9", 139.50, 165.0], ["M9", 139.50, 171.0],
-  ["M9", 139.50, 206.0], ["M9", 139.50, 212.0], ["M9", 139.50, 218.0],
-  ["M9", 182.70, 18.0], ["M9", 182.70, 24.0], ["M9", 182.70, 30.0],
-  ["M9", 182.70, 65.0], ["M9", 182.70, 71.0], ["M9", 182.70, 77.0],
-  ["M9", 182.70, 112.0], ["M9", 182.70, 118.0], ["M9", 182.70, 124.0],
-  ["M9", 182.70, 159.0], ["M9", 182.70, 165.0], ["M9", 182.70, 171.0],
-  ["M9", 182.70, 206.0], ["M9", 182.70, 212.0], ["M9", 182.70, 218.0],
-  ["M9", 225.90, 18.0], ["M9", 225.90, 24.0], ["M9", 225.90, 30.0],
-  ["M9", 225.90, 65.0], ["M9", 225.90, 71.0], ["M9", 225.90, 77.0],
-  ["M9", 225.90, 112.0], ["M9", 225.90, 118.0], ["M9", 225.90, 124.0],
-  ["M9", 225.90, 159.0], ["M9", 225.90, 165.0], ["M9", 225.90, 171.0],
-  ["M9", 225.90, 206.0], ["M9", 225.90, 212.0], ["M9", 225.90, 218.0],
-  ["M9", 269.10, 18.0], ["M9", 269.10, 24.0], ["M9", 269.10, 30.0],
-  ["M9", 269.10, 65.0], ["M9", 269.10, 71.0], ["M9", 269.10, 77.0],
-  ["M9", 269.10, 112.0], ["M9", 269.10, 118.0], ["M9", 269.10, 124.0],
-  ["M9", 269.10, 159.0], ["M9", 269.10, 165.0], ["M9", 269.10, 171.0],
-  ["M9", 269.10, 206.0], ["M9", 269.10, 212.0], ["M9", 269.10, 218.0],
-  ["M9", 312.30, 18.0], ["M9", 312.30, 24.0], ["M9", 312.30, 30.0],
-  ["M9", 312.30, 65.0], ["M9", 312.30, 71.0], ["M9", 312.30, 77.0],
-  ["M9", 312.30, 112.0], ["M9", 312.30, 118.0], ["M9", 312.30, 124.0],
-  ["M9", 312.30, 159.0], ["M9", 312.30, 165.0], ["M9", 312.30, 171.0],
-  ["M9", 312.30, 206.0], ["M9", 312.30, 212.0], ["M9", 312.30, 218.0],
-  ["M9", 355.50, 18.0], ["M9", 355.50, 24.0], ["M9", 355.50, 30.0],
-  ["M9", 355.50, 65.0], ["M9", 355.50, 71.0], ["M9", 355.50, 77.0],
-  ["M9", 355.50, 112.0], ["M9", 355.50, 118.0], ["M9", 355.50, 124.0],
-  ["M9", 355.50, 159.0], ["M9", 355.50, 165.0], ["M9", 355.50, 171.0],
-  ["M9", 355.50, 206.0], ["M9", 355.50, 212.0], ["M9", 355.50, 218.0],
+  ["M9", 9.90, 15.06], ["M9", 9.90, 21.06], ["M9", 9.90, 27.06],
+  ["M9", 74.70, 15.06], ["M9", 74.70, 21.06], ["M9", 74.70, 27.06],
+  ["M9", 139.50, 15.06], ["M9", 139.50, 21.06], ["M9", 139.50, 27.06],
+  ["M9", 204.30, 15.06], ["M9", 204.30, 21.06], ["M9", 204.30, 27.06],
+  ["M9", 269.10, 15.06], ["M9", 269.10, 21.06], ["M9", 269.10, 27.06],
+  ["M9", 333.90, 15.06], ["M9", 333.90, 21.06], ["M9", 333.90, 27.06],
+  ["M9", 42.30, 47.46], ["M9", 42.30, 53.46], ["M9", 42.30, 59.46],
+  ["M9", 107.10, 47.46], ["M9", 107.10, 53.46], ["M9", 107.10, 59.46],
+  ["M9", 171.90, 47.46], ["M9", 171.90, 53.46], ["M9", 171.90, 59.46],
+  ["M9", 236.70, 47.46], ["M9", 236.70, 53.46], ["M9", 236.70, 59.46],
+  ["M9", 301.50, 47.46], ["M9", 301.50, 53.46], ["M9", 301.50, 59.46],
+  ["M9", 366.30, 47.46], ["M9", 366.30, 53.46], ["M9", 366.30, 59.46],
+  ["M9", 9.90, 79.86], ["M9", 9.90, 85.86], ["M9", 9.90, 91.86],
+  ["M9", 74.70, 79.86], ["M9", 74.70, 85.86], ["M9", 74.70, 91.86],
+  ["M9", 139.50, 79.86], ["M9", 139.50, 85.86], ["M9", 139.50, 91.86],
+  ["M9", 204.30, 79.86], ["M9", 204.30, 85.86], ["M9", 204.30, 91.86],
+  ["M9", 269.10, 79.86], ["M9", 269.10, 85.86], ["M9", 269.10, 91.86],
+  ["M9", 333.90, 79.86], ["M9", 333.90, 85.86], ["M9", 333.90, 91.86],
+  ["M9", 42.30, 112.26], ["M9", 42.30, 118.26], ["M9", 42.30, 124.26],
+  ["M9", 107.10, 112.26], ["M9", 107.10, 118.26], ["M9", 107.10, 124.26],
+  ["M9", 171.90, 112.26], ["M9", 171.90, 118.26], ["M9", 171.90, 124.26],
+  ["M9", 236.70, 112.26], ["M9", 236.70, 118.26], ["M9", 236.70, 124.26],
+  ["M9", 301.50, 112.26], ["M9", 301.50, 118.26], ["M9", 301.50, 124.26],
+  ["M9", 366.30, 112.26], ["M9", 366.30, 118.26], ["M9", 366.30, 124.26],
+  ["M9", 9.90, 144.66], ["M9", 9.90, 150.66], ["M9", 9.90, 156.66],
+  ["M9", 74.70, 144.66], ["M9", 74.70, 150.66], ["M9", 74.70, 156.66],
+  ["M9", 139.50, 144.66], ["M9", 139.50, 150.66], ["M9", 139.50, 156.66],
+  ["M9", 204.30, 144.66], ["M9", 204.30, 150.66], ["M9", 204.30, 156.66],
+  ["M9", 269.10, 144.66], ["M9", 269.10, 150.66], ["M9", 269.10, 156.66],
+  ["M9", 333.90, 144.66], ["M9", 333.90, 150.66], ["M9", 333.90, 156.66],
+  ["M9", 42.30, 177.06], ["M9", 42.30, 183.06], ["M9", 42.30, 189.06],
+  ["M9", 107.10, 177.06], ["M9", 107.10, 183.06], ["M9", 107.10, 189.06],
+  ["M9", 171.90, 177.06], ["M9", 171.90, 183.06], ["M9", 171.90, 189.06],
+  ["M9", 236.70, 177.06], ["M9", 236.70, 183.06], ["M9", 236.70, 189.06],
+  ["M9", 301.50, 177.06], ["M9", 301.50, 183.06], ["M9", 301.50, 189.06],
+  ["M9", 366.30, 177.06], ["M9", 366.30, 183.06], ["M9", 366.30, 189.06],
+  ["M9", 9.90, 209.46], ["M9", 9.90, 215.46], ["M9", 9.90, 221.46],
+  ["M9", 74.70, 209.46], ["M9", 74.70, 215.46], ["M9", 74.70, 221.46],
+  ["M9", 139.50, 209.46], ["M9", 139.50, 215.46], ["M9", 139.50, 221.46],
+  ["M9", 204.30, 209.46], ["M9", 204.30, 215.46], ["M9", 204.30, 221.46],
+  ["M9", 269.10, 209.46], ["M9", 269.10, 215.46], ["M9", 269.10, 221.46],
+  ["M9", 333.90, 209.46], ["M9", 333.90, 215.46], ["M9", 333.90, 221.46],
 ]
 sources.VSS = [
-  ["M9", 28.30, 18.0], ["M9", 28.30, 24.0], ["M9", 28.30, 30.0],
-  ["M9", 28.30, 65.0], ["M9", 28.30, 71.0], ["M9", 28.30, 77.0],
-  ["M9", 28.30, 112.0], ["M9", 28.30, 118.0], ["M9", 28.30, 124.0],
-  ["M9", 28.30, 159.0], ["M9", 28.30, 165.0], ["M9", 28.30, 171.0],
-  ["M9", 28.30, 206.0], ["M9", 28.30, 212.0], ["M9", 28.30, 218.0],
-  ["M9", 71.50, 18.0], ["M9", 71.50, 24.0], ["M9", 71.50, 30.0],
-  ["M9", 71.50, 65.0], ["M9", 71.50, 71.0], ["M9", 71.50, 77.0],
-  ["M9", 71.50, 112.0], ["M9", 71.50, 118.0], ["M9", 71.50, 124.0],
-  ["M9", 71.50, 159.0], ["M9", 71.50, 165.0], ["M9", 71.50, 171.0],
-  ["M9", 71.50, 206.0], ["M9", 71.50, 212.0], ["M9", 71.50, 218.0],
-  ["M9", 114.70, 18.0], ["M9", 114.70, 24.0], ["M9", 114.70, 30.0],
-  ["M9", 114.70, 65.0], ["M9", 114.70, 71.0], ["M9", 114.70, 77.0],
-  ["M9", 114.70, 112.0], ["M9", 114.70, 118.0], ["M9", 114.70, 124.0],
-  ["M9", 114.70, 159.0], ["M9", 114.70, 165.0], ["M9", 114.70, 171.0],
-  ["M9", 114.70, 206.0], ["M9", 114.70, 212.0], ["M9", 114.70, 218.0],
-  ["M9", 157.90, 18.0], ["M9", 157.90, 24.0], ["M9", 157.90, 30.0],
-  ["M9", 157.90, 65.0], ["M9", 157.90, 71.0], ["M9", 157.90, 77.0],
-  ["M9", 157.90, 112.0], ["M9", 157.90, 118.0], ["M9", 157.90, 124.0],
-  ["M9", 157.90, 159.0], ["M9", 157.90, 165.0], ["M9", 157.90, 171.0],
-  ["M9", 157.90, 206.0], ["M9", 157.90, 212.0], ["M9", 157.90, 218.0],
-  ["M9", 201.10, 18.0], ["M9", 201.10, 24.0], ["M9", 201.10, 30.0],
-  ["M9", 201.10, 65.0], ["M9", 201.10, 71.0], ["M9", 201.10, 77.0],
-  ["M9", 201.10, 112.0], ["M9", 201.10, 118.0], ["M9", 201.10, 124.0],
-  ["M9", 201.10, 159.0], ["M9", 201.10, 165.0], ["M9", 201.10, 171.0],
-  ["M9", 201.10, 206.0], ["M9", 201.10, 212.0], ["M9", 201.10, 218.0],
-  ["M9", 244.30, 18.0], ["M9", 244.30, 24.0], ["M9", 244.30, 30.0],
-  ["M9", 244.30, 65.0], ["M9", 244.30, 71.0], ["M9", 244.30, 77.0],
-  ["M9", 244.30, 112.0], ["M9", 244.30, 118.0], ["M9", 244.30, 124.0],
-  ["M9", 244.30, 159.0], ["M9", 244.30, 165.0], ["M9", 244.30, 171.0],
-  ["M9", 244.30, 206.0], ["M9", 244.30, 212.0], ["M9", 244.30, 218.0],
-  ["M9", 287.50, 18.0], ["M9", 287.50, 24.0], ["M9", 287.50, 30.0],
-  ["M9", 287.50, 65.0], ["M9", 287.50, 71.0], ["M9", 287.50, 77.0],
-  ["M9", 287.50, 112.0], ["M9", 287.50, 118.0], ["M9", 287.50, 124.0],
-  ["M9", 287.50, 159.0], ["M9", 287.50, 165.0], ["M9", 287.50, 171.0],
-  ["M9", 287.50, 206.0], ["M9", 287.50, 212.0], ["M9", 287.50, 218.0],
-  ["M9", 330.70, 18.0], ["M9", 330.70, 24.0], ["M9", 330.70, 30.0],
-  ["M9", 330.70, 65.0], ["M9", 330.70, 71.0], ["M9", 330.70, 77.0],
-  ["M9", 330.70, 112.0], ["M9", 330.70, 118.0], ["M9", 330.70, 124.0],
-  ["M9", 330.70, 159.0], ["M9", 330.70, 165.0], ["M9", 330.70, 171.0],
-  ["M9", 330.70, 206.0], ["M9", 330.70, 212.0], ["M9", 330.70, 218.0],
+  ["M9", 39.10, 15.06], ["M9", 39.10, 21.06], ["M9", 39.10, 27.06],
+  ["M9", 103.90, 15.06], ["M9", 103.90, 21.06], ["M9", 103.90, 27.06],
+  ["M9", 168.70, 15.06], ["M9", 168.70, 21.06], ["M9", 168.70, 27.06],
+  ["M9", 233.50, 15.06], ["M9", 233.50, 21.06], ["M9", 233.50, 27.06],
+  ["M9", 298.30, 15.06], ["M9", 298.30, 21.06], ["M9", 298.30, 27.06],
+  ["M9", 363.10, 15.06], ["M9", 363.10, 21.06], ["M9", 363.10, 27.06],
+  ["M9", 17.50, 47.46], ["M9", 17.50, 53.46], ["M9", 17.50, 59.46],
+  ["M9", 71.50, 47.46], ["M9", 71.50, 53.46], ["M9", 71.50, 59.46],
+  ["M9", 136.30, 47.46], ["M9", 136.30, 53.46], ["M9", 136.30, 59.46],
+  ["M9", 201.10, 47.46], ["M9", 201.10, 53.46], ["M9", 201.10, 59.46],
+  ["M9", 265.90, 47.46], ["M9", 265.90, 53.46], ["M9", 265.90, 59.46],
+  ["M9", 330.70, 47.46], ["M9", 330.70, 53.46], ["M9", 330.70, 59.46],
+  ["M9", 39.10, 79.86], ["M9", 39.10, 85.86], ["M9", 39.10, 91.86],
+  ["M9", 103.90, 79.86], ["M9", 103.90, 85.86], ["M9", 103.90, 91.86],
+  ["M9", 168.70, 79.86], ["M9", 168.70, 85.86], ["M9", 168.70, 91.86],
+  ["M9", 233.50, 79.86], ["M9", 233.50, 85.86], ["M9", 233.50, 91.86],
+  ["M9", 298.30, 79.86], ["M9", 298.30, 85.86], ["M9", 298.30, 91.86],
+  ["M9", 363.10, 79.86], ["M9", 363.10, 85.86], ["M9", 363.10, 91.86],
+  ["M9", 17.50, 112.26], ["M9", 17.50, 118.26], ["M9", 17.50, 124.26],
+  ["M9", 71.50, 112.26], ["M9", 71.50, 118.26], ["M9", 71.50, 124.26],
+  ["M9", 136.30, 112.26], ["M9", 136.30, 118.26], ["M9", 136.30, 124.26],
+  ["M9", 201.10, 112.26], ["M9", 201.10, 118.26], ["M9", 201.10, 124.26],
+  ["M9", 265.90, 112.26], ["M9", 265.90, 118.26], ["M9", 265.90, 124.26],
+  ["M9", 330.70, 112.26], ["M9", 330.70, 118.26], ["M9", 330.70, 124.26],
+  ["M9", 39.10, 144.66], ["M9", 39.10, 150.66], ["M9", 39.10, 156.66],
+  ["M9", 103.90, 144.66], ["M9", 103.90, 150.66], ["M9", 103.90, 156.66],
+  ["M9", 168.70, 144.66], ["M9", 168.70, 150.66], ["M9", 168.70, 156.66],
+  ["M9", 233.50, 144.66], ["M9", 233.50, 150.66], ["M9", 233.50, 156.66],
+  ["M9", 298.30, 144.66], ["M9", 298.30, 150.66], ["M9", 298.30, 156.66],
+  ["M9", 363.10, 144.66], ["M9", 363.10, 150.66], ["M9", 363.10, 156.66],
+  ["M9", 17.50, 177.06], ["M9", 17.50, 183.06], ["M9", 17.50, 189.06],
+  ["M9", 71.50, 177.06], ["M9", 71.50, 183.06], ["M9", 71.50, 189.06],
+  ["M9", 136.30, 177.06], ["M9", 136.30, 183.06], ["M9", 136.30, 189.06],
+  ["M9", 201.10, 177.06], ["M9", 201.10, 183.06], ["M9", 201.10, 189.06],
+  ["M9", 265.90, 177.06], ["M9", 265.90, 183.06], ["M9", 265.90, 189.06],
+  ["M9", 330.70, 177.06], ["M9", 330.70, 183.06], ["M9", 330.70, 189.06],
+  ["M9", 39.10, 209.46], ["M9", 39.10, 215.46], ["M9", 39.10, 221.46],
+  ["M9", 103.90, 209.46], ["M9", 103.90, 215.46], ["M9", 103.90, 221.46],
+  ["M9", 168.70, 209.46], ["M9", 168.70, 215.46], ["M9", 168.70, 221.46],
+  ["M9", 233.50, 209.46], ["M9", 233.50, 215.46], ["M9", 233.50, 221.46],
+  ["M9", 298.30, 209.46], ["M9", 298.30, 215.46], ["M9", 298.30, 221.46],
+  ["M9", 363.10, 209.46], ["M9", 363.10, 215.46], ["M9", 363.10, 221.46],
 ]
