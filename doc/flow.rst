@@ -184,6 +184,26 @@ run by ``make ci-flow``, fails when the committed points differ from the
 script's output, and shows the script stopping on a copy of the grid with the
 ``VSS`` straps moved 5.4 um east and on one with a die 30 um shorter.
 
+Until sign-off's ir check runs on the final layout, ``scripts/ir_estimate.tcl``
+estimates the drop of both rails on a placed database with OpenROAD's
+``analyze_power_grid``, with the feed points of a ``[power]`` table as
+voltage sources::
+
+   IR_DATABASE=build/dts/3_place.odb IR_OUT=build/dts/ir NUM_CORES=4 \
+     openroad -no_init -no_splash -exit -threads 4 scripts/ir_estimate.tcl
+
+Cells take their TT power on placement parasitics, and every macro takes
+its specified power (3 mW, or 2 mW for a 256x64 macro). The receive bus,
+from ``rx_in`` through the column flops to ``rx_out``, toggles in half the
+cycles, as the bench drives it. Every other pin toggles at one rate, which
+the script bisects until the logic draws the 52.9 mW that the workload gave
+it in the full sign-off run (``IR_LOGIC_MW`` sets another figure), because
+OpenSTA's propagated activity lets the XOR trees of the SEC-DED decoders
+toggle several times a cycle. ``IR_SOURCES`` names another table, for
+example an earlier ``signoff/dts_common.toml``. The script prints the worst
+drop of each rail and the pin where it occurs, and stops on a table without
+M9 points for either rail.
+
 Scan
 ----
 

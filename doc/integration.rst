@@ -214,6 +214,14 @@ map differs from the array, the block's figure no longer holds and must be
 measured again with your bumps, because M9 is thin and the drop depends on
 where the bumps land.
 
+Sign-off has not yet measured the drop with this array. An estimate on the
+placed and clock-tree databases of the current build gives the same worst
+drops with both arrays within 1 mV, up to 2.2% on either rail once the clock
+tree is built, because the worst spots are set by the grid below M8 and not
+by the bumps. The west-edge spot of sign-off's 4.05% lies on a ``VSS`` rail
+above two context banks that has no via stacks over the banks' width (Full
+sign-off run, section IR estimate of the bump arrays).
+
 Hand-off views
 --------------
 

@@ -44,7 +44,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Pin sides and bit order, receive bus west to east | scripts/check_floorplan.py passes | CI, commit e01a434 | met |
 | Signals on M1 to M7 | flow settings, checked by scripts/check_floorplan.py; the routed database uses M2 to M7 | CI, commit e01a434; `dts_r7` detailed route, commit f383747 | met |
 | SLVT at most 28% of instances | 13.4% after placement; 13.6% of 132,586 logic instances on the final database | `dts_r6` placement, commit 93f4d35; scripts/slvt_share.py on `dts_r7` final, commit f383747 | met |
-| Static IR drop 2.5% per rail, macro powers as locked | VSS 4.05% (28.4 mV, at x = 3.6 um on the west edge), VDD within 2.5%, with the M8 and M9 mesh at 10.8 um and the M5 straps at 10.8 um; VDD 3.73% and VSS 5.71% on `dts_r7` | sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d | open: the west edge of VSS; the bump-map derivation in doc/integration.rst is not written |
+| Static IR drop 2.5% per rail, macro powers as locked | VSS 4.05% (28.4 mV, at x = 3.6 um on the west edge), VDD within 2.5%, with the M8 and M9 mesh at 10.8 um and the M5 straps at 10.8 um, from the first bump array; VDD 3.73% and VSS 5.71% on `dts_r7`. Estimate with the derived 32.4 um bump array (doc/integration.rst): VDD 1.97%, VSS 2.18% on the clock-tree database, VDD 2.42% and VSS 3.79% on the placed one (clock gates before the tree), within 1 mV of the first array everywhere | sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d; scripts/ir_estimate.tcl on the build of commit 112fcb7 (runs/signoff.rst, IR estimate of the bump arrays) | open: sign-off has not run with the new array; the west-edge VSS spot lies on a rail above context banks 1 and 3 without via stacks (macro-grid halo), and a 1.0 um halo, not committed, takes it from 14.2 to 4.9 mV in the estimate |
 | Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
 | Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`) | `dts_r9` placement (runs/route.rst), commit 7be9f8e | met after placement |
