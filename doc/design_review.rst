@@ -327,7 +327,7 @@ rule of the plan unchecked.
        channel, and ``tests/check_floorplan_test.sh`` sees it fail on a
        scheduler cell moved into the channel. The first placement with the
        fence has 4,205 group cells in the channel and no other. Its global
-       route (run ``dts_r12``) did not remove overflow after 9 extra
+       route (run ``dts_r12``) did not remove overflow after 15 extra
        iterations, because each west queue entry also feeds the shared
        bypass select, now east of the east column, so 2,706 nets cross that
        column (runs/route.rst). The row stays open.

@@ -66,4 +66,4 @@ dts_r11 detailed route (unrepaired global routes),detailed route,,,,0,2,,"commit
 dts_r11 sign-off (stopped),sign-off,-1077.7,,-166.9,,,,"drc and lvs pass; slack, electrical, clocks and ir open (VSS 4.05%); routing check not reached"
 dts_r12 placement,placement,-4.27,-4.27,-7.18,,,20176,"commits 5fa11e0 and e73beb6: channel fence (4,168 cells at the floorplan, 4,205 after stitching) and bank-gap blockages; 49.4%; grant loop +133.19 ps; no other cell in the channel (runs/route.rst)"
 dts_r12 clock tree,clock tree,-37.96,-983.47,-62.11,,,,"before repair -322.56 / -90.39 ps; setup repair held at -112.61 ps on u_ctx/u_table_lower addr and ended at -47.37 ps; 9,073 hold buffers; clk skew 199.0 ps late; worst clock pin slew 131.8 ps; six 10 um tiles in the channel above the 75% ceiling (78.6%); 87 minutes"
-dts_r12 global route (stopped),global route,,,,"not removed after 9 extra iterations",,,"commit e73beb6; 93,902 after two iterations in a scratch route of the same tree (4,100,121 um); 2,706 nets cross the east bank column, 1,148 from west queue flops (scripts/channel_crossings.py); no database written"
+dts_r12 global route (stopped),global route,,,,"not removed after 15 extra iterations",,,"commit e73beb6; 93,902 after two iterations in a scratch route of the same tree (4,100,121 um); 2,706 nets cross the east bank column, 1,148 from west queue flops (scripts/channel_crossings.py); no database written"
