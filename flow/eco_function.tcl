@@ -63,6 +63,25 @@ proc report_grant_loop {when} {
 }
 report_grant_loop before
 
+# Report the worst path through the pins that the patch touches
+proc report_touched {pins when} {
+  estimate_parasitics -placement
+  set pin_objects [get_pins -quiet $pins]
+  if {[llength $pin_objects] == 0} {
+    puts "No pin touched by the ECO $when it"
+    return
+  }
+  set paths [find_timing_paths -path_delay max -through $pin_objects -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "No timed path through the ECO's pins $when the ECO"
+    return
+  }
+  set path [lindex $paths 0]
+  puts [format "Worst path through the ECO's %d pins %s the ECO: %.2f ps, %s to %s" [llength $pin_objects] $when \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
 # Start an incremental global route
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 foreach {layer share} $route_reserve {
@@ -234,6 +253,17 @@ proc chain_lengths {} {
   return $lengths
 }
 set chains_before [chain_lengths]
+
+# Time the pins that the patch rewires, as the base has them
+set rewired_pins {}
+set patch_file [open $eco_dir/patch.tcl]
+foreach line [split [read $patch_file] \n] {
+  if {[regexp {^eco_rewire \{(.+)\} (\S+) } $line -> inst_name pin]} {
+    lappend rewired_pins $inst_name/$pin
+  }
+}
+close $patch_file
+report_touched $rewired_pins before
 
 # Apply the patch
 set removed_count 0
@@ -749,6 +779,15 @@ filler_placement $fill_masters
 global_connect
 
 report_grant_loop after
+set touched_pins $rewired_pins
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend touched_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report_touched $touched_pins after
 puts "Fill: $fill_removed cells taken out around the new cells before filling again"
 puts "ECO cells: [llength $new_insts] added ([llength $new_flops] flops, $hold_buffers delay cells), [llength $removed_cells] combinational cells and $removed_count flops removed, $rewired pins rewired"
 
