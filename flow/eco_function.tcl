@@ -66,7 +66,12 @@ report_grant_loop before
 # Report the worst path through the pins that the patch touches
 proc report_touched {pins when} {
   estimate_parasitics -placement
-  set pin_objects [get_pins -quiet $pins]
+  # Look each pin up alone: get_pins matches nothing in a list of names
+  # that hold escaped brackets.
+  set pin_objects {}
+  foreach pin $pins {
+    lappend pin_objects {*}[get_pins -quiet $pin]
+  }
   if {[llength $pin_objects] == 0} {
     puts "No pin touched by the ECO $when it"
     return
