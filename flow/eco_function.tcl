@@ -125,6 +125,7 @@ puts [exec python3 scripts/eco_cones.py --start $eco_dir/start.v --revision $rev
 # Netlist edits that the patch calls
 set new_insts {}
 set new_flops {}
+set rewired_from {}
 set dirty_nets {}
 set rewired 0
 
@@ -155,12 +156,13 @@ proc eco_connect {inst_name pin net_name} {
 }
 
 proc eco_rewire {inst_name pin net_name} {
-  global block dirty_nets rewired
+  global block dirty_nets rewired rewired_from
   set iterm [[$block findInst $inst_name] findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
     dict set dirty_nets $old 1
+    dict set rewired_from "$inst_name/$pin" [$old getName]
   }
   set net [$block findNet $net_name]
   $iterm connect $net
@@ -383,7 +385,10 @@ foreach inst $new_insts {
 # The patch takes the least loaded copy of a buffer tree, which can be a
 # root far from the gate. Every buffer below it carries the same function.
 # Among the copies whose driver lies within the reach of the gate's own
-# loads, the one that arrives first is taken, else the nearest.
+# loads, the one that arrives first is taken, else the nearest. A gate that
+# took over base loads of the same tree takes the earliest copy that fed
+# them instead, because the base may have hung its most critical load on a
+# copy above the reach of the rest.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -427,6 +432,57 @@ proc load_reach {inst x y} {
   }
   return $reach
 }
+proc copies_below {net} {
+  global new_set
+  set copies [list $net]
+  set stack [list $net]
+  while {[llength $stack]} {
+    set copy [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach load [$copy getITerms] {
+      set buffer [$load getInst]
+      if {[$load isOutputSignal] || [dict exists $new_set $buffer]} continue
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set output [[$buffer findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend stack $output
+      lappend copies $output
+    }
+  }
+  return $copies
+}
+proc tree_root {net} {
+  global new_set
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set buffer [$driver getInst]
+    if {[dict exists $new_set $buffer] || ![string match BUF* [[$buffer getMaster] getName]]} {
+      return $net
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+
+# Find the base nets that fed the loads now on a new gate's output
+proc feed_nets {inst} {
+  global block rewired_from
+  set feeds {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if {![dict exists $rewired_from $key]} continue
+      set feed [$block findNet [dict get $rewired_from $key]]
+      if {$feed ne "NULL"} {
+        dict set feeds $feed 1
+      }
+    }
+  }
+  return [dict keys $feeds]
+}
 set new_set {}
 foreach inst $new_insts {
   dict set new_set $inst 1
@@ -436,24 +492,43 @@ foreach inst $new_insts {
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   set reach [load_reach $inst $x $y]
+  set feeds [feed_nets $inst]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
-    set copies [list $net]
-    set stack [list $net]
-    while {[llength $stack]} {
-      set copy [lindex $stack end]
-      set stack [lrange $stack 0 end-1]
-      foreach load [$copy getITerms] {
-        set buffer [$load getInst]
-        if {[$load isOutputSignal] || [dict exists $new_set $buffer]} continue
-        if {![string match BUF* [[$buffer getMaster] getName]]} continue
-        set output [[$buffer findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        lappend stack $output
-        lappend copies $output
+
+    # Take the earliest copy that fed the moved loads
+    set fed {}
+    if {[llength $feeds]} {
+      foreach copy [copies_below [tree_root $net]] {
+        if {$copy in $feeds} {
+          lappend fed $copy
+        }
       }
     }
+    if {[llength $fed]} {
+      set best ""
+      set best_arrival 1e30
+      foreach copy $fed {
+        set arrival [driver_arrival $copy]
+        if {$best eq "" || $arrival < $best_arrival} {
+          set best $copy
+          set best_arrival $arrival
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        dict set dirty_nets $net 1
+        dict set dirty_nets $best 1
+        incr moved_inputs
+      }
+      puts [format "Took %s/%s from %s, the earliest of %d copies that fed its loads in the base (%.1f ps)" \
+        [$inst getName] [[$iterm getMTerm] getName] [$best getName] [llength $fed] $best_arrival]
+      continue
+    }
+
+    set copies [copies_below $net]
     if {[llength $copies] == 1} continue
     set best ""
     set best_arrival 1e30
