@@ -426,18 +426,23 @@ Placing and routing the patch
 Gates behind the nets that the patch touched are removed once they drive
 nothing. Each new cell is placed at the mean of the cells that it connects
 to. An input that the patch took from a buffered net then moves to another
-copy in the same buffer tree: the copy that arrives first among those whose
-driver lies within the reach of the gate's own loads, else the nearest one,
-and the cells are placed again. A new gate that drives four or more pins
-takes the strongest drive of its function. The fill within a few microns of the new cells is taken
-out, and the new cells are legalized with every other cell ``LOCKED`` and
-``PLACED`` again after, so that no base cell moves. A new flop takes the
-clock and scan-enable nets of the nearest flop that shares its clock in the
-revision's synthesis, which on a built tree is a leaf net, and it enters
-that flop's chain just ahead of it. The stage prints every chain's length.
+copy in the same buffer tree, and the cells are placed again. A gate that
+took over base loads of that tree (through the rewire list) takes the copy
+that fed them in the base and arrives first. The base can hang its most
+critical load on a copy far above the rest, and a gate fed from below that
+copy would put the buffers between them in front of that load. Any other
+input takes the copy that arrives first among those whose driver lies within
+the reach of the gate's own loads, else the nearest one. A new gate that
+drives four or more pins takes the strongest drive of its function. The fill
+within a few microns of the new cells is taken out, and the new cells are
+legalized with every other cell ``LOCKED`` and ``PLACED`` again after, so
+that no base cell moves. A new flop takes the clock and scan-enable nets of
+the nearest flop that shares its clock in the revision's synthesis, which on
+a built tree is a leaf net, and it enters that flop's chain just ahead of
+it. The stage prints every chain's length.
 
-Hold is checked at every register and clock-gate input on a touched net.
-A failing pin gets an ``HB1xp67`` delay cell ahead of it, because
+Hold is checked at every register and clock-gate input on a touched net. A
+failing pin gets an ``HB1xp67`` delay cell ahead of it, because
 ``repair_timing`` would also change paths of the base. Wires of every net
 whose pins changed are destroyed, and the global routes are renewed between
 ``global_route -start_incremental`` and ``-end_incremental``. The detailed
@@ -445,9 +450,11 @@ router runs only when the start database is routed in detail, and it then
 works on the whole block. Fill, ``global_connect`` and ``check_placement``
 follow, and the stage writes ``6_final.odb``, ``6_final.def`` and
 ``6_final.v``. The grant loop is reported at SS before and after the patch,
-both times on placement parasitics. ``scripts/eco_count.py`` then counts the
-instances added, removed, resized or moved against the start database, fill
-aside, and fails above 300.
+both times on placement parasitics. So is the worst setup path through the
+pins that the patch rewires, which after the patch also counts the outputs
+of the new cells. ``scripts/eco_count.py`` then counts the instances added,
+removed, resized or moved against the start database, fill aside, and fails
+above 300.
 
 Limits
 ~~~~~~
