@@ -305,10 +305,146 @@ after the changes to ``flow/eco_function.tcl`` and ``scripts/eco_cones.py``,
 so its figures above are from the earlier stage. The grant loop misses the
 100 ps that the plan keeps for it by 91.33 ps.
 
+On the fenced floorplan
+-----------------------
+
+The base was built again on a floorplan whose fence keeps the shared
+context logic out of the central channel, and both ECOs ran on copies of
+its ``3_place.odb`` and ``4_cts.odb`` (RTL unchanged, the patches and the
+rewire list as above). The first runs used the stage of commit 112fcb7 with
+a report of the worst setup path through the pins that the patch rewires,
+and after the patch also through the outputs of the new cells (commits
+f5e9e96 and 22adb57). The patches were the same as on the old base,
+so the counts stayed at 18 and 30 instances.
+
+The enable behind a buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The class-1 search takes ``proceed`` from three copies of its buffer tree.
+On ``3_place.odb`` (arrival at SS, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Arrival (ps)
+     - Class-1 search loads
+   * - ``net8482``
+     - ``place8483`` (``BUFx5``)
+     - 525.7
+     - 1 (``_1592_``)
+   * - ``net8481``
+     - ``place8482`` (``BUFx2``), on ``net8482``
+     - 622.5
+     - 7
+   * - ``net8480``
+     - ``place8481`` (``BUFx2``), on ``net8482``
+     - 671.2
+     - 10
+
+The stage took the input of the new enable ``eco1_11`` from ``net8481``,
+the earliest copy within reach of its loads, so ``_1592_`` moved from
+525.7 ps to behind ``place8482`` and the AND. The loop fell from 133.19 to
+98.99 ps::
+
+   169.53  507.35 v u_sched/place8483/Y (BUFx5_ASAP7_75t_L)
+    88.03  595.39 v u_sched/place8482/Y (BUFx2_ASAP7_75t_L)
+    80.74  676.13 v u_sched/eco1_11/Y (AND2x6_ASAP7_75t_R)
+    54.08  730.21 ^ u_sched/u_search_1/_1592_/Y (INVx1_ASAP7_75t_R)
+             98.99   slack (MET)
+
+A new gate that took over base loads now takes its input from the copy
+that fed those loads in the base and arrives first (commit bd3b68f). The
+enable then hangs on ``net8482``, where the base feeds ``_1592_``, and
+drives all 18 loads. Its AND2x6 reaches them sooner than the two BUFx2 did,
+so the loop gains over the base. On the clock tree the base's own worst
+loop path runs through ``place8481`` (146.64 ps) to ``_1804_`` and keeps
+88.68 ps, and after the ECO the worst runs through ``_1592_``::
+
+   Took u_sched/eco1_11/B from u_sched/net8482, the earliest of 3 copies that fed its loads in the base (1119.3 ps)
+   169.70 1084.43 v u_sched/place8483/Y (BUFx5_ASAP7_75t_L)
+   116.71 1201.13 v u_sched/eco1_11/Y (AND2x6_ASAP7_75t_R)
+    55.83 1256.97 ^ u_sched/u_search_1/_1592_/Y (INVx1_ASAP7_75t_R)
+            104.36   slack (MET)
+
+Every other input keeps the earlier rule, and on ``3_place.odb``
+``dts_eco2`` took the same inputs and wrote the same patch with both forms
+of the stage. A form that
+tried every copy of each buffered input with the timer, before the new
+gates were sized and their flops clocked, took 30 minutes and left the loop
+at -67.61 ps on ``3_place.odb``, so it was dropped.
+
+Results
+~~~~~~~
+
+Grant loop and touched paths are setup slack at SS on placement parasitics.
+The touched paths are the worst through the pins that the patch rewires,
+before it and after it. Instances are from ``scripts/eco_count.py``, which
+agreed with ``cells_added`` and ``cells_removed`` of sign-off's frozen
+check in every run. ``signoff run signoff/dts_ecoN.toml --only GROUP -j 4
+-D start=...`` passed design, bench, frozen and equiv in every row. Design
+and bench need only the sources and ran once per revision (16 bench items,
+``eco1_class1_run_max`` 3, ``eco2_min_credits_at_send`` 4,
+``payload_rate_pct`` 97.5). Equivalence proved all 24,129 registers, 1,177
+outputs and 2,600 macro inputs with ``scan_en`` and ``scan_mode`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, start, stage commit
+     - Instances
+     - Grant loop before, after (ps)
+     - Touched paths before, after (ps)
+     - Worst hold at ECO endpoints (ps)
+   * - ``dts_eco1``, ``3_place.odb``, f5e9e96
+     - 18
+     - +133.19, +98.99
+     - +2.01, +10.02
+     - 27.4
+   * - ``dts_eco1``, ``3_place.odb``, bd3b68f
+     - 18
+     - +133.19, +149.00
+     - +2.01, +9.85
+     - 26.4
+   * - ``dts_eco1``, ``4_cts.odb``, 22adb57
+     - 18
+     - +88.68, +54.18
+     - +2.39, +6.92
+     - 27.6
+   * - ``dts_eco1``, ``4_cts.odb``, bd3b68f
+     - 18
+     - +88.68, +104.36
+     - +2.39, +7.20
+     - 27.2
+   * - ``dts_eco2``, ``3_place.odb``, f5e9e96
+     - 30
+     - +133.19, +133.19
+     - +524.26, +440.22
+     - 40.1
+   * - ``dts_eco2``, ``4_cts.odb``, 22adb57
+     - 30
+     - +88.68, +88.68
+     - +496.23, +408.33
+     - 23.8
+The worst touched path of ``dts_eco1`` starts at a ``blocked_copy`` flop
+and ends at an in-flight register on ``3_place.odb`` and at the class-0
+pointer's clock gate on ``4_cts.odb``. It runs through ``found_1``, which
+the base already had at +2.01 and +2.39 ps. The paths from the lanes'
+``available`` flops, which reached -93.5 ps on the old base, are no longer
+the worst. The ``dts_eco2`` figure before the patch on ``3_place.odb`` is
+from a run of bd3b68f, because f5e9e96 did not find flop pins with
+escaped brackets. On the clock tree both new flops of ``dts_eco1`` took the
+leaf ``clkbal_773_net`` and entered chain 5 (1,594 to 1,596 flops).
+
 What was not run
 ----------------
 
 No trial had a routed base in detail, so hold was checked on placement
-parasitics only, and the detailed router, the antenna check, extraction, the GDS of a routed revision and the
-rest of sign-off were not run on either revision. The GDS target was tried
-once, on the placed ``dts_eco2``.
+parasitics only, and the detailed router, the antenna check, extraction,
+the GDS of a routed revision and the rest of sign-off were not run on
+either revision. The GDS target was tried once, on the placed
+``dts_eco2``. The fenced base's global-route database did not exist when
+these runs were made, so the stage with the fed enable has not run on
+global routes, and the ECO endpoints' hold on the fenced base rests on
+placement parasitics with the tree's propagated clocks.

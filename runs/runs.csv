@@ -64,3 +64,9 @@ dts_eco1 near buffer copies on the base's 5_1_grt,ECO global route,,,,0,,,"18 in
 dts_r11 global route (repair stopped),global route,-379.90,-33762.6,,0,,,"commit 2cc961d on the tree of dts_r10b; trunk at the default width; 3,739,848 um, no overflow, setup -807.70 ps before repair; repair_design 2,941 buffers, setup then stalled on u_ctx/gen_bank[3] wd_in[45]; stopped"
 dts_r11 detailed route (unrepaired global routes),detailed route,,,,0,2,,"commit 2cc961d; 64 iterations, 1 h 42 min on six threads, 27.1 GB; 75,457 / 18,218 / 16,342 / 1,210 / 185 / 29 after iterations 0 to 5, 2 from iteration 9 (M4 spacing where context banks abut)"
 dts_r11 sign-off (stopped),sign-off,-1077.7,,-166.9,,,,"drc and lvs pass; slack, electrical, clocks and ir open (VSS 4.05%); routing check not reached"
+dts_eco1 on the fenced 3_place,ECO placed (no routes),,,,,,,"stage of 22adb57; 18 instances (15 gates and 2 flops added, 1 removed); enable on net8481 behind BUFx2 place8482; grant loop +133.19 to +98.99 ps; design, bench, frozen and equiv pass (runs/eco.rst)"
+dts_eco1 feed copy on the fenced 3_place,ECO placed (no routes),,,,,,,"commit bd3b68f; enable on net8482, where the base feeds _1592_; 18 instances; grant loop +133.19 to +149.00 ps; worst touched path +9.85 ps; hold 26.4 ps at the ECO endpoints; frozen and equiv pass"
+dts_eco2 on the fenced 3_place,ECO placed (no routes),,,,,,,"stage of 22adb57; 30 instances (22 added, 8 removed); grant loop unchanged at +133.19 ps; worst touched path +440.22 ps; hold 40.1 ps; design, bench, frozen and equiv pass"
+dts_eco1 on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"stage of 22adb57; 18 instances; new flops on leaf clkbal_773_net; grant loop +88.68 to +54.18 ps; hold 27.6 ps; frozen and equiv pass"
+dts_eco1 feed copy on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"commit bd3b68f; 18 instances; grant loop +88.68 to +104.36 ps; worst touched path +7.20 ps; hold 27.2 ps at the 24 ECO endpoints; frozen and equiv pass"
+dts_eco2 on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"stage of 22adb57; 30 instances; grant loop unchanged at +88.68 ps; worst touched path +408.33 ps; hold 23.8 ps; frozen and equiv pass"

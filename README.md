@@ -47,11 +47,11 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Static IR drop 2.5% per rail, macro powers as locked | VSS 4.05% (28.4 mV, at x = 3.6 um on the west edge), VDD within 2.5%, with the M8 and M9 mesh at 10.8 um and the M5 straps at 10.8 um; VDD 3.73% and VSS 5.71% on `dts_r7` | sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d | open: the west edge of VSS; the bump-map derivation in doc/integration.rst is not written |
 | Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
-| Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`) | `dts_r9` placement (runs/route.rst), commit 7be9f8e | met after placement |
+| Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`); on the fenced floorplan +133.19 ps after placement and +88.68 ps on the clock tree, where the clock reaches the launching `grant_lane` flop 78 ps after the capturing `in_flight` flop | `dts_r9` placement (runs/route.rst), commit 7be9f8e; the fenced base's `3_place.odb` and `4_cts.odb` in the ECO stage (runs/eco.rst), commit bd3b68f | met after placement; open on the fenced clock tree |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
 | Detailed routing of the padded placement | with the clock trunk at the default width, the router converged on the global routes before repair: 75,457 violations after iteration 0, 18,218 after 1, 1,210 after 3, 2 from iteration 9 to its limit of 64 (M4 spacing where two context banks abut), 1 h 42 min on six threads at 27.1 GB; sign-off drc and lvs pass on its GDS. The trunk rule had caused the rectangle-only markers and most M4 and M5 spacing (169,446 after iteration 0 with it) and broke every incremental global route | `dts_r11` detailed route and sign-off (runs/route.rst, runs/signoff.rst), commit 2cc961d on the tree of `dts_r10b` | open: the bank gap (commit 64b2966) and the route of the repaired global routes have not run; the sign-off run was stopped before its routing check |
-| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the base's global-route database with its repaired tree: `dts_eco1` bars class 1 from its count's flops alone, adds 15 gates and 2 flops and removes 1 inverter (18 instances, both flops on existing leaf nets and in an existing chain), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's equiv and frozen checks pass on both; the changed nets are routed again by the incremental global router; grant loop +8.67 ps after ECO 1 (+117.24 ps before, -166.04 ps with the earlier form that took `found_0` into the class-1 enable) | runs/eco.rst, base run `dts_r10b` (commit 2ba84f0), global routes before repair | open: the grant loop after ECO 1 misses 100 ps, and neither revision is routed in detail or signed off |
+| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the fenced base: `dts_eco1` bars class 1 from its count's flops alone, adds 15 gates and 2 flops and removes 1 inverter (18 instances, both flops on the leaf net `clkbal_773_net` and in chain 5), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's design, bench, frozen and equiv pass on both; grant loop after ECO 1 +104.36 ps on the clock tree (+88.68 ps before) and +149.00 ps after placement (+133.19 ps before), with the enable fed where the base feeds the class-1 search | runs/eco.rst, the fenced base's `3_place.odb` and `4_cts.odb`, commit bd3b68f | open: neither revision is routed in detail or signed off |
 
 Cell counts are well above the plan's estimate of about 48,000 instances:
 synthesis of the frozen RTL gives 113,846 cells (runs/synthesis.rst gives
