@@ -321,7 +321,8 @@ The enable behind a buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The class-1 search takes ``proceed`` from three copies of its buffer tree.
-On ``3_place.odb`` (arrival at SS, ideal clocks):
+A scratch session on the copy of ``3_place.odb`` gave these (arrival at
+SS, ideal clocks):
 
 .. list-table::
    :header-rows: 1
@@ -370,10 +371,10 @@ loop path runs through ``place8481`` (146.64 ps) to ``_1804_`` and keeps
 
 Every other input keeps the earlier rule, and on ``3_place.odb``
 ``dts_eco2`` took the same inputs and wrote the same patch with both forms
-of the stage. A form that
-tried every copy of each buffered input with the timer, before the new
-gates were sized and their flops clocked, took 30 minutes and left the loop
-at -67.61 ps on ``3_place.odb``, so it was dropped.
+of the stage. A form that tried every copy of each buffered input with the
+timer, before the new gates were sized and their flops clocked, took 30
+minutes and left the loop at -67.61 ps on ``3_place.odb``, so it was
+dropped.
 
 Results
 ~~~~~~~
