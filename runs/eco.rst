@@ -369,7 +369,7 @@ loop path runs through ``place8481`` (146.64 ps) to ``_1804_`` and keeps
     55.83 1256.97 ^ u_sched/u_search_1/_1592_/Y (INVx1_ASAP7_75t_R)
             104.36   slack (MET)
 
-Every other input keeps the earlier rule, and on ``3_place.odb``
+Every other input keeps the earlier rule, and on both databases
 ``dts_eco2`` took the same inputs and wrote the same patch with both forms
 of the stage. A form that tried every copy of each buffered input with the
 timer, before the new gates were sized and their flops clocked, took 30
