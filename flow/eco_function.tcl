@@ -63,6 +63,30 @@ proc report_grant_loop {when} {
 }
 report_grant_loop before
 
+# Report the worst path through the pins that the patch touches
+proc report_touched {pins when} {
+  estimate_parasitics -placement
+  # Look each pin up alone: get_pins matches nothing in a list of names
+  # that hold escaped brackets.
+  set pin_objects {}
+  foreach pin $pins {
+    lappend pin_objects {*}[get_pins -quiet $pin]
+  }
+  if {[llength $pin_objects] == 0} {
+    puts "No pin touched by the ECO $when it"
+    return
+  }
+  set paths [find_timing_paths -path_delay max -through $pin_objects -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "No timed path through the ECO's pins $when the ECO"
+    return
+  }
+  set path [lindex $paths 0]
+  puts [format "Worst path through the ECO's %d pins %s the ECO: %.2f ps, %s to %s" [llength $pin_objects] $when \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
 # Start an incremental global route
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 foreach {layer share} $route_reserve {
@@ -101,6 +125,7 @@ puts [exec python3 scripts/eco_cones.py --start $eco_dir/start.v --revision $rev
 # Netlist edits that the patch calls
 set new_insts {}
 set new_flops {}
+set rewired_from {}
 set dirty_nets {}
 set rewired 0
 
@@ -131,12 +156,13 @@ proc eco_connect {inst_name pin net_name} {
 }
 
 proc eco_rewire {inst_name pin net_name} {
-  global block dirty_nets rewired
+  global block dirty_nets rewired rewired_from
   set iterm [[$block findInst $inst_name] findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
     dict set dirty_nets $old 1
+    dict set rewired_from "$inst_name/$pin" [$old getName]
   }
   set net [$block findNet $net_name]
   $iterm connect $net
@@ -234,6 +260,17 @@ proc chain_lengths {} {
   return $lengths
 }
 set chains_before [chain_lengths]
+
+# Time the pins that the patch rewires, as the base has them
+set rewired_pins {}
+set patch_file [open $eco_dir/patch.tcl]
+foreach line [split [read $patch_file] \n] {
+  if {[regexp {^eco_rewire \{(.+)\} (\S+) } $line -> inst_name pin]} {
+    lappend rewired_pins $inst_name/$pin
+  }
+}
+close $patch_file
+report_touched $rewired_pins before
 
 # Apply the patch
 set removed_count 0
@@ -348,7 +385,10 @@ foreach inst $new_insts {
 # The patch takes the least loaded copy of a buffer tree, which can be a
 # root far from the gate. Every buffer below it carries the same function.
 # Among the copies whose driver lies within the reach of the gate's own
-# loads, the one that arrives first is taken, else the nearest.
+# loads, the one that arrives first is taken, else the nearest. A gate that
+# took over base loads of the same tree takes the earliest copy that fed
+# them instead, because the base may have hung its most critical load on a
+# copy above the reach of the rest.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -392,6 +432,57 @@ proc load_reach {inst x y} {
   }
   return $reach
 }
+proc copies_below {net} {
+  global new_set
+  set copies [list $net]
+  set stack [list $net]
+  while {[llength $stack]} {
+    set copy [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach load [$copy getITerms] {
+      set buffer [$load getInst]
+      if {[$load isOutputSignal] || [dict exists $new_set $buffer]} continue
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set output [[$buffer findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend stack $output
+      lappend copies $output
+    }
+  }
+  return $copies
+}
+proc tree_root {net} {
+  global new_set
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set buffer [$driver getInst]
+    if {[dict exists $new_set $buffer] || ![string match BUF* [[$buffer getMaster] getName]]} {
+      return $net
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+
+# Find the base nets that fed the loads now on a new gate's output
+proc feed_nets {inst} {
+  global block rewired_from
+  set feeds {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if {![dict exists $rewired_from $key]} continue
+      set feed [$block findNet [dict get $rewired_from $key]]
+      if {$feed ne "NULL"} {
+        dict set feeds $feed 1
+      }
+    }
+  }
+  return [dict keys $feeds]
+}
 set new_set {}
 foreach inst $new_insts {
   dict set new_set $inst 1
@@ -401,24 +492,43 @@ foreach inst $new_insts {
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   set reach [load_reach $inst $x $y]
+  set feeds [feed_nets $inst]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
-    set copies [list $net]
-    set stack [list $net]
-    while {[llength $stack]} {
-      set copy [lindex $stack end]
-      set stack [lrange $stack 0 end-1]
-      foreach load [$copy getITerms] {
-        set buffer [$load getInst]
-        if {[$load isOutputSignal] || [dict exists $new_set $buffer]} continue
-        if {![string match BUF* [[$buffer getMaster] getName]]} continue
-        set output [[$buffer findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        lappend stack $output
-        lappend copies $output
+
+    # Take the earliest copy that fed the moved loads
+    set fed {}
+    if {[llength $feeds]} {
+      foreach copy [copies_below [tree_root $net]] {
+        if {$copy in $feeds} {
+          lappend fed $copy
+        }
       }
     }
+    if {[llength $fed]} {
+      set best ""
+      set best_arrival 1e30
+      foreach copy $fed {
+        set arrival [driver_arrival $copy]
+        if {$best eq "" || $arrival < $best_arrival} {
+          set best $copy
+          set best_arrival $arrival
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        dict set dirty_nets $net 1
+        dict set dirty_nets $best 1
+        incr moved_inputs
+      }
+      puts [format "Took %s/%s from %s, the earliest of %d copies that fed its loads in the base (%.1f ps)" \
+        [$inst getName] [[$iterm getMTerm] getName] [$best getName] [llength $fed] $best_arrival]
+      continue
+    }
+
+    set copies [copies_below $net]
     if {[llength $copies] == 1} continue
     set best ""
     set best_arrival 1e30
@@ -749,6 +859,15 @@ filler_placement $fill_masters
 global_connect
 
 report_grant_loop after
+set touched_pins $rewired_pins
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend touched_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report_touched $touched_pins after
 puts "Fill: $fill_removed cells taken out around the new cells before filling again"
 puts "ECO cells: [llength $new_insts] added ([llength $new_flops] flops, $hold_buffers delay cells), [llength $removed_cells] combinational cells and $removed_count flops removed, $rewired pins rewired"
 

@@ -67,3 +67,9 @@ dts_r11 sign-off (stopped),sign-off,-1077.7,,-166.9,,,,"drc and lvs pass; slack,
 dts_r12 placement,placement,-4.27,-4.27,-7.18,,,20176,"commits 5fa11e0 and e73beb6: channel fence (4,168 cells at the floorplan, 4,205 after stitching) and bank-gap blockages; 49.4%; grant loop +133.19 ps; no other cell in the channel (runs/route.rst)"
 dts_r12 clock tree,clock tree,-37.96,-983.47,-62.11,,,,"before repair -322.56 / -90.39 ps; setup repair held at -112.61 ps on u_ctx/u_table_lower addr and ended at -47.37 ps; 9,073 hold buffers; clk skew 199.0 ps late; worst clock pin slew 131.8 ps; six 10 um tiles in the channel above the 75% ceiling (78.6%); 87 minutes"
 dts_r12 global route (stopped),global route,,,,"not removed after 15 extra iterations",,,"commit e73beb6; 93,902 after two iterations in a scratch route of the same tree (4,100,121 um); 2,706 nets cross the east bank column, 1,148 from west queue flops (scripts/channel_crossings.py); no database written"
+dts_eco1 on the fenced 3_place,ECO placed (no routes),,,,,,,"stage of 22adb57; 18 instances (15 gates and 2 flops added, 1 removed); enable on net8481 behind BUFx2 place8482; grant loop +133.19 to +98.99 ps; design, bench, frozen and equiv pass (runs/eco.rst)"
+dts_eco1 feed copy on the fenced 3_place,ECO placed (no routes),,,,,,,"commit bd3b68f; enable on net8482, where the base feeds _1592_; 18 instances; grant loop +133.19 to +149.00 ps; worst touched path +9.85 ps; hold 26.4 ps at the ECO endpoints; frozen and equiv pass"
+dts_eco2 on the fenced 3_place,ECO placed (no routes),,,,,,,"stage of 22adb57; 30 instances (22 added, 8 removed); grant loop unchanged at +133.19 ps; worst touched path +440.22 ps; hold 40.1 ps; design, bench, frozen and equiv pass"
+dts_eco1 on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"stage of 22adb57; 18 instances; new flops on leaf clkbal_773_net; grant loop +88.68 to +54.18 ps; hold 27.6 ps; frozen and equiv pass"
+dts_eco1 feed copy on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"commit bd3b68f; 18 instances; grant loop +88.68 to +104.36 ps; worst touched path +7.20 ps; hold 27.2 ps at the 24 ECO endpoints; frozen and equiv pass"
+dts_eco2 on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"stage of 22adb57; 30 instances; grant loop unchanged at +88.68 ps; worst touched path +408.33 ps; hold 23.8 ps; frozen and equiv pass"
