@@ -25,8 +25,8 @@ split_clock_gates $block ICG*
 # (run dts_r7) and 1,126.8 ps (trial at density 0.45) against 320 ps.
 estimate_parasitics -placement
 repair_design
-# Cells in the full central channel reach a free site only beyond a bank or
-# past a mouth, further than the legalizer's default reach.
+# Cells crowded beside the bank column reach a free site only beyond a bank,
+# further than the legalizer's default reach.
 detailed_placement -max_displacement {1000 200}
 global_connect
 

@@ -97,9 +97,9 @@ set core_width [expr {$frozen_core_sites * $site_width}]
 set core_height [expr {$frozen_core_rows * $row_height}]
 puts [format "Core held at the frozen outline: %.3f x %.2f um" $core_width $core_height]
 
-# Check that the macro columns fit
-# The west side stacks the datatype pair over the context block, and the
-# north edge holds the datatype, record and staging pairs side by side.
+# Check that the macro column and row fit
+# The west edge holds the four context banks in one column, and the north
+# edge holds the datatype, record and staging pairs side by side east of it.
 set ram_128 [[lindex $staging_macros 0] getMaster]
 set ram_64x256 [[lindex $context_banks 0] getMaster]
 set ram_64 [[lindex $record_macros 0] getMaster]
@@ -109,17 +109,16 @@ set bank_width [expr {[$ram_64x256 getWidth] / double($dbu)}]
 set bank_height [expr {[$ram_64x256 getHeight] / double($dbu)}]
 set record_height [expr {[$ram_64 getHeight] / double($dbu)}]
 set pair_width [expr {2 * $tall_width + $pair_channel}]
-set stack_gap 12.0
 set ring_space 14.0
 set bank_gap 1.08
-set needed_height [expr {$tall_height + $stack_gap + 2 * $bank_height + $bank_gap + $ring_space}]
+set needed_height [expr {4 * $bank_height + 3 * $bank_gap + $ring_space}]
 if {$core_height < $needed_height} {
   set core_height [expr {ceil($needed_height / $row_height) * $row_height}]
   set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
   puts [format "Core raised to %.2f x %.2f um to fit the west macro column" $core_width $core_height]
 }
 set rx_gap 12.0
-set needed_width [expr {6 * $pair_width + $rx_gap + 40.0}]
+set needed_width [expr {$bank_width + $context_strip + 6 * $pair_width + $rx_gap}]
 if {$core_width < $needed_width} {
   error [format "core width %.2f um is below the %.2f um that the north macro row needs" $core_width $needed_width]
 }
@@ -159,7 +158,9 @@ proc place_pair {left right x y channel} {
 }
 
 # Place the datatype pair under the command pins
-set datatype_x $core_left
+# It stands at the north edge east of the bank column, with the strip for
+# the upper banks' queues and read data between them.
+set datatype_x [expr {$core_left + $bank_width + $context_strip}]
 set datatype_y [expr {$core_top - $tall_height}]
 place_pair {*}$datatype_macros $datatype_x $datatype_y $pair_channel
 
@@ -176,25 +177,26 @@ proc place_facing_east {inst x y} {
   puts [format "Placed %s (MY) at %.3f %.3f" [$inst getName] $x [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
 }
 
-# Place the context block at the west middle
-# Banks 0 and 1 form the west column and face the central channel, which
-# holds their address and write-data registers. Banks 2 and 3 form the east
-# column and face east, towards the bank muxes, decoders and lanes. In the
-# first floorplan the east column faced the channel as well, and global
-# routing overflowed over it by 47,634 at the platform's reserves, because
-# both columns' 1,040 data wires had to cross it on M6 beside the receive
-# bus (runs/route.rst). Facing east, only the west column's wires cross it.
-# The banks of a column stand four rows apart. Abutted (run dts_r11), the
-# lower bank's top pin met the upper bank's M4 obstruction, and the detailed
-# router left one metal-spacing marker at each column.
-set context_y [expr {$datatype_y - $stack_gap - 2 * $bank_height - $bank_gap}]
-lassign $context_banks bank_0 bank_1 bank_2 bank_3
-set context_east_x [expr {$core_left + $bank_width + $context_channel}]
-set upper_bank_y [expr {$context_y + $bank_height + $bank_gap}]
-place_facing_east $bank_0 $core_left $context_y
-place_facing_east $bank_2 $context_east_x $context_y
-place_facing_east $bank_1 $core_left $upper_bank_y
-place_facing_east $bank_3 $context_east_x $upper_bank_y
+# Place the context block in one column at the west edge
+# All four banks face east, towards their writeback queues, the bank muxes
+# and the decoders, so no bank's wires cross another bank. In run dts_r11
+# the banks stood in two columns with a central channel, and the placer
+# filled the channel with shared context logic whose wires crossed the east
+# column. In run dts_r12 a fence kept the channel for the west banks'
+# queues, but each queue entry also feeds the shared load path east of the
+# east column, so 2,706 nets still crossed it and the global route did not
+# converge (runs/route.rst). Bank 0 is southmost and bank 3 meets the north
+# edge; the 40 um below the column keep the ring logic at its pins. The
+# banks stand four rows apart. Abutted (run dts_r11), the lower bank's top
+# pin met the upper bank's M4 obstruction, and the detailed router left one
+# metal-spacing marker at each pair.
+set context_banks_by_y {}
+set bank_y [expr {$core_top - 4 * $bank_height - 3 * $bank_gap}]
+foreach bank $context_banks {
+  place_facing_east $bank $core_left $bank_y
+  lappend context_banks_by_y [expr {[lindex [$bank getLocation] 1] / double($dbu)}]
+  set bank_y [expr {$bank_y + $bank_height + $bank_gap}]
+}
 
 # Place the staging pairs along the north edge at the east
 # Pair k holds bits 128k to 128k+127 of both banks, so the pairs go west to
@@ -216,6 +218,10 @@ set record_x [expr {$staging_x - $rx_gap - $pair_width}]
 set record_y [expr {$core_top - $record_height}]
 place_pair {*}$record_macros $record_x $record_y $pair_channel
 set rx_column [expr {$staging_x - $rx_gap / 2}]
+if {$datatype_x + $pair_width + 20.0 > $record_x - 10.0} {
+  error [format "the command pins end at %.2f um, east of the read pins' start at %.2f um" \
+    [expr {$datatype_x + $pair_width + 20.0}] [expr {$record_x - 10.0}]]
+}
 
 # Fix every macro and cut rows around it
 foreach inst [$block getInsts] {
@@ -249,20 +255,15 @@ foreach {x bottom} [list \
   set channel_left [expr {$x + $tall_width}]
   block_mouth $channel_left $bottom [expr {$channel_left + $pair_channel}] [expr {$bottom + $mouth_depth}]
 }
-set context_channel_left [expr {$core_left + $bank_width}]
-set context_channel_right [expr {$context_channel_left + $context_channel}]
-set context_top [expr {$upper_bank_y + $bank_height}]
-block_mouth $context_channel_left $context_y $context_channel_right [expr {$context_y + $mouth_depth}]
-block_mouth $context_channel_left [expr {$context_top - $mouth_depth}] $context_channel_right $context_top
 
 # Block the bank gaps
-# The 1.104 um between the banks of a column holds three whole rows, and
+# The 1.104 um between the banks of the column holds three whole rows, and
 # cells there would crowd the pins that the gap frees.
-foreach x [list $core_left $context_east_x] {
+foreach lower [lrange $context_banks_by_y 0 end-1] upper [lrange $context_banks_by_y 1 end] {
   set gap [odb::dbBlockage_create $block \
-    [expr {round(($x - $macro_halo) * $dbu)}] [expr {round(($context_y + $bank_height) * $dbu)}] \
-    [expr {round(($x + $bank_width + $macro_halo) * $dbu)}] [expr {round($upper_bank_y * $dbu)}]]
-  puts [format "Placement blockage over the bank gap at x = %.2f um" $x]
+    [expr {round(($core_left - $macro_halo) * $dbu)}] [expr {round(($lower + $bank_height) * $dbu)}] \
+    [expr {round(($core_left + $bank_width + $macro_halo) * $dbu)}] [expr {round($upper * $dbu)}]]
+  puts [format "Placement blockage over the bank gap at y = %.2f um" [expr {$lower + $bank_height}]]
 }
 
 # Place pins along one edge in the order given
@@ -348,100 +349,6 @@ place_pin_row [bus rx_out 544] east $rx_bottom $rx_top
 
 # Swap flops for scan flops
 source scripts/scan_swap.tcl
-
-# Fence the central channel for the west column's inputs
-# The channel admits only the queue entries of banks 0 and 1, their clock
-# gates and the logic that feeds nothing but those banks' inputs. Without
-# the fence, the placer filled it with bank muxes, decoders and the east
-# banks' queues (run dts_r11), whose wires then crossed the east column.
-# The region holds through global placement and scan stitching only, so
-# that repair and hold buffers can later stand beside the bank pins.
-set west_banks [list $bank_0 $bank_1]
-set members {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_ctx/gen_queue\\?\[[01]\\?\]\.} [$inst getName]]} {
-    dict set members [$inst getName] $inst
-  }
-}
-set queue_cells [dict size $members]
-if {$queue_cells == 0} {
-  error "found no queue entry of banks 0 and 1"
-}
-
-# Collect the logic cone in front of the west banks' inputs
-proc drivers_of {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lappend found [$driver getInst]
-      }
-    }
-  }
-  return $found
-}
-set cone {}
-set pending {}
-foreach bank $west_banks {
-  lappend pending {*}[drivers_of $bank]
-}
-while {[llength $pending]} {
-  set inst [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  set name [$inst getName]
-  if {[dict exists $cone $name] || [dict exists $members $name]} continue
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} continue
-  if {[string match ICG* [$master getName]]} continue
-  dict set cone $name $inst
-  lappend pending {*}[drivers_of $inst]
-}
-
-# Keep only the cells whose every load is a member or a west bank
-set changed 1
-while {$changed} {
-  set changed 0
-  dict for {name inst} $cone {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set load_inst [$load getInst]
-        set load_name [$load_inst getName]
-        if {$load_inst in $west_banks || [dict exists $cone $load_name] || [dict exists $members $load_name]} continue
-        dict unset cone $name
-        set changed 1
-        break
-      }
-      if {![dict exists $cone $name]} break
-    }
-  }
-}
-set members [dict merge $members $cone]
-
-# Create the fence
-# It spans the whole channel, mouths included, because the queue entries
-# alone fill about 60% of its rows with their padding.
-set fence_box [list [expr {round($context_channel_left * $dbu)}] [expr {round($context_y * $dbu)}] \
-  [expr {round($context_channel_right * $dbu)}] [expr {round($context_top * $dbu)}]]
-set region [odb::dbRegion_create $block context_channel]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}$fence_box
-set group [odb::dbGroup_create $region context_channel]
-set member_area 0.0
-dict for {name inst} $members {
-  $group addInst $inst
-  set master [$inst getMaster]
-  set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-lassign $fence_box x1 y1 x2 y2
-puts [format "Fence over the central channel: %d queue cells and %d cone cells, %.0f um2 in %.0f um2" \
-  $queue_cells [dict size $cone] $member_area [expr {double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]]
 
 # Find the flop behind an output port
 # The path from a receive bus flop to its pin holds at most an inverter or a buffer.

@@ -3,22 +3,11 @@
 source flow/load.tcl
 open_stage 3_scan
 
-# Lift the channel fence
-# Global placement has set the channel's contents. From here on, repair and
-# hold buffers may stand beside the west bank pins.
-set region [[ord::get_db_block] findRegion context_channel]
-foreach group [$region getGroups] {
-  odb::dbGroup_destroy $group
-}
-odb::dbRegion_destroy $region
-
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 
 # Legalize the repaired placement
-# Repair buffers crowd the central channel, whose cells reach a free site
-# only beyond a bank or past a mouth, further than the legalizer's default.
 detailed_placement -max_displacement {1000 200}
 
 # Repair setup at the slow corner

@@ -14,7 +14,7 @@ set frozen_core_sites 6837
 set frozen_core_rows 856
 set core_margin 2.7
 set pair_channel 10.0
-set context_channel 24.0
+set context_strip 30.0
 set macro_halo 2.0
 set mouth_depth 8.0
 set tap_distance 25

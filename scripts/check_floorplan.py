@@ -11,7 +11,7 @@ UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_RANGE = (1.5, 1.7)
 PAIR_CHANNEL_RANGE = (8.0, 12.0)
-CONTEXT_CHANNEL_RANGE = (22.0, 26.0)
+CONTEXT_STRIP_RANGE = (26.0, 34.0)
 MINIMUM_HALO = 1.0
 FLUSH_TOLERANCE = 0.05
 TOP_SIGNAL_LAYER = "M7"
@@ -73,9 +73,9 @@ def check_settings(check, settings):
     check.expect(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], f"aspect ratio setting {aspect}")
     channel = float(settings["pair_channel"])
     check.expect(PAIR_CHANNEL_RANGE[0] <= channel <= PAIR_CHANNEL_RANGE[1], f"pair channel setting {channel} um")
-    channel = float(settings["context_channel"])
-    check.expect(CONTEXT_CHANNEL_RANGE[0] <= channel <= CONTEXT_CHANNEL_RANGE[1],
-                 f"context channel setting {channel} um")
+    strip = float(settings["context_strip"])
+    check.expect(CONTEXT_STRIP_RANGE[0] <= strip <= CONTEXT_STRIP_RANGE[1],
+                 f"context strip setting {strip} um")
     check.expect(float(settings["macro_halo"]) >= MINIMUM_HALO, f"macro halo setting {settings['macro_halo']} um")
     top = settings["max_signal_layer"]
     check.expect(layer_number(top) <= layer_number(TOP_SIGNAL_LAYER), f"top signal layer setting {top}")
@@ -131,8 +131,7 @@ def check_macros(check, block, halo):
         check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} fixed")
 
     # Pins face a mirrored partner across a channel
-    # The context banks stand apart: all four face east, and the west column
-    # faces the east column across the central channel.
+    # The context banks stand apart: all four face east in one column.
     for inst in macros:
         box = inst.getBBox()
         orient = inst.getOrient()
@@ -149,20 +148,24 @@ def check_macros(check, block, halo):
                             f"{inst.getName()} (MY) faces an R0 partner"):
             continue
         channel = microns(block, partner.getBBox().xMin() - box.xMax())
-        limits = CONTEXT_CHANNEL_RANGE if inst.getMaster().getName() == "fakeram7_64x256" else PAIR_CHANNEL_RANGE
-        check.expect(limits[0] <= channel <= limits[1], f"channel {channel:.2f} um to {partner.getName()}")
+        check.expect(PAIR_CHANNEL_RANGE[0] <= channel <= PAIR_CHANNEL_RANGE[1],
+                     f"channel {channel:.2f} um to {partner.getName()}")
     banks = [inst for inst in macros if inst.getMaster().getName() == "fakeram7_64x256"]
     for inst in banks:
         check.expect(inst.getOrient() == "MY", f"context bank {inst.getName()} faces east (MY)")
-    west_edge = min(inst.getBBox().xMin() for inst in banks)
-    west_column = [inst for inst in banks if inst.getBBox().xMin() == west_edge]
-    east_column = [inst for inst in banks if inst.getBBox().xMin() != west_edge]
-    check.expect(len(west_column) == 2 and len(east_column) == 2, "context banks in two columns of two")
-    if west_column and east_column:
-        channel = microns(block, min(inst.getBBox().xMin() for inst in east_column)
-                          - max(inst.getBBox().xMax() for inst in west_column))
-        check.expect(CONTEXT_CHANNEL_RANGE[0] <= channel <= CONTEXT_CHANNEL_RANGE[1],
-                     f"context channel {channel:.2f} um")
+    check.expect(len({inst.getBBox().xMin() for inst in banks}) == 1 and len(banks) == 4
+                 and min(inst.getBBox().xMin() for inst in banks) == core.xMin(),
+                 "context banks in one column of four at the west edge")
+    # The strip east of the column runs up to the first macro beside it
+    column_east = max(inst.getBBox().xMax() for inst in banks)
+    column_top = max(inst.getBBox().yMax() for inst in banks)
+    column_bottom = min(inst.getBBox().yMin() for inst in banks)
+    beside = [inst.getBBox().xMin() for inst in macros
+              if inst not in banks and inst.getBBox().yMin() < column_top and inst.getBBox().yMax() > column_bottom]
+    if check.expect(bool(beside), "a macro stands beside the bank column"):
+        strip = microns(block, min(beside) - column_east)
+        check.expect(CONTEXT_STRIP_RANGE[0] <= strip <= CONTEXT_STRIP_RANGE[1],
+                     f"context strip {strip:.2f} um east of the bank column")
     for inst in macros:
         check.expect(inst.getOrient() in ("MY", "R0"), f"{inst.getName()} orientation {inst.getOrient()}")
 
@@ -189,50 +192,14 @@ def check_macros(check, block, halo):
                 crossing += 1
     check.expect(crossing == 0, f"no row within the {halo} um halo of a macro ({crossing} found)")
     soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
-    check.expect(len(soft) >= 8, f"{len(soft)} soft blockages in channel mouths")
-
-
-def check_channel(check, block):
-    print("Central channel")
-    region = block.findRegion("context_channel")
-    if not check.expect(region is not None, "fence region context_channel present"):
-        return
-    boxes = region.getBoundaries()
-    if not check.expect(len(boxes) == 1, f"fence has one box ({len(boxes)} found)"):
-        return
-    fence = boxes[0]
-    members = set()
-    for group in region.getGroups():
-        members.update(inst.getName() for inst in group.getInsts())
-    check.expect(len(members) > 0, f"{len(members)} cells in the fence group")
-
-    # Count cells inside and outside by unit
-    strays = {}
-    outside = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or master.getType() == "CORE_WELLTAP":
-            continue
-        box = inst.getBBox()
-        inside = (box.xMin() < fence.xMax() and box.xMax() > fence.xMin()
-                  and box.yMin() < fence.yMax() and box.yMax() > fence.yMin())
-        if inst.getName() in members:
-            if not inside:
-                outside += 1
-        elif inside:
-            unit = inst.getName().rsplit("/", 1)[0] if "/" in inst.getName() else "top"
-            strays[unit] = strays.get(unit, 0) + 1
-    for unit, count in sorted(strays.items(), key=lambda item: -item[1])[:10]:
-        print(f"  info  {count} cells of {unit} in the channel")
-    check.expect(not strays, f"no other cell in the channel ({sum(strays.values())} found)")
-    check.expect(outside == 0, f"every fence cell in the channel ({outside} outside)")
+    check.expect(len(soft) >= 6, f"{len(soft)} soft blockages in channel mouths")
 
 
 def check_bank_gaps(check, block):
     print("Bank gaps")
     banks = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram7_64x256"),
                    key=lambda inst: (inst.getBBox().xMin(), inst.getBBox().yMin()))
-    for lower, upper in zip(banks[0::2], banks[1::2]):
+    for lower, upper in zip(banks, banks[1:]):
         low, high = lower.getBBox(), upper.getBBox()
         if not check.expect(low.xMin() == high.xMin() and high.yMin() > low.yMax(),
                             f"{upper.getName()} stands above {lower.getName()} with a gap"):
@@ -417,7 +384,6 @@ def main():
     block = database.getChip().getBlock()
     check_outline(check, block)
     check_macros(check, block, float(settings["macro_halo"]))
-    check_channel(check, block)
     check_bank_gaps(check, block)
     check_pins(check, block)
     check_routing_layers(check, block)

@@ -33,11 +33,8 @@ expect_miss top_layer_m8 "top signal layer setting M8" --settings "$scratch/top_
 openroad -no_init -no_splash -exit -python tests/cases/move_pin_north.py "$placed" "$scratch/moved_pin.odb" > "$scratch/move_pin.log" 2>&1
 expect_miss moved_pin "pins on their planned sides" --placed "$scratch/moved_pin.odb"
 
-# A cell of shared logic in the central channel and in a bank gap
-for where in channel gap; do
-  openroad -no_init -no_splash -exit -python tests/cases/move_cell.py "$placed" "$scratch/${where}_cell.odb" $where > "$scratch/${where}_move.log" 2>&1
-done
-expect_miss channel_cell "no other cell in the channel" --placed "$scratch/channel_cell.odb"
+# A cell of the scheduler in a bank gap
+openroad -no_init -no_splash -exit -python tests/cases/move_cell.py "$placed" "$scratch/gap_cell.odb" > "$scratch/gap_move.log" 2>&1
 expect_miss gap_cell "no cell between" --placed "$scratch/gap_cell.odb"
 
 if [ $failures -ne 0 ]; then
