@@ -95,10 +95,10 @@ says so.
    * - Macros
      - Place
    * - datatype table (2 x ``fakeram_256x128``)
-     - north-west corner, under the command pins
+     - north edge under the command pins, 30 um east of the bank column
    * - context banks (4 x ``fakeram7_64x256``)
-     - 2 x 2 block at the west, under the datatype pair, all in ``MY``
-       with pins east; the west column faces a 24 um channel
+     - one column at the west edge, bank 3 flush with the north edge, all
+       in ``MY`` with pins east
    * - read records (2 x ``fakeram_256x64``)
      - north edge, under the read pins
    * - completion staging (8 x ``fakeram_256x128``)
@@ -111,22 +111,12 @@ context banks all face east (doc/plan.rst, Floorplan). Macros
 are found by master and hierarchy name, placed flush with the core edges
 that they touch, and fixed. Rows are cut 2 um around every macro, and soft
 placement blockages cover the open end of every channel. Hard blockages
-cover the 1.104 um gaps between the banks of a column.
+cover the gaps of 1.056 to 1.104 um between the banks of the column.
 
-The central channel is an exclusive fence region (``context_channel``)
-through global placement and scan stitching. Its group holds the writeback
-queue entries of banks 0 and 1, their clock gates and every cell whose loads
-are only those banks' inputs or other members (4,168 cells, 971 um2 of the
-channel's 1,891 um2 of rows). The fence spans the mouths as well, since the
-members take about 64% of the rows with their padding, and the placer then
-raises the region's density on its own (GPL-0302). The global placer keeps
-the fence only loosely: it left 77 logic cells of ``u_ctx`` inside. So the
-scan stage, after stitching, adds to the group every buffer in the channel
-that sits on a net of a member or a west bank (repair buffers of the bank
-outputs and scan buffers, 269 of them), and legalizes with the fence, which
-moves the other cells out by up to 45.9 um. The placement stage removes the
-region before it repairs, so that repair and hold buffers can stand beside
-the bank pins.
+Runs dts_r9 to dts_r12 had the banks in two columns with a central channel,
+fenced for the west banks' queues in dts_r12 (doc/plan.rst, Floorplan, and
+runs/route.rst). The single column needs no fence: the placer puts every
+bank's queue and select logic east of it.
 
 .. list-table::
    :header-rows: 1
@@ -520,10 +510,10 @@ Checks
   overlapping another, and ``check_power_grid`` on ``VDD`` and ``VSS``.
 * ``scripts/check_floorplan.py`` on ``3_scan.odb``: the settings in
   ``flow/settings.tcl``, the utilization at the floorplan, outline, macro orientation, channels,
+  the bank column at the west edge and the strip east of it,
   flush edges and keep-outs, pin sides and bit order, pin and routing
-  layers, the 16 chains and their clocks, the SLVT share, no cell in the
-  channel outside the fence group and none outside the channel in it, and
-  no cell in the bank gaps.
+  layers, the 16 chains and their clocks, the SLVT share, and no cell in
+  the bank gaps.
 * ``tests/check_floorplan_test.sh``: the check must miss on a settings file
   that routes on M8, on a database with ``rx_out[0]`` moved north, and on
-  databases with a scheduler cell moved into the channel or into a bank gap.
+  a database with a scheduler cell moved into a bank gap.

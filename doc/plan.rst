@@ -343,26 +343,27 @@ Floorplan
 ---------
 
 The core is a rectangle of about 1.6:1 with its wide side north. The sketch is
-roughly to scale, at about 5.2 um a character across and 16 um a line down::
+roughly to scale, at about 4.6 um a character across and 15 um a line down::
 
-                  cmd              rd                         cpl
-           +----------------------------------------------------------------------+
-           |DT  : DT|  command    |RR  : RR| #|ST  : ST|ST  : ST|ST  : ST|ST  : ST |
-           |    :   |  scheduler  |    :   | #|    :   |    :   |    :   |    :    |
-           |    :   |             +--------+ #|    :   |    :   |    :   |    :    |
-           |    :   |                        #|    :   |    :   |    :   |    :    |
-           |    :   |  read issue            #|    :   |    :   |    :   |    :    |
-           |----:---+------+                 #+--------+--------+--------+---------|
-           |CTX   :     |   CTX:             #  completion intake                  |
-     rx_in |      :     |      :  lanes      #                                     | rx_out
-           |      :     |      :  0 to 3     #  aligner and rotator                |
-           |------:     |------:             #                                     |
-           |CTX   :     |   CTX:             #  accumulator                        |
-           |      :     |      :             #                                     |
-           |------:-----+------+             #                                     |
-      ring |ring                             #  payload register row               | scan
-           +----------------------------------------------------------------------+
-                            clk, rst_n                     pay                  crd
+                         cmd              rd                    cpl
+              +--------------------------------------------------------------------------------+
+              |CTX  |      |DT  : DT| command  |RR  : RR| #|ST  : ST|ST  : ST|ST  : ST|ST  : ST|
+              |     |      |    :   | scheduler|    :   | #|    :   |    :   |    :   |    :   |
+              |-----|      |    :   |          +--------+ #|    :   |    :   |    :   |    :   |
+              |CTX  |      |    :   |  read issue         #|    :   |    :   |    :   |    :   |
+              |     |      |    :   |                     #|    :   |    :   |    :   |    :   |
+              |     |      +--------+                     #+--------+--------+--------+--------|
+              |-----|  queues           lanes             #  completion intake                 |
+        rx_in |CTX  |  bank muxes       0 to 3            #                                    | rx_out
+              |     |  decoders                           #  aligner and rotator               |
+              |     |                                     #                                    |
+              |-----|                                     #  accumulator                       |
+              |CTX  |                                     #                                    |
+              |     |                                     #                                    |
+              |-----+                                     #                                    |
+         ring |ring                                       #  payload register row              | scan
+              +--------------------------------------------------------------------------------+
+                             clk, rst_n              pay               crd
 
 DT is the datatype table, RR the read records, ST the completion staging and
 CTX the context banks. A colon marks the channel of a mirrored pair, and ``#``
@@ -376,29 +377,35 @@ macros form four pairs along the north edge at the east. Pair k holds bits 128k
 to 128k+127 of both banks, so the 512-bit datapath is bit-sliced along x under
 the ``cpl_data`` and ``pay_data`` pins. The aligner sits under the staging row,
 and the payload register row runs along the south edge under it. The datatype
-pair stands at the north-west corner under the command pins, and the record
-pair at the middle of the north edge beside the read pins.
+pair stands at the north edge under the command pins, east of the context
+banks, and the record pair at the middle of the north edge beside the read
+pins.
 
-The four context banks form a 2 x 2 block at the west side, under the datatype
-pair. All four stand in ``MY`` with their pins on the east side. The west
-column (banks 0 and 1) faces the central channel of about 24 um, which holds
-only what feeds their 528 macro inputs: the two writeback queues (four
-entries of 256 data and 6 row bits each, with their clock gates), the select
-logic between the queues and the bank pins, and later the hold buffers of
-those pins. A fence region keeps every other cell out of the channel during
-global placement, because without it the placer filled the channel with
-bank muxes, a decoder and the east banks' queues (run dts_r11), whose wires
-then crossed the east column. The banks of a column stand 1.104 um apart,
-and a placement blockage keeps cells out of that gap. The east column (banks 2 and 3) faces the bank muxes,
-SEC-DED decoders and writeback encoders, which stand east of the block beside
-the lanes, together with the east column's own address and write-data
-registers. The first floorplan mirrored the east column to face the channel
-as well; global routing then overflowed over it by 47,634 at the platform's
-reserves, because the 1,040 data wires of both columns crossed it on M6
-beside the receive bus (runs/route.rst). Facing east, only the west column's
-wires cross the east column. Macros are placed flush with the core edge where they touch
-it and on the manufacturing grid, with halos and placement blockages in the
-mouths of the channels.
+The four context banks stand in one column at the west edge, bank 0 southmost
+and bank 3 at the north edge. All four stand in ``MY`` with their pins on the
+east side, where their writeback queues, the bank muxes, the SEC-DED decoders
+and the writeback encoders stand, between the column and the lanes. No bank's
+wires cross another bank. A strip of about 30 um between the column and the
+datatype pair holds the queues and read data of banks 2 and 3 beside their
+pins. The banks stand 1.056 to 1.104 um apart (four rows, less the snap of
+each bank onto the M4 pin tracks), and a placement blockage keeps cells out
+of each gap. The 40 um under the column hold the ring logic beside its pins.
+
+This is the third arrangement of the banks (runs/route.rst). The first was a
+2 x 2 block with both columns facing a central channel; global routing
+overflowed over the east column by 47,634 at the platform's reserves, because
+the 1,040 data wires of both columns crossed it on M6 beside the receive bus.
+In the second (runs dts_r9 to dts_r12) both columns faced east and the west
+column faced a central channel of 24 um, first open (the placer filled it
+with shared context logic, whose wires crossed the east column, run
+dts_r11) and then fenced for the west banks' queues (run dts_r12). Each queue
+entry also feeds the shared bypass select and row compare of the load path,
+which the fence kept east of the east column, so 2,706 nets still crossed it
+and the global route did not converge. One column removes every such
+crossing. The outer banks lie about 70 um from a mux at the middle of the
+column. Macros are placed flush with the core edge where they touch it and on
+the manufacturing grid, with halos and placement blockages in the mouths of
+the channels.
 
 The receive bus runs west to east on M6 over everything, because the macros
 block only M1 to M4. Its 544 flops stand in one column in bit order, with bit 0
@@ -435,9 +442,10 @@ and sites (see `Outline`_).
 The macros fit this outline with room for their channels. A mirrored pair with
 a 10 um channel is 2 x 16.72 + 10 = 43.4 um wide. Along the north edge the
 datatype pair, the record pair and four staging pairs take 6 x 43.4 = 261 um of
-the 367 um. The context block is 2 x 33.25 + 24 = 90.5 um wide and 2 x
-46.8 = 93.6 um tall. With the datatype pair above it, the west side holds
-84 + 93.6 = 178 um of macros out of 229.5 um. The receive bus takes 544 M6
+the 369.2 um, and with the bank column (33.25 um), the 30 um strip and the
+12 um gap at the receive bus column 336 um. The bank column is
+4 x 46.8 + 3 x 1.1 = 190.5 um tall, which leaves 40.6 um of the 231.1 um under
+it for the ring logic. The receive bus takes 544 M6
 tracks at a pitch of 0.064 um, which is 35 um or 15% of the height.
 
 Outline
