@@ -392,3 +392,103 @@ other two have not been built.
        west column to reach the east side of the present block.
 
 F1 to F4 get results when the new floorplan has been placed and routed.
+Commit 06afc19 then removed the central channel and its fence, together with
+the checks of the fence group that F3 names, so F3 and F4 no longer apply as
+written. F1 and F2 carry over to the three gaps of the single column below,
+and G1 takes up the queue wiring of F3.
+
+Single bank column
+------------------
+
+Commit 06afc19 stands the four context banks in one column at the west core
+edge, all in ``MY`` with their pins facing east, and moves the datatype pair to
+the north edge east of the column. Only the floorplan stage has run on it. That
+stage placed the banks at x = 2.70 um and y = 43.392, 91.296, 139.152 and
+187.008 um, so the column ends at 233.808 um against the core edge at
+233.82 um, and the gaps of 1.104, 1.056 and 1.056 um lie under hard placement
+blockages. The datatype pair spans x = 65.95 to 109.39 um and y = 149.808 to
+233.808 um, which leaves a strip of 30.00 um between the column and the pair
+from the bottom of the pair to the north edge. Rows G1 to G3 judge the change
+against the requirements and the floorplan of doc/plan.rst.
+
+The outline and pin sides hold. The six macro pairs, the column, the strip and
+the 12 um gap at the receive-bus flops take 335.9 um of the 369.2 um core
+width, and the 33.3 um left over lies between the datatype and record pairs.
+The column leaves 40.69 um under it for the ring logic, and each port group
+stands on the side that the requirements give it. The read pins of each bank
+sit at its south end, so a bank mux placed midway between those of banks 0 and
+3 (y = 121.4 um) is about 72 um from both. At the middle of the column
+(138.6 um) the mux would be 89 um from bank 0. The plan gives about 70 um,
+against 57 um in the two-column block, and this review found nothing serious in
+these figures.
+
+In these rows a serious fault leaves global-route overflow, a detailed-route
+marker, setup slack outside the placement target of -62 ps, or a hold
+violation at FF. A minor fault leaves a rule of the plan unstated or
+unchecked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The plan puts the queues of banks 2 and 3 in the strip, and its sketch
+       puts the bank muxes and decoders below the strip. Each queue entry also
+       feeds the shared bypass select and row compare of the load path, and in
+       run ``dts_r12`` the two west queues sent 2,706 nets to them. With the
+       256 read-data wires of bank 3 and a 256-bit writeback input for each of
+       the two queues, about 3,470 nets cross y = 149.8 um, the south end of
+       the strip. From the column to the east side of the datatype pair
+       (x = 35.95 to 109.39 um) that line has about 3,790 vertical tracks on
+       M3, M5 and M7. Of these, 1,930 are in the strip and 1,860 are in the
+       channel of the pair or over its macros, where only M5 and M7 are free.
+       The demand is 92% of these tracks before the power straps, the
+       reserves of the platform and the read data of the datatype pair, which
+       leave through the same line. Once those are taken off, the surplus
+       must detour east through the command unit and scheduler, as the load
+       path did round the west column in F3.
+     - serious
+     - Proposed: select the bypass and compare the rows per bank, beside the
+       queue of that bank. Message m is held only in bank m[1:0], so a load
+       needs only the entries of that queue, and the result does not change.
+       Each bank then sends one 256-bit word to the bank mux, and the line
+       carries about 770 of these nets. The change is in ``dts_ctx`` after RTL
+       freeze, so its commit must name this row.
+     - Planned: placement and global route of the single column, with the
+       overflow at the strip and the worst context read at SS.
+   * - G2
+     - The clock tree section hangs each macro pair on a separate leaf,
+       balanced 40 to 50 ps ahead of its channel registers. Since the change
+       the banks form no pairs and face no channel, so the plan states no
+       clock rule for their 1,056 inputs (264 a bank). On an ordinary leaf
+       these inputs take the -4 to -34 ps of hold at FF of R12. No tree has
+       been built on the column, so it is not yet known which leaves the
+       banks get.
+     - minor
+     - State in the plan that each bank has a separate leaf at its clock pin
+       (y = 89.9, 137.9, 185.7 and 233.6 um), balanced 40 to 50 ps ahead
+       of the registers east of the bank that drive its ``addr_in``,
+       ``wd_in``, ``we_in`` and ``ce_in``.
+     - Planned: clock tree of the single column, and hold at FF in the first
+       full sign-off run.
+   * - G3
+     - ``scripts/check_floorplan.py`` asks only that each bank stand above the
+       one below it with some gap and no cell in it. Bank 1 placed at
+       y = 90.196 um, 0.004 um above the top of bank 0, passes, although for
+       the M4 pins this is the abutment that left the markers of F1. Bank 3
+       lowered from the north edge also passes, because the north-edge check
+       leaves out the banks, and so does a column whose banks stand in
+       another order.
+     - minor
+     - Proposed: hold each gap to the 1.056 to 1.104 um of the plan, bank 3
+       to the north edge within the flush tolerance, and ``gen_bank[k]`` to
+       the k-th place from the south, and add a bad-input case that moves a
+       bank onto its neighbour.
+     - ``scripts/check_floorplan.py`` for cells in the gaps, seen to fail in
+       ``tests/check_floorplan_test.sh``. Planned: the gap and edge bounds
+       and their bad-input case.
