@@ -101,6 +101,7 @@ proc arrival {pin_name} {
 
 # Pair the macros that share a channel
 # Macros of one master at one height stand side by side, two to a channel.
+# Each context bank stands alone in its column and gets a leaf of its own.
 set rows {}
 foreach inst $macros {
   lassign [$inst getLocation] x y
@@ -110,7 +111,7 @@ set pairs {}
 dict for {key row} $rows {
   set sorted [lmap entry [lsort -integer -index 0 $row] {lindex $entry 1}]
   foreach {left right} $sorted {
-    lappend pairs [list $left $right]
+    lappend pairs [expr {$right eq "" ? [list $left] : [list $left $right]}]
   }
 }
 puts "Found [llength $pairs] macro pairs"
@@ -198,14 +199,14 @@ foreach pair $pairs {
     incr count
   }
 
-  # Find the middle of the two clock pins
+  # Find the middle of the clock pins
   set pin_x 0
   set pin_y 0
   set clock_pins {}
   foreach inst $pair {
     lassign [[$inst findITerm clk] getAvgXY] found x y
-    set pin_x [expr {$pin_x + $x / 2}]
-    set pin_y [expr {$pin_y + $y / 2}]
+    set pin_x [expr {$pin_x + $x / [llength $pair]}]
+    set pin_y [expr {$pin_y + $y / [llength $pair]}]
     lappend clock_pins [$inst getName]/clk
   }
   set target [expr {$early_sum / $count - $macro_lead / 1.5}]
