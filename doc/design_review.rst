@@ -470,10 +470,10 @@ unchecked.
        been built on the column, so it is not yet known which leaves the
        banks get.
      - minor
-     - State in the plan that each bank has a separate leaf at its clock pin
-       (y = 89.9, 137.9, 185.7 and 233.6 um), balanced 40 to 50 ps ahead
-       of the registers east of the bank that drive its ``addr_in``,
-       ``wd_in``, ``we_in`` and ``ce_in``.
+     - Fixed in the tree stage (``flow/cts.tcl``), which now gives each bank
+       a leaf of its own, balanced like a pair's, 40 to 50 ps ahead of the
+       registers east of the bank that drive its ``addr_in``, ``wd_in``,
+       ``we_in`` and ``ce_in``. The plan's clock section states the rule.
      - Planned: clock tree of the single column, and hold at FF in the first
        full sign-off run.
    * - G3
@@ -485,10 +485,8 @@ unchecked.
        leaves out the banks, and so does a column whose banks stand in
        another order.
      - minor
-     - Proposed: hold each gap to the 1.056 to 1.104 um of the plan, bank 3
-       to the north edge within the flush tolerance, and ``gen_bank[k]`` to
-       the k-th place from the south, and add a bad-input case that moves a
-       bank onto its neighbour.
-     - ``scripts/check_floorplan.py`` for cells in the gaps, seen to fail in
-       ``tests/check_floorplan_test.sh``. Planned: the gap and edge bounds
-       and their bad-input case.
+     - Fixed: ``scripts/check_floorplan.py`` holds each gap to 1.05 to
+       1.11 um, bank 3 to the north edge within the flush tolerance, and
+       ``gen_bank[k]`` to the k-th place from the south.
+     - ``tests/check_floorplan_test.sh`` sees the check fail on bank 1 moved
+       down onto bank 0 and on a cell moved into a gap.

@@ -512,8 +512,10 @@ Checks
   ``flow/settings.tcl``, the utilization at the floorplan, outline, macro orientation, channels,
   the bank column at the west edge and the strip east of it,
   flush edges and keep-outs, pin sides and bit order, pin and routing
-  layers, the 16 chains and their clocks, the SLVT share, and no cell in
-  the bank gaps.
+  layers, the 16 chains and their clocks, the SLVT share, the banks in
+  order from the south with gaps of 1.05 to 1.11 um and bank 3 flush with the
+  north edge, and no cell in the bank gaps.
 * ``tests/check_floorplan_test.sh``: the check must miss on a settings file
   that routes on M8, on a database with ``rx_out[0]`` moved north, and on
-  a database with a scheduler cell moved into a bank gap.
+  a database with a scheduler cell moved into a bank gap, and on one with
+  bank 1 moved down onto bank 0.

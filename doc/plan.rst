@@ -326,7 +326,7 @@ Clock tree
 
 The ``clk`` tree is rooted at the pin at the middle of the south edge. It is
 built by the tree builder, with the clock wire estimated on M5 and double
-spacing on the trunk. Each macro pair is driven from a separate leaf, balanced
+spacing on the trunk. Each macro pair and each context bank is driven from a separate leaf, balanced
 40 to 50 ps ahead of its channel registers. This meets the 50 ps input hold of
 the macros (plus the 10% derate and 8 ps of uncertainty) at FF and leaves about
 145 ps of hold on the read side. The macro clock pins are taken off the tree

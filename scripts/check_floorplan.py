@@ -12,6 +12,7 @@ UTILIZATION_TOLERANCE = 0.02
 ASPECT_RANGE = (1.5, 1.7)
 PAIR_CHANNEL_RANGE = (8.0, 12.0)
 CONTEXT_STRIP_RANGE = (26.0, 34.0)
+BANK_GAP_RANGE = (1.05, 1.11)
 MINIMUM_HALO = 1.0
 FLUSH_TOLERANCE = 0.05
 TOP_SIGNAL_LAYER = "M7"
@@ -196,13 +197,19 @@ def check_macros(check, block, halo):
 
 
 def check_bank_gaps(check, block):
-    print("Bank gaps")
+    print("Bank column")
     banks = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram7_64x256"),
                    key=lambda inst: (inst.getBBox().xMin(), inst.getBBox().yMin()))
+    order = [int(re.search(r"gen_bank\\?\[(\d+)\\?\]", inst.getName()).group(1)) for inst in banks]
+    check.expect(order == list(range(len(banks))), f"banks in order from the south {order}")
+    top = block.getCoreArea().yMax() - banks[-1].getBBox().yMax()
+    check.expect(0 <= top <= FLUSH_TOLERANCE * block.getDbUnitsPerMicron(),
+                 f"{banks[-1].getName()} flush with the north edge ({microns(block, top):.3f} um)")
     for lower, upper in zip(banks, banks[1:]):
         low, high = lower.getBBox(), upper.getBBox()
-        if not check.expect(low.xMin() == high.xMin() and high.yMin() > low.yMax(),
-                            f"{upper.getName()} stands above {lower.getName()} with a gap"):
+        gap = microns(block, high.yMin() - low.yMax())
+        if not check.expect(low.xMin() == high.xMin() and BANK_GAP_RANGE[0] <= gap <= BANK_GAP_RANGE[1],
+                            f"{upper.getName()} stands {gap:.3f} um above {lower.getName()}"):
             continue
         found = 0
         for inst in block.getInsts():

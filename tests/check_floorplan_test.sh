@@ -37,6 +37,10 @@ expect_miss moved_pin "pins on their planned sides" --placed "$scratch/moved_pin
 openroad -no_init -no_splash -exit -python tests/cases/move_cell.py "$placed" "$scratch/gap_cell.odb" > "$scratch/gap_move.log" 2>&1
 expect_miss gap_cell "no cell between" --placed "$scratch/gap_cell.odb"
 
+# Two context banks abutted
+openroad -no_init -no_splash -exit -python tests/cases/move_bank.py "$placed" "$scratch/abutted_bank.odb" > "$scratch/move_bank.log" 2>&1
+expect_miss abutted_bank "stands 0.000 um above" --placed "$scratch/abutted_bank.odb"
+
 if [ $failures -ne 0 ]; then
   echo "$failures floorplan check tests failed"
   exit 1
