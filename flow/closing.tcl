@@ -53,8 +53,12 @@ set split_nets [split_slow_leaves $block 80.0]
 repair_design -verbose
 
 # Repair setup, then hold
-# Hold repair may use the delay cells, as in the clock tree stage.
+# Hold repair may use the delay cells, as in the clock tree stage. The grant
+# loop keeps its 100 ps margin for ECO 1, as in the global-route stage.
+set grant_registers [get_cells {u_sched/*grant* u_sched/*flight*}]
+set_max_delay [expr {[get_property [get_clocks clk] period] - 100}] -from $grant_registers -to $grant_registers
 repair_timing -setup -repair_tns 100 -max_iterations 2000 -verbose
+unset_path_exceptions -from $grant_registers -to $grant_registers
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_iterations 4000 -verbose

@@ -94,8 +94,14 @@ close_incremental_route design_repair
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Repair setup and hold on the global routes
+# The grant loop keeps 100 ps for the gates of ECO 1, so for this repair a
+# path of the loop counts as failing below that slack. Placement left it
+# at +84.97 ps in run dts_r13 (runs/route.rst).
 global_route -start_incremental
+set grant_registers [get_cells {u_sched/*grant* u_sched/*flight*}]
+set_max_delay [expr {[get_property [get_clocks clk] period] - 100}] -from $grant_registers -to $grant_registers
 repair_timing -setup -repair_tns 100 -verbose
+unset_path_exceptions -from $grant_registers -to $grant_registers
 detailed_placement -max_displacement {1000 200}
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement -max_displacement {1000 200}
@@ -108,6 +114,7 @@ check_antennas -report_file $build_dir/logs/5_1_antennas.rpt
 
 # Report timing after repair
 estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -from $grant_registers -to $grant_registers
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 report_checks -path_delay max -corner slow -fields {slew cap fanout}
