@@ -36,6 +36,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Same, on global routes, padded placement | no overflow, 3,725,502 um; setup -599.46 ps and hold -129.56 ps before repair, latest clk arrival 591.1 ps once the trunk has double width on M4 to M7 (838.3 ps without); the same figures again from the committed flow | `dts_r9` global route trial e (runs/route.rst), commit a3ec3c8; `dts_r10b` global route, commit 2ba84f0 | open: setup repair on these routes had not finished at the stop |
 | Same, sign-off on the final layout | setup -1,077.7 ps at func SS (5,134 endpoints), -502.7 ps at TT; hold -166.9 ps at FF, on wires routed without any repair on the global routes. The worst paths cross the east context-bank column because the placer puts bank muxes, a decoder and queue logic of all four banks in the central channel (doc/design_review.rst F3) | whole sign-off run on `dts_r11`, stopped after the ir group (runs/signoff.rst), commit 2cc961d | open |
 | Same, with the central channel fenced for the west queues | placement -4.27 ps (grant loop +133.19 ps), the channel holding only its 4,205 fence cells; after the tree -37.96 ps, hold -62.11 ps (9,073 hold buffers), clk skew 199.0 ps late, six channel tiles at up to 78.6% against the 75% ceiling; global route still removing overflow after 15 extra iterations (93,902 after two in a scratch route, 4,100,121 um), because 2,706 nets cross the east bank column, 1,148 of them from west queue flops to the shared bypass select | `dts_r12` placement, tree and global route (runs/route.rst), commits 5fa11e0 and e73beb6 | open: the fence moves the crossing instead of removing it; the global route was stopped, so setup on its routes was not measured |
+| Same, one column of context banks at the west edge (review rows G1 to G3) | placement -5.50 ps, TNS -10.05 ps, hold -9.08 ps (ideal clocks), 19,586 um2 of cells; a scratch global route of the placed database with two extra iterations ends at 54 overflow and 3,384,609 um (93,902 on the fenced tree of `dts_r12`) | `dts_r13` placement (runs/route.rst), commit d5e2bf1 | open: tree, global route and detailed route still running |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
 | Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` has not run on a routed database |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
