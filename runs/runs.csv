@@ -74,3 +74,4 @@ dts_eco1 on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"stage of 22adb57;
 dts_eco1 feed copy on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"commit bd3b68f; 18 instances; grant loop +88.68 to +104.36 ps; worst touched path +7.20 ps; hold 27.2 ps at the 24 ECO endpoints; frozen and equiv pass"
 dts_eco2 on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"stage of 22adb57; 30 instances; grant loop unchanged at +88.68 ps; worst touched path +408.33 ps; hold 23.8 ps; frozen and equiv pass"
 dts_r13 placement,placement,-5.50,-10.05,-9.08,54 (scratch route of two iterations),,19586,"commit d5e2bf1 (floorplan 06afc19): one column of context banks; grant loop +84.97 ps; scratch global route 3,384,609 um"
+dts_r13 tree,clock tree,-4.75,,-6.25,,,,"commit d5e2bf1; 9,512 hold buffers; clk skew 88.7 ps late, 66.4 ps early; worst clock-pin slew 193.0 ps at SS; densest tile 65.0%; grant loop +89.72 ps; 145 port registers beyond 30 ps at SS (corrected check)"
