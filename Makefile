@@ -134,3 +134,23 @@ ci-targets: function ci-flow early
 
 # Own sign-off checks
 include scripts/checks.mk
+
+# Full sign-off of the base and both revisions
+# Each revision starts from the base's final database, so the base is built
+# first. Every level is judged even when an earlier one fails, and the own
+# checks follow. SIGNOFF_FLAGS=--record renews each level's record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS = dts $(ECO_REVISIONS)
+.PHONY: signoff
+
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(MAKE) --no-print-directory $$revision-final $$revision-gds || status=1; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/logs/signoff_$$level.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

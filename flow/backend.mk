@@ -137,13 +137,3 @@ check-views:
 	python3 scripts/check_views.py --views $(VIEWS) --name $(VIEW_NAME) \
 		--corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" --threads $(VIEW_CORES) \
 		2>&1 | tee $(BUILD)/logs/check_views.log; test $${PIPESTATUS[0]} -eq 0
-
-# Full sign-off
-# It reads the committed configuration and writes under build/signoff/dts.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
-SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/6_final.gds
-	signoff run signoff/dts.toml -j $(BACKEND_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/logs/signoff.log; \
-	status=$${PIPESTATUS[0]}; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
