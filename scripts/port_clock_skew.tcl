@@ -24,6 +24,19 @@ read_sdc constraints/dts_func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Propagate the clocks from the tree on
+# Before the tree the timer keeps the clocks ideal, so every register sees the ideal latency.
+# The clocks are propagated before the wires are estimated, because the estimate leaves ideal clock nets without
+# wires: on the tree of run dts_r12 that put the mean clk arrival at SS 192 ps early and 586 port registers more
+# than 30 ps from it, against one with the wires.
+set propagated [regexp {^[4-6]_} [file tail $database]]
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+  puts "Clocks propagated through the tree"
+} else {
+  puts "Clocks are ideal in this database, which has no clock tree yet: every arrival is the ideal latency"
+}
+
 # Read the extracted wires of the final database
 # The routed clock wires differ from the placement estimate, so the final
 # database is judged only with its SPEF, as sign-off times it.
@@ -39,16 +52,6 @@ if {[file tail $database] eq "6_final.odb"} {
 } else {
   estimate_parasitics -placement
   puts "Parasitics estimated from placement"
-}
-
-# Propagate the clocks from the tree on
-# Before the tree the timer keeps the clocks ideal, so every register sees the ideal latency.
-set propagated [regexp {^[4-6]_} [file tail $database]]
-if {$propagated} {
-  set_propagated_clock [all_clocks]
-  puts "Clocks propagated through the tree, wires estimated from placement"
-} else {
-  puts "Clocks are ideal in this database, which has no clock tree yet: every arrival is the ideal latency"
 }
 
 # Time the design, which fills in the arrivals read below
