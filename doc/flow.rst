@@ -275,15 +275,22 @@ Clock tree
 * Each macro pair is hung on a leaf buffer of its own, on a tap of the
   tree about 45 ps ahead of its channel registers, with delay buffers to
   reach the target (design review R12).
-* The registers behind the data ports are moved towards the mean arrival of
-  ``clk``: early ones get a delay buffer on their leaf net, late leaves move
-  up a level. A leaf never moves onto the output of a clock gate, because
-  in run ``dts_r10`` the passes piled 14 leaf buffers onto one ``ICGx1``
-  and clocked the completion port registers 270 ps late.
 * Every clock gate whose loads see more than 80 ps of slew at SS steps up
   from ``ICGx1`` to at most ``ICGx5``, and one that is still over gets a
   ``BUFx12f`` below it. The kit's gate slews at SS are about 1.6 times
   those at TT, so 80 ps holds the 60 ps limit at TT with room for routing.
+* Every leaf buffer whose registers see more than 50 ps at SS gets a twin
+  on the same input net (``flow/clock_leaves.tcl``), in up to three passes.
+  A long leaf wire gives about the same slew at SS as at TT, so this limit
+  is not scaled like the gates'. Registers that the tree builder hangs on
+  a net that also drives the next level of buffers all move to the twin.
+* The registers behind the data ports (up to eight buffers or inverters
+  from their pin) are moved towards the mean arrival of ``clk``, each taken
+  midway between its early and late latency at each corner, as the port
+  skew check takes it. Early ones get a delay buffer on their leaf net,
+  late leaves move up a level. A leaf never moves onto the output of a
+  clock gate, because in run ``dts_r10`` the passes piled 14 leaf buffers
+  onto one ``ICGx1`` and clocked the completion port registers 270 ps late.
 * The functional constraints are read again with ``::clock_tree_built`` set,
   so that the port budgets follow the mean arrival, and setup and then hold
   are repaired with both corners loaded. Hold repair alone may use the

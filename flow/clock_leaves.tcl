@@ -5,7 +5,8 @@
 # 206 ps of slew at SS (run dts_r10). Each such leaf gets a twin on the same
 # input net, placed at the centre of the half of its registers that lies
 # furthest along their wider spread, which keeps their latency and halves
-# the load. Returns the names of the nets whose pins changed.
+# the load. Registers on a net that also drives buffers all move to the
+# twin. Returns the names of the nets whose pins changed.
 proc split_slow_leaves {block limit} {
   set changed {}
   set index 0
@@ -13,26 +14,45 @@ proc split_slow_leaves {block limit} {
     set master [$inst getMaster]
     if {![string match BUF* [$master getName]]} continue
     set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    if {$output eq "NULL"} continue
+    # Nets made by insert_buffer keep the signal type, so their clock pins tell.
+    set clocked [expr {[$output getSigType] eq "CLOCK"}]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {!$clocked} continue
 
     # Collect the register loads and their worst slew
     set loads {}
+    set buffers 0
     set slew 0.0
     foreach iterm [$output getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+        continue
+      }
       lappend loads $iterm
       set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
     }
-    if {$slew <= $limit || [llength $loads] < 4} continue
+    if {$slew <= $limit || ![llength $loads]} continue
+    if {!$buffers && [llength $loads] < 2} continue
 
     # Order the loads along their wider spread
     set xs {}
     set ys {}
+    # A macro is measured at its clock pin, so that its twin stands outside it.
     foreach iterm $loads {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
     }
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
@@ -42,6 +62,14 @@ proc split_slow_leaves {block limit} {
     }
     set ordered [lsort -integer -index $axis $ordered]
     set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+
+    # Move every register of a branch net
+    # The tree builder hangs a few registers on nets that also drive the next
+    # level of buffers. Such a net is long and loaded, and in run dts_r12 one
+    # of them clocked a lane register at 104 ps of slew at TT.
+    if {$buffers} {
+      set moved $ordered
+    }
 
     # Place the twin at the centre of the moved half
     set sum_x 0

@@ -312,8 +312,80 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 puts "Added $macro_buffers delay buffers in front of the macro leaves"
 
+# Size the clock gates to their registers
+# Sizing follows the balancing, which can add loads to a gate, and comes
+# before the port registers are measured, since it moves their arrival.
+# The tree builder puts no buffer below a gate with a small cluster, so an
+# ICGx1 drives its registers itself: in run dts_r7 such gates left 43 clock
+# pins over the 60 ps slew limit at TT, the worst at 212 ps. The kit's gate
+# slews are about 1.6 times larger at SS than at TT, so every gate whose
+# registers see more than 80 ps at SS steps up in size, and one that is
+# still over at ICGx5 gets a BUFx12f below it.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set gate_slew_limit 80.0
+proc gate_load_slew {inst} {
+  set slew 0.0
+  set net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [$iterm getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+set resized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(.+)$} $master_name -> size flavour]} continue
+  set step [lsearch $gate_sizes $size]
+  if {$step < 0} continue
+  while {[gate_load_slew $inst] > $gate_slew_limit && $step < [llength $gate_sizes] - 1} {
+    incr step
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $step]_ASAP7_75t_$flavour]
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    incr resized
+  }
+}
+
+# Buffer the gates that are still over
+# insert_buffer stops with EST-0104 after an edit that has no estimate yet.
+estimate_parasitics -placement
+set heavy {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [gate_load_slew $inst] > $gate_slew_limit} {
+    lappend heavy $inst
+  }
+}
+foreach inst $heavy {
+  estimate_parasitics -placement
+  set net [[$inst findITerm GCLK] getNet]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name gate_leaf -net_name gate_leaf_net
+}
+estimate_parasitics -placement
+set buffered [llength $heavy]
+puts "Sized $resized clock gates up and gave $buffered of them a leaf buffer"
+
+# Split the slow leaves
+# Registers that the tree builder hangs far from their leaf buffer, or on a
+# net that also drives the next level, see the wire's slew, which is about
+# the same at SS as at TT (131.8 and 126.2 ps at the worst pin of run
+# dts_r12). Such leaves get a twin on the same input net (flow/clock_leaves.tcl)
+# until no register sees more than 50 ps at SS, which leaves room for the
+# routed wires under the 60 ps limit at TT.
+source flow/clock_leaves.tcl
+set leaf_slew_limit 50.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {![llength [split_slow_leaves $block $leaf_slew_limit]]} break
+  estimate_parasitics -placement
+}
+
 # Find the registers behind the ports
 # Only buffers and inverters stand between a data port and its register.
+# In run dts_r12 some receive bus inputs passed four buffers on their way
+# to the flop column, one more than a search of four nets reaches, so the
+# search goes eight deep.
 # The clocks, resets and scan controls are left out, since no port budget
 # applies to them.
 set port_registers {}
@@ -322,7 +394,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   set frontier [list $net]
-  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
@@ -344,8 +416,9 @@ foreach bterm [$block getBTerms] {
 puts "Found [dict size $port_registers] registers behind the data ports"
 
 # Measure the port registers against the mean of clk
-# Each register is judged at both corners, early at the fast one and late
-# at the slow one.
+# A register's arrival is taken midway between its early and late latency
+# at each corner, as the port skew check takes it, and it is judged at
+# both corners.
 # Only registers on clk are measured: the ports of ring_clk have budgets of
 # their own clock, and in run dts_r6 measuring them against the mean of clk
 # put four delay buffers in front of the ring's receive registers, which
@@ -361,30 +434,54 @@ foreach name [dict keys $port_registers] {
   }
 }
 puts "Of these, $clk_port_registers are clocked by clk"
+
+# Read the midpoint latency of clk at a pin, in ps, as a dict by corner
+proc corner_arrivals {pin} {
+  set times {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} continue
+      set time [expr {1e12 * [$path arrival]}]
+      if {abs($time) < 1e6} {
+        dict lappend times $corner $time
+      }
+    }
+    $paths finish
+  }
+  set found {}
+  dict for {corner values} $times {
+    dict set found $corner [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  }
+  return $found
+}
+
+# Offsets of the port registers from the mean, as {slow fast} in ps
 proc port_offsets {} {
   global port_registers clk_registers
-  set early_sum 0.0
-  set late_sum 0.0
+  # Path iterators read stale arrivals until something times the design.
+  sta::worst_slack_cmd max
+  set sums {slow 0.0 fast 0.0}
   set count 0
   foreach pin [all_registers -clock clk -clock_pins] {
     if {[[[$pin instance] cell] name] in {fakeram7_64x256 fakeram_256x128 fakeram_256x64}} continue
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {abs($early) > 1e6 || abs($late) > 1e6} continue
-    set early_sum [expr {$early_sum + $early}]
-    set late_sum [expr {$late_sum + $late}]
+    set times [corner_arrivals $pin]
+    if {![dict exists $times slow] || ![dict exists $times fast]} continue
+    dict for {corner time} $times {
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
     incr count
   }
-  set early_mean [expr {$early_sum / $count}]
-  set late_mean [expr {$late_sum / $count}]
+  set slow_mean [expr {[dict get $sums slow] / $count}]
+  set fast_mean [expr {[dict get $sums fast] / $count}]
   set offsets {}
   foreach name [dict keys $port_registers] {
     if {![dict exists $clk_registers $name]} continue
-    set pin [get_pins $name/CLK]
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {abs($early) > 1e6 || abs($late) > 1e6} continue
-    dict set offsets $name [list [expr {$early - $early_mean}] [expr {$late - $late_mean}]]
+    set times [corner_arrivals [get_pins $name/CLK]]
+    if {![dict exists $times slow] || ![dict exists $times fast]} continue
+    dict set offsets $name [list [expr {[dict get $times slow] - $slow_mean}] [expr {[dict get $times fast] - $fast_mean}]]
   }
   return $offsets
 }
@@ -402,12 +499,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set early_count 0
   set late_count 0
   dict for {name offset} [port_offsets] {
-    lassign $offset early_offset late_offset
+    lassign $offset slow_offset fast_offset
     set net [[[$block findInst $name] findITerm CLK] getNet]
-    if {$early_offset < -$window && $late_offset < -$window} {
+    if {min($slow_offset, $fast_offset) < -$window && max($slow_offset, $fast_offset) < 0} {
       dict lappend early_leaves [$net getName] $name/CLK
       incr early_count
-    } elseif {$early_offset > $window && $late_offset > $window} {
+    } elseif {max($slow_offset, $fast_offset) > $window && min($slow_offset, $fast_offset) > 0} {
       dict set late_leaves [$net getName] 1
       incr late_count
     }
@@ -463,60 +560,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 estimate_parasitics -placement
-
-# Size the clock gates to their registers
-# Sizing follows the balancing, which can add loads to a gate.
-# The tree builder puts no buffer below a gate with a small cluster, so an
-# ICGx1 drives its registers itself: in run dts_r7 such gates left 43 clock
-# pins over the 60 ps slew limit at TT, the worst at 212 ps. The kit's gate
-# slews are about 1.6 times larger at SS than at TT, so every gate whose
-# registers see more than 80 ps at SS steps up in size, and one that is
-# still over at ICGx5 gets a BUFx12f below it.
-set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set gate_slew_limit 80.0
-proc gate_load_slew {inst} {
-  set slew 0.0
-  set net [[$inst findITerm GCLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins [$iterm getName]]
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
-  }
-  return $slew
-}
-set resized 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(.+)$} $master_name -> size flavour]} continue
-  set step [lsearch $gate_sizes $size]
-  if {$step < 0} continue
-  while {[gate_load_slew $inst] > $gate_slew_limit && $step < [llength $gate_sizes] - 1} {
-    incr step
-    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $step]_ASAP7_75t_$flavour]
-  }
-  if {[[$inst getMaster] getName] ne $master_name} {
-    incr resized
-  }
-}
-
-# Buffer the gates that are still over
-# insert_buffer stops with EST-0104 after an edit that has no estimate yet.
-estimate_parasitics -placement
-set heavy {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [gate_load_slew $inst] > $gate_slew_limit} {
-    lappend heavy $inst
-  }
-}
-foreach inst $heavy {
-  estimate_parasitics -placement
-  set net [[$inst findITerm GCLK] getNet]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
-    -buffer_name gate_leaf -net_name gate_leaf_net
-}
-estimate_parasitics -placement
-set buffered [llength $heavy]
-puts "Sized $resized clock gates up and gave $buffered of them a leaf buffer"
 
 # Take the port budgets from the tree
 set ::clock_tree_built 1
