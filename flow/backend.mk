@@ -10,7 +10,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # Clock tree
 cts: $(BUILD)/4_cts.odb
 
-$(eval $(call stamp,4_cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/gate_split.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,4_cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/gate_split.tcl flow/clock_leaves.tcl $(FLOW_COMMON)))
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sum
 	$(BACKEND_STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 	-SKEW_DATABASE=$@ SKEW_OUT=$(BUILD)/logs/4_cts_port_skew DTS_BUILD=$(BUILD) \
