@@ -284,6 +284,8 @@ Clock tree
   A long leaf wire gives about the same slew at SS as at TT, so this limit
   is not scaled like the gates'. Registers that the tree builder hangs on
   a net that also drives the next level of buffers all move to the twin.
+  A split leaf's own buffer moves to the centre of the registers it keeps,
+  and a leaf with one slow register moves to that register.
 * The registers behind the data ports (up to eight buffers or inverters
   from their pin) are moved towards the mean arrival of ``clk``, each taken
   midway between its early and late latency at each corner, as the port

@@ -38,7 +38,14 @@ proc split_slow_leaves {block limit} {
       set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
     }
     if {$slew <= $limit || ![llength $loads]} continue
-    if {!$buffers && [llength $loads] < 2} continue
+
+    # Move a lone leaf buffer to its register
+    if {!$buffers && [llength $loads] < 2} {
+      lassign [[lindex $loads 0] getAvgXY] found x y
+      $inst setLocation $x $y
+      lappend changed [$output getName] [[[$inst findITerm A] getNet] getName] [$output getName]
+      continue
+    }
 
     # Order the loads along their wider spread
     set xs {}
@@ -95,9 +102,23 @@ proc split_slow_leaves {block limit} {
       $iterm disconnect
       $iterm connect $twin_net
     }
+
+    # Move a leaf buffer to the centre of the half it keeps
+    # The tree builder places a leaf for its whole cluster, and in run
+    # dts_r12c a split leaf still drove three registers 110 um away.
+    if {!$buffers} {
+      set kept [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach entry $kept {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      $inst setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
+    }
     lappend changed [$output getName] [$input getName] [$twin_net getName]
     incr index
   }
-  puts "Split [expr {[llength $changed] / 3}] clock leaves over [format %.0f $limit] ps of slew"
+  puts "Split or moved [expr {[llength $changed] / 3}] clock leaves over [format %.0f $limit] ps of slew"
   return $changed
 }
