@@ -73,3 +73,5 @@ dts_eco2 on the fenced 3_place,ECO placed (no routes),,,,,,,"stage of 22adb57; 3
 dts_eco1 on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"stage of 22adb57; 18 instances; new flops on leaf clkbal_773_net; grant loop +88.68 to +54.18 ps; hold 27.6 ps; frozen and equiv pass"
 dts_eco1 feed copy on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"commit bd3b68f; 18 instances; grant loop +88.68 to +104.36 ps; worst touched path +7.20 ps; hold 27.2 ps at the 24 ECO endpoints; frozen and equiv pass"
 dts_eco2 on the fenced 4_cts,ECO clock tree (no routes),,,,,,,"stage of 22adb57; 30 instances; grant loop unchanged at +88.68 ps; worst touched path +408.33 ps; hold 23.8 ps; frozen and equiv pass"
+dts_r12c clock tree,clock tree,-59.02,-689.04,-59.63,,,,"commit 7010da4 on the placed database of dts_r12, four threads, 103 minutes; 242 leaves split over 50 ps at SS; 9,096 hold buffers; 33 clock pins over 60 ps at TT (87 on dts_r12), worst 112.1 ps (126.2); clk skew 232.2 ps at SS (189.7); 37 clk port registers beyond 30 ps at SS, spread 60.2 ps (dts_r12: 1, 62.0 ps, once the check propagates the clocks before the wire estimate)"
+dts_r12c leaf moves (scratch),clock tree (trial),,,,,,,"commit 4d5ecbf's leaf moves on the tree of dts_r12c after its repair, then detailed_placement; no clock pin over 60 ps at TT, worst 47.5 ps; clk skew 202.8 ps at SS; 56 port registers beyond 30 ps; timing not read"
