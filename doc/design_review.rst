@@ -459,8 +459,13 @@ unchecked.
        Each bank then sends one 256-bit word to the bank mux, and the line
        carries about 770 of these nets. The change is in ``dts_ctx`` after RTL
        freeze, so its commit must name this row.
-     - Planned: placement and global route of the single column, with the
-       overflow at the strip and the worst context read at SS.
+     - Run ``dts_r13`` (runs/route.rst): a scratch global route of the
+       placed database ends at 54 overflow after two extra iterations, with
+       no hot spot at the south end of the strip, and the stage's global
+       route of the tree has no overflow after 11 extra iterations
+       (3,506,984 um). The per-bank select was not needed for the global
+       route and has not been built; the detailed route and the context
+       read on extracted wires are still to come.
    * - G2
      - The clock tree section hangs each macro pair on a separate leaf,
        balanced 40 to 50 ps ahead of its channel registers. Since the change
