@@ -77,3 +77,5 @@ dts_r13 placement,placement,-5.50,-10.05,-9.08,54 (scratch route of two iteratio
 dts_r13 tree,clock tree,-4.75,,-6.25,,,,"commit d5e2bf1; 9,512 hold buffers; clk skew 88.7 ps late, 66.4 ps early; worst clock-pin slew 193.0 ps at SS; densest tile 65.0%; grant loop +89.72 ps; 145 port registers beyond 30 ps at SS (corrected check)"
 dts_r12c clock tree,clock tree,-59.02,-689.04,-59.63,,,,"commit 7010da4 on the placed database of dts_r12, four threads, 103 minutes; 242 leaves split over 50 ps at SS; 9,096 hold buffers; 33 clock pins over 60 ps at TT (87 on dts_r12), worst 112.1 ps (126.2); clk skew 232.2 ps at SS (189.7); 37 clk port registers beyond 30 ps at SS, spread 60.2 ps (dts_r12: 1, 62.0 ps, once the check propagates the clocks before the wire estimate)"
 dts_r12c leaf moves (scratch),clock tree (trial),,,,,,,"commit 4d5ecbf's leaf moves on the tree of dts_r12c after its repair, then detailed_placement; no clock pin over 60 ps at TT, worst 47.5 ps; clk skew 202.8 ps at SS; 56 port registers beyond 30 ps; timing not read"
+dts_eco1 on the dts_r13 3_place,ECO placed (no routes),,,,,,,"commit d5e2bf1; 18 instances; grant loop +84.97 to +91.52 ps"
+dts_eco2 on the dts_r13 3_place,ECO placed (no routes),,,,,,,"commit d5e2bf1; 32 instances; grant loop unchanged at +84.97 ps"
