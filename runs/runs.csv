@@ -79,3 +79,4 @@ dts_r12c clock tree,clock tree,-59.02,-689.04,-59.63,,,,"commit 7010da4 on the p
 dts_r12c leaf moves (scratch),clock tree (trial),,,,,,,"commit 4d5ecbf's leaf moves on the tree of dts_r12c after its repair, then detailed_placement; no clock pin over 60 ps at TT, worst 47.5 ps; clk skew 202.8 ps at SS; 56 port registers beyond 30 ps; timing not read"
 dts_eco1 on the dts_r13 3_place,ECO placed (no routes),,,,,,,"commit d5e2bf1; 18 instances; grant loop +84.97 to +91.52 ps"
 dts_eco2 on the dts_r13 3_place,ECO placed (no routes),,,,,,,"commit d5e2bf1; 32 instances; grant loop unchanged at +84.97 ps"
+dts_r13 global route,global route,-7.93,-51.27,0.47,0,,,"commit bdaeca1; 3,506,984 um; before repair -247.90 / -57.18 ps; 1,188 slew buffers, 1,352 hold buffers; grant loop +118.49 ps; densest tile 66.0%"

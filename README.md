@@ -38,7 +38,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Same, on global routes, padded placement | no overflow, 3,725,502 um; setup -599.46 ps and hold -129.56 ps before repair, latest clk arrival 591.1 ps once the trunk has double width on M4 to M7 (838.3 ps without); the same figures again from the committed flow | `dts_r9` global route trial e (runs/route.rst), commit a3ec3c8; `dts_r10b` global route, commit 2ba84f0 | open: setup repair on these routes had not finished at the stop |
 | Same, sign-off on the final layout | setup -1,077.7 ps at func SS (5,134 endpoints), -502.7 ps at TT; hold -166.9 ps at FF, on wires routed without any repair on the global routes. The worst paths cross the east context-bank column because the placer puts bank muxes, a decoder and queue logic of all four banks in the central channel (doc/design_review.rst F3) | whole sign-off run on `dts_r11`, stopped after the ir group (runs/signoff.rst), commit 2cc961d | open |
 | Same, with the central channel fenced for the west queues | placement -4.27 ps (grant loop +133.19 ps), the channel holding only its 4,205 fence cells; after the tree -37.96 ps, hold -62.11 ps (9,073 hold buffers), clk skew 199.0 ps late, six channel tiles at up to 78.6% against the 75% ceiling; global route still removing overflow after 15 extra iterations (93,902 after two in a scratch route, 4,100,121 um), because 2,706 nets cross the east bank column, 1,148 of them from west queue flops to the shared bypass select | `dts_r12` placement, tree and global route (runs/route.rst), commits 5fa11e0 and e73beb6 | open: the fence moves the crossing instead of removing it; the global route was stopped, so setup on its routes was not measured |
-| Same, one column of context banks at the west edge (review rows G1 to G3) | placement -5.50 ps, TNS -10.05 ps, hold -9.08 ps (ideal clocks), 19,586 um2 of cells; after the tree -4.75 ps and hold -6.25 ps (9,512 hold buffers), clk skew 88.7 ps late and 66.4 ps early, densest 10 um tile 65.0%; global route without overflow after 11 extra iterations, 3,506,984 um (93,902 overflow in a scratch route of the fenced tree of `dts_r12`); on those routes -247.90 ps and hold -57.18 ps before repair, and setup repair ended its passes at +0.11 ps with the grant loop held to 100 ps; the detailed router on the routes before repair had 73,365 violations after iteration 0 (75,457 for `dts_r11`) | `dts_r13` placement, tree, global route and detailed route (runs/route.rst), commits d5e2bf1 and bdaeca1 | open: hold repair on the global routes and the detailed route had not finished at the session's end; no timing on routed wires |
+| Same, one column of context banks at the west edge (review rows G1 to G3) | placement -5.50 ps, TNS -10.05 ps, hold -9.08 ps (ideal clocks), 19,586 um2 of cells; after the tree -4.75 ps and hold -6.25 ps (9,512 hold buffers), clk skew 88.7 ps late and 66.4 ps early, densest 10 um tile 65.0%; global route without overflow after 11 extra iterations, 3,506,984 um (93,902 overflow in a scratch route of the fenced tree of `dts_r12`); on those routes -247.90 ps and hold -57.18 ps before repair, and after the stage's repair -7.93 ps (TNS -51.27 ps) and hold +0.47 ps, with the grant loop at +118.49 ps; the detailed router on the routes before repair had 73,365 violations after iteration 0 (75,457 for `dts_r11`) | `dts_r13` placement, tree, global route and detailed route (runs/route.rst), commits d5e2bf1 and bdaeca1 | open: the detailed route had not finished at the session's end, and the repaired global routes were not routed in detail; no timing on routed wires |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
 | Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` has not run on a routed database |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
@@ -51,7 +51,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Static IR drop 2.5% per rail, macro powers as locked | VSS 4.05% (28.4 mV, at x = 3.6 um on the west edge), VDD within 2.5%, with the M8 and M9 mesh at 10.8 um and the M5 straps at 10.8 um, from the first bump array; VDD 3.73% and VSS 5.71% on `dts_r7`. Estimate with the derived 32.4 um bump array (doc/integration.rst): VDD 1.97%, VSS 2.18% on the clock-tree database, VDD 2.42% and VSS 3.79% on the placed one (clock gates before the tree), within 1 mV of the first array everywhere | sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d; scripts/ir_estimate.tcl on the build of commit 112fcb7 (runs/signoff.rst, IR estimate of the bump arrays) | open: sign-off has not run with the new array; the west-edge VSS spot lies on a rail above context banks 1 and 3 without via stacks (macro-grid halo), and a 1.0 um halo, not committed, takes it from 14.2 to 4.9 mV in the estimate |
 | Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
-| Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`); on the fenced floorplan +133.19 ps after placement and +88.68 ps on the clock tree, where the clock reaches the launching `grant_lane` flop 78 ps after the capturing `in_flight` flop; on the single bank column +84.97 ps after placement and +89.72 ps on the tree, the global-route repair now holding it to 100 ps | `dts_r9` placement (runs/route.rst), commit 7be9f8e; the fenced base's `3_place.odb` and `4_cts.odb` in the ECO stage (runs/eco.rst), commit bd3b68f; `dts_r13` placement and tree (runs/route.rst), commit d5e2bf1 | open: below 100 ps on the placement and tree of `dts_r13` |
+| Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`); on the fenced floorplan +133.19 ps after placement and +88.68 ps on the clock tree, where the clock reaches the launching `grant_lane` flop 78 ps after the capturing `in_flight` flop; on the single bank column +84.97 ps after placement and +89.72 ps on the tree, +118.49 ps on the repaired global routes, where the repair holds it to 100 ps | `dts_r9` placement (runs/route.rst), commit 7be9f8e; the fenced base's `3_place.odb` and `4_cts.odb` in the ECO stage (runs/eco.rst), commit bd3b68f; `dts_r13` placement and tree (runs/route.rst), commit d5e2bf1 | open: below 100 ps on the placement and tree of `dts_r13` |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
 | Detailed routing of the padded placement | with the clock trunk at the default width, the router converged on the global routes before repair: 75,457 violations after iteration 0, 18,218 after 1, 1,210 after 3, 2 from iteration 9 to its limit of 64 (M4 spacing where two context banks abut), 1 h 42 min on six threads at 27.1 GB; sign-off drc and lvs pass on its GDS. The trunk rule had caused the rectangle-only markers and most M4 and M5 spacing (169,446 after iteration 0 with it) and broke every incremental global route | `dts_r11` detailed route and sign-off (runs/route.rst, runs/signoff.rst), commit 2cc961d on the tree of `dts_r10b` | open: the bank gap (commit 64b2966) and the route of the repaired global routes have not run; the sign-off run was stopped before its routing check |
