@@ -51,7 +51,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Static IR drop 2.5% per rail, macro powers as locked | VSS 4.05% (28.4 mV, at x = 3.6 um on the west edge), VDD within 2.5%, with the M8 and M9 mesh at 10.8 um and the M5 straps at 10.8 um, from the first bump array; VDD 3.73% and VSS 5.71% on `dts_r7`. Estimate with the derived 32.4 um bump array (doc/integration.rst): VDD 1.97%, VSS 2.18% on the clock-tree database, VDD 2.42% and VSS 3.79% on the placed one (clock gates before the tree), within 1 mV of the first array everywhere | sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d; scripts/ir_estimate.tcl on the build of commit 112fcb7 (runs/signoff.rst, IR estimate of the bump arrays) | open: sign-off has not run with the new array; the west-edge VSS spot lies on a rail above context banks 1 and 3 without via stacks (macro-grid halo), and a 1.0 um halo, not committed, takes it from 14.2 to 4.9 mV in the estimate |
 | Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
 | Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
-| Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`); on the fenced floorplan +133.19 ps after placement and +88.68 ps on the clock tree, where the clock reaches the launching `grant_lane` flop 78 ps after the capturing `in_flight` flop; on the single bank column +84.97 ps after placement and +89.72 ps on the tree, +118.49 ps on the repaired global routes, where the repair holds it to 100 ps | `dts_r9` placement (runs/route.rst), commit 7be9f8e; the fenced base's `3_place.odb` and `4_cts.odb` in the ECO stage (runs/eco.rst), commit bd3b68f; `dts_r13` placement and tree (runs/route.rst), commit d5e2bf1 | open: below 100 ps on the placement and tree of `dts_r13` |
+| Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`); on the fenced floorplan +133.19 ps after placement and +88.68 ps on the clock tree, where the clock reaches the launching `grant_lane` flop 78 ps after the capturing `in_flight` flop; on the single bank column +84.97 ps after placement and +89.72 ps on the tree, +118.49 ps on the repaired global routes, where the repair holds it to 100 ps | `dts_r9` placement (runs/route.rst), commit 7be9f8e; the fenced base's `3_place.odb` and `4_cts.odb` in the ECO stage (runs/eco.rst), commit bd3b68f; `dts_r13` placement, tree and global route (runs/route.rst), commits d5e2bf1 and bdaeca1 | met on the repaired global routes of `dts_r13`, below 100 ps on its placement and tree; not yet measured on routed wires |
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
 | Detailed routing of the padded placement | with the clock trunk at the default width, the router converged on the global routes before repair: 75,457 violations after iteration 0, 18,218 after 1, 1,210 after 3, 2 from iteration 9 to its limit of 64 (M4 spacing where two context banks abut), 1 h 42 min on six threads at 27.1 GB; sign-off drc and lvs pass on its GDS. The trunk rule had caused the rectangle-only markers and most M4 and M5 spacing (169,446 after iteration 0 with it) and broke every incremental global route | `dts_r11` detailed route and sign-off (runs/route.rst, runs/signoff.rst), commit 2cc961d on the tree of `dts_r10b` | open: the bank gap (commit 64b2966) and the route of the repaired global routes have not run; the sign-off run was stopped before its routing check |
