@@ -80,3 +80,5 @@ dts_r12c leaf moves (scratch),clock tree (trial),,,,,,,"commit 4d5ecbf's leaf mo
 dts_eco1 on the dts_r13 3_place,ECO placed (no routes),,,,,,,"commit d5e2bf1; 18 instances; grant loop +84.97 to +91.52 ps"
 dts_eco2 on the dts_r13 3_place,ECO placed (no routes),,,,,,,"commit d5e2bf1; 32 instances; grant loop unchanged at +84.97 ps"
 dts_r13 global route,global route,-7.93,-51.27,0.47,0,,,"commit bdaeca1; 3,506,984 um; before repair -247.90 / -57.18 ps; 1,188 slew buffers, 1,352 hold buffers; grant loop +118.49 ps; densest tile 66.0%"
+dts_eco1 on the dts_r13 5_1_grt,ECO global route (no detailed routes),,,,,,,"commit 0961ee2 and later; 18 instances; grant loop +144.24 to +154.03 ps on placement parasitics; hold 24.5 ps at the 73 ECO endpoints"
+dts_eco2 on the dts_r13 5_1_grt,ECO global route (no detailed routes),,,,,,,"32 instances; grant loop unchanged at +144.24 ps on placement parasitics; hold 18.8 ps at the 13 ECO endpoints"

@@ -38,7 +38,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Same, on global routes, padded placement | no overflow, 3,725,502 um; setup -599.46 ps and hold -129.56 ps before repair, latest clk arrival 591.1 ps once the trunk has double width on M4 to M7 (838.3 ps without); the same figures again from the committed flow | `dts_r9` global route trial e (runs/route.rst), commit a3ec3c8; `dts_r10b` global route, commit 2ba84f0 | open: setup repair on these routes had not finished at the stop |
 | Same, sign-off on the final layout | setup -1,077.7 ps at func SS (5,134 endpoints), -502.7 ps at TT; hold -166.9 ps at FF, on wires routed without any repair on the global routes. The worst paths cross the east context-bank column because the placer puts bank muxes, a decoder and queue logic of all four banks in the central channel (doc/design_review.rst F3) | whole sign-off run on `dts_r11`, stopped after the ir group (runs/signoff.rst), commit 2cc961d | open |
 | Same, with the central channel fenced for the west queues | placement -4.27 ps (grant loop +133.19 ps), the channel holding only its 4,205 fence cells; after the tree -37.96 ps, hold -62.11 ps (9,073 hold buffers), clk skew 199.0 ps late, six channel tiles at up to 78.6% against the 75% ceiling; global route still removing overflow after 15 extra iterations (93,902 after two in a scratch route, 4,100,121 um), because 2,706 nets cross the east bank column, 1,148 of them from west queue flops to the shared bypass select | `dts_r12` placement, tree and global route (runs/route.rst), commits 5fa11e0 and e73beb6 | open: the fence moves the crossing instead of removing it; the global route was stopped, so setup on its routes was not measured |
-| Same, one column of context banks at the west edge (review rows G1 to G3) | placement -5.50 ps, TNS -10.05 ps, hold -9.08 ps (ideal clocks), 19,586 um2 of cells; after the tree -4.75 ps and hold -6.25 ps (9,512 hold buffers), clk skew 88.7 ps late and 66.4 ps early, densest 10 um tile 65.0%; global route without overflow after 11 extra iterations, 3,506,984 um (93,902 overflow in a scratch route of the fenced tree of `dts_r12`); on those routes -247.90 ps and hold -57.18 ps before repair, and after the stage's repair -7.93 ps (TNS -51.27 ps) and hold +0.47 ps, with the grant loop at +118.49 ps; the detailed router on the routes before repair had 73,365 violations after iteration 0 (75,457 for `dts_r11`) | `dts_r13` placement, tree, global route and detailed route (runs/route.rst), commits d5e2bf1 and bdaeca1 | open: the detailed route had not finished at the session's end, and the repaired global routes were not routed in detail; no timing on routed wires |
+| Same, one column of context banks at the west edge (review rows G1 to G3) | placement -5.50 ps, TNS -10.05 ps, hold -9.08 ps (ideal clocks), 19,586 um2 of cells; after the tree -4.75 ps and hold -6.25 ps (9,512 hold buffers), clk skew 88.7 ps late and 66.4 ps early, densest 10 um tile 65.0%; global route without overflow after 11 extra iterations, 3,506,984 um (93,902 overflow in a scratch route of the fenced tree of `dts_r12`); on those routes -247.90 ps and hold -57.18 ps before repair, and after the stage's repair -7.93 ps (TNS -51.27 ps) and hold +0.47 ps, with the grant loop at +118.49 ps; the detailed router on the routes before repair had 73,365 violations after iteration 0, 18,000 after 1 and 15,918 after 2 (75,457 and 18,218 for `dts_r11`), each iteration taking 35 to 49 minutes on seven threads | `dts_r13` placement, tree, global route and detailed route (runs/route.rst), commits d5e2bf1 and bdaeca1 | open: the detailed route had not finished at the session's end, and the repaired global routes were not routed in detail; no timing on routed wires |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
 | Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` has not run on a routed database |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
@@ -55,7 +55,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
 | Detailed routing of the padded placement | with the clock trunk at the default width, the router converged on the global routes before repair: 75,457 violations after iteration 0, 18,218 after 1, 1,210 after 3, 2 from iteration 9 to its limit of 64 (M4 spacing where two context banks abut), 1 h 42 min on six threads at 27.1 GB; sign-off drc and lvs pass on its GDS. The trunk rule had caused the rectangle-only markers and most M4 and M5 spacing (169,446 after iteration 0 with it) and broke every incremental global route | `dts_r11` detailed route and sign-off (runs/route.rst, runs/signoff.rst), commit 2cc961d on the tree of `dts_r10b` | open: the bank gap (commit 64b2966) and the route of the repaired global routes have not run; the sign-off run was stopped before its routing check |
-| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the fenced base: `dts_eco1` bars class 1 from its count's flops alone, adds 15 gates and 2 flops and removes 1 inverter (18 instances, both flops on the leaf net `clkbal_773_net` and in chain 5), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's design, bench, frozen and equiv pass on both; grant loop after ECO 1 +104.36 ps on the clock tree (+88.68 ps before) and +149.00 ps after placement (+133.19 ps before), with the enable fed where the base feeds the class-1 search; on the placement of the single bank column (`dts_r13`) `dts_eco1` has 18 instances and takes the grant loop from +84.97 to +91.52 ps, and `dts_eco2` has 32 | runs/eco.rst, the fenced base's `3_place.odb` and `4_cts.odb`, commit bd3b68f; `dts_r13` 3_place in the ECO stage (runs/runs.csv), commit d5e2bf1 | open: neither revision is routed in detail or signed off |
+| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the fenced base: `dts_eco1` bars class 1 from its count's flops alone, adds 15 gates and 2 flops and removes 1 inverter (18 instances, both flops on the leaf net `clkbal_773_net` and in chain 5), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's design, bench, frozen and equiv pass on both; grant loop after ECO 1 +104.36 ps on the clock tree (+88.68 ps before) and +149.00 ps after placement (+133.19 ps before), with the enable fed where the base feeds the class-1 search; on the placement of the single bank column (`dts_r13`) `dts_eco1` has 18 instances and takes the grant loop from +84.97 to +91.52 ps, and `dts_eco2` has 32; started from its repaired global routes, `dts_eco1` takes the loop from +144.24 to +154.03 ps on placement parasitics (18 instances) and `dts_eco2` leaves it unchanged (32 instances) | runs/eco.rst, the fenced base's `3_place.odb` and `4_cts.odb`, commit bd3b68f; `dts_r13` 3_place and 5_1_grt in the ECO stage (runs/runs.csv), commits d5e2bf1 and bdaeca1 | open: neither revision is routed in detail or signed off |
 
 Cell counts are well above the plan's estimate of about 48,000 instances:
 synthesis of the frozen RTL gives 113,846 cells (runs/synthesis.rst gives
