@@ -339,8 +339,13 @@ clock leaf whose registers see more than 80 ps of slew at SS
 half of the registers that lies furthest along their spread), and repairs
 slew, setup and then hold. Unchanged cells are locked while the new and
 resized ones are legalized, and only the nets whose pins changed or moved
-lose their wires and are routed again. The stage has not yet run on a
-routed database, so ``make final`` still starts from ``5_route.odb``.
+lose their wires and are routed again. The router can stop on a pin
+without an access point (DRT-1231) next to new or moved cells, on a net
+that was not touched (``signoff help closing``, ECO traps);
+``flow/route_changed.tcl`` then takes the wires off every net of the
+instances that the message names and routes again, at most six times, and
+fails the stage on any other stop. The functional ECO stage routes its
+changed nets the same way. ``make final`` starts from ``5_closing.odb``.
 
 Final database and GDS
 ----------------------

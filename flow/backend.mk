@@ -40,19 +40,17 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route.sum
 
 # Closing repairs on the routed database
 # Slew, setup and hold are repaired on the extracted wires, slow clock
-# leaves are split, and only the changed nets are routed again. The stage
-# has not yet run on a routed database, so the final stage still starts
-# from 5_route.odb.
+# leaves are split, and only the changed nets are routed again.
 closing: $(BUILD)/5_closing.odb
 
-$(eval $(call stamp,5_closing,$(BUILD)/5_route.odb flow/closing.tcl flow/clock_leaves.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,5_closing,$(BUILD)/5_route.odb flow/closing.tcl flow/clock_leaves.tcl flow/route_changed.tcl $(FLOW_COMMON)))
 $(BUILD)/5_closing.odb: $(STAMPS)/5_closing.sum
 	$(ROUTE_STAGE) flow/closing.tcl 2>&1 | tee $(BUILD)/logs/5_closing.log; test $${PIPESTATUS[0]} -eq 0
 
 # Fill, final database, netlist and the timing report on extracted wires
 final: $(BUILD)/6_final.odb
 
-$(eval $(call stamp,6_final,$(BUILD)/5_route.odb flow/final.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,6_final,$(BUILD)/5_closing.odb flow/final.tcl $(FLOW_COMMON)))
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sum
 	QT_QPA_PLATFORM=offscreen $(BACKEND_STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log; test $${PIPESTATUS[0]} -eq 0
 	openroad -no_init -no_splash -exit -python scripts/layout_image.py $@ $(BUILD)/final_units.png

@@ -120,9 +120,11 @@ puts "Changed $changed_insts instances; took the wires off $rewired of [dict siz
 global_route -end_incremental -congestion_report_file $build_dir/logs/5_closing_congestion.rpt
 
 # Route the changed nets in detail
+# A stop on a pin without an access point (DRT-1231) takes the wires off
+# that instance's nets and routes again (flow/route_changed.tcl).
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-detailed_route -output_drc $build_dir/logs/5_closing_drc.rpt \
-  -drc_report_iter_step 5 -droute_end_iter $droute_end_iter -verbose 1
+source flow/route_changed.tcl
+route_changed_nets $build_dir/logs/5_closing_drc.rpt $build_dir/logs/5_closing_route.log
 
 # Report the repaired design
 extract_and_read closed

@@ -844,8 +844,8 @@ if {$guides || $wires} {
   puts "Not routed: the start database has no routes, $rerouted nets would be rerouted"
 }
 if {$wires} {
-  detailed_route -droute_end_iter $droute_end_iter -verbose 1 \
-    -output_drc $build_dir/logs/6_eco_drc.rpt
+  source flow/route_changed.tcl
+  route_changed_nets $build_dir/logs/6_eco_drc.rpt $build_dir/logs/6_eco_route.log
 } elseif {$guides} {
   puts "Not routed in detail: the start database has only global routes"
 }

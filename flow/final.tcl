@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage 5_route
+open_stage 5_closing
 set_propagated_clock [all_clocks]
 
 # Drop the scan enable paths into ring_clk
