@@ -70,7 +70,7 @@ function was cut to meet the estimate.
 | `make test` | The CI checks, two jobs at a time: lock, design, bench, mutants and coverage beside the flow through scan stitching, then the design and floorplan checks beside the early sign-off run on the placed database |
 | `make bench` | `signoff run signoff/dts.toml --only design,bench` |
 | `make synth`, `make floorplan`, `make place` | Synthesis (ORFS) and the project's own floorplan, power grid, placement and scan stages |
-| `make cts`, `make groute`, `make route`, `make closing`, `make final`, `make gds`, `make views`, `make check-views` | Clock tree, global routing with setup repair and the congestion map, detailed routing, fill, the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) and their check |
+| `make cts`, `make groute`, `make route`, `make final`, `make gds`, `make views`, `make check-views` | Clock tree, global routing with setup repair and the congestion map, detailed routing, fill, the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) and their check |
 | `make closing` | Repairs on the routed database (extracted slew, setup and hold, clock-leaf split, incremental reroute of the changed nets); `make final` starts from its database |
 | `make own-checks` | The project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, utilization, port-register clock arrival |
 | `make dts_eco1-final`, `make dts_eco2-final` | The functional ECO of each revision on the base's final database (`ECO_START` names another), its instance count and, with `-gds`, its GDS; `-synth` synthesizes the revision alone (doc/flow.rst, Functional ECOs) |
