@@ -106,6 +106,29 @@ foreach inst [$block getInsts] {
 foreach name $split_nets {
   dict set touched_nets $name 1
 }
+
+# Route again the nets of the detailed route's last markers
+# The router's final report names the nets of each marker it left; their
+# wires are taken off with the changed nets, so that the router takes them
+# again from their guides.
+set marker_report $build_dir/logs/5_route_drc.rpt
+if {![file exists $marker_report]} {
+  error "no marker report $marker_report from the detailed route"
+}
+set channel [open $marker_report r]
+set marker_nets {}
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "marker net $name of $marker_report is not in the database"
+    }
+    dict set marker_nets $name 1
+    dict set touched_nets $name 1
+  }
+}
+close $channel
+puts "[dict size $marker_nets] nets of the detailed route's last markers are routed again"
 set rewired 0
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
