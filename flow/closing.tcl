@@ -64,12 +64,20 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_iterations 4000 -verbose
 set_dont_use $delay_cells
 
+# Keep the repaired netlist before legalization, for a restart
+write_db $build_dir/5_closing_repaired.odb
+
 # Legalize only what changed
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new, resized and moved cells
+# move. The leaf split moves clock buffers off the sites
+# (flow/clock_leaves.tcl), so a cell counts as unchanged only where its
+# master and its place are those of the routed database.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [dict get $before $name] x y master
+  lassign [$inst getLocation] new_x new_y
+  if {$master eq [[$inst getMaster] getName] && $x == $new_x && $y == $new_y} {
     $inst setPlacementStatus LOCKED
   }
 }
