@@ -17,6 +17,8 @@ routed layers, and `runs/drc_markers_r7.png` where the detailed router's
 violations lie. RTL freeze was declared at commit ccee8df.
 `runs/placed_r13.png` shows the placement of the current floorplan (run
 `dts_r13`), with the four context banks in one column at the west edge.
+`runs/routed_units_r13.png` shows its routed database (`5_route.odb`, cells
+coloured by unit, before the closing stage).
 
 **The design is not signed off.** The open items are listed in
 `signoff/pending` and in the table below.
