@@ -337,9 +337,12 @@ repairs what the routed wires show. It extracts the wires, splits every
 clock leaf whose registers see more than 80 ps of slew at SS
 (``flow/clock_leaves.tcl``: a twin buffer on the same input net takes the
 half of the registers that lies furthest along their spread), and repairs
-slew, setup and then hold. Unchanged cells are locked while the new and
-resized ones are legalized, and only the nets whose pins changed or moved
-lose their wires and are routed again. The router can stop on a pin
+slew, setup and then hold. It saves the repaired netlist
+(``5_closing_repaired.odb``), then locks every cell whose master and place
+are those of the routed database while the new, resized and moved ones are
+legalized; only the nets whose pins changed or moved, and the nets of any
+marker that the detailed route left, lose their wires and are routed
+again. The router can stop on a pin
 without an access point (DRT-1231) next to new or moved cells, on a net
 that was not touched (``signoff help closing``, ECO traps);
 ``flow/route_changed.tcl`` then takes the wires off every net of the
