@@ -83,5 +83,5 @@ dts_r13 global route,global route,-7.93,-51.27,0.47,0,,,"commit bdaeca1; 3,506,9
 dts_eco1 on the dts_r13 5_1_grt,ECO global route (no detailed routes),,,,,,,"commit 0961ee2 and later; 18 instances; grant loop +144.24 to +154.03 ps on placement parasitics; hold 24.5 ps at the 73 ECO endpoints"
 dts_eco2 on the dts_r13 5_1_grt,ECO global route (no detailed routes),,,,,,,"32 instances; grant loop unchanged at +144.24 ps on placement parasitics; hold 18.8 ps at the 13 ECO endpoints"
 dts_r13 detailed route,detailed route,-214.37,-69492.70,-10.09,,0,,"commit 4eb70e7 (flow of bdaeca1 up to the global route); 44 iterations, 2 h 46 min on ten threads, 27.9 GB; 3,247,962 um; timing on the closing stage's extraction before repair"
-dts_r13 closing,closing repairs (reroute not finished),0.15,,5.03,,,,"commit e4804b6; 19 leaves split or moved, 3,082 slew buffers, 328 hold buffers; figures before the reroute, new nets unextracted; incremental global route of 7,669 nets stopped after more than 40 min at the landing"
+dts_r13 closing,closing repairs (reroute not finished),0.15,,5.03,,,,"commit e4804b6; 19 leaves split or moved, 3,082 slew buffers, 328 hold buffers; figures before the reroute, new nets unextracted; incremental global route of 7,669 nets stopped after 77 min in maze routing, at the landing"
 dts_eco1 on the dts_r13 5_route,ECO detailed route (stopped),,,,,353,,"30 changed nets; first router iteration about 30 min on four threads at 29.5 GB; stopped in iteration 2 to free memory"
