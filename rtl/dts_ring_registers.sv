@@ -91,8 +91,12 @@ module dts_ring_registers
   assign inject_start = inject_arm;
 
   // copy the core counters
+  // The ring reset clears the copy, so the counters read 0 while the core is
+  // still in reset and has not yet sent them.
   always_ff @(posedge clk) begin
-    if (counters_load)
+    if (!reset_n)
+      counters <= '0;
+    else if (counters_load)
       counters <= counters_held;
   end
 
