@@ -126,8 +126,10 @@ registered next to its pin, with no logic between the pin and the flop.
      - Scan chains 0 to 15
 
 A transfer on a valid/ready port happens in a cycle in which both are high at
-the rising edge of ``clk``. ``crd_valid`` and the ring have no ready: every
-credit and every flit is taken.
+the rising edge of ``clk``. Once valid is high, it stays high with its data
+unchanged until the transfer, or until a core reset clears it. This holds for
+``rd_*`` and is the rule for the host and the command source as well.
+``crd_valid`` and the ring have no ready: every credit and every flit is taken.
 
 Commands
 --------
@@ -174,7 +176,8 @@ The scheduler grants one quantum a cycle to a free lane. A waiting message of
 class 1 is always granted before any message of class 0. Within a class the
 next grant is the lowest-numbered waiting message above the message of that
 class granted last, wrapping after 255. After a core reset the search of each
-class starts at message 0.
+class starts at message 0. Which free lane takes a grant is free, and so is
+the number of granted quanta that can wait for ``pay_*`` before grants stop.
 
 The quantum limit of a ``START`` and the quantum registers are in units of 64
 bytes. The values 1 to 64 are taken as written, and 0 or any value above 64
@@ -195,17 +198,31 @@ Each of these commands is dropped without any other effect and increments the
 * a ``START`` whose message is active, whose datatype is not registered, or
   whose element count is 0.
 
+Any command between the three commands of a registration, dropped or not,
+breaks it, and the ``DATATYPE_1`` and ``DATATYPE_2`` that follow are dropped.
+A ``DATATYPE_0`` always starts a registration of its own, so after a
+``DATATYPE_0`` of the same id they complete that new registration instead.
+
 A message is active from the cycle after its ``START`` is accepted until the
-quantum that carries its last byte has left the lane.
+quantum that carries its last byte has left the lane. At the ports, the
+message can be granted from the third cycle after its ``START`` is transferred
+on ``cmd_*``, and any ``START`` of it transferred later is judged with the
+message already active. A ``START`` of it transferred in the sixth cycle after
+its ``pay_last`` beat, or later, finds it inactive. The message can become
+inactive earlier, even before that beat, because a lane finishes a message
+before its payload leaves.
 
 Read requests and completions
 -----------------------------
 
 Each read requests at most one 64-byte line. Its completion is exactly one
 beat on ``cpl_*`` with the same tag, and completions may return in any order
-and with any latency. The block has 512 tags. With four lanes, lane ``l`` owns
-tags ``128l`` to ``128l+127`` and uses them in order. A tag is not reused
-before its completion's beat has been read from the staging memory.
+and with any latency. The block has 512 tags. Lane ``l`` owns tags ``T*l`` to
+``T*l+T-1``, where ``T`` is 512/``LANES`` rounded down, and tags from
+``LANES*T`` up are never issued. With four lanes ``T`` is 128. Each lane uses
+its tags in order, and after a core reset each lane starts at the lowest tag
+of its range. A tag is not reused before its completion's beat has been read
+from the staging memory.
 
 A completion whose tag is not outstanding (never issued, already completed, or
 belonging to a quantum without host data) is dropped and increments
@@ -217,15 +234,28 @@ Payload and credits
 
 Payload leaves in the order in which quanta were granted. The beats of one
 quantum are contiguous on ``pay_*`` and carry its message id, from ``pay_sop``
-to ``pay_eop``. Every beat of a quantum holds 64 bytes except the last beat of
-a message, which holds 1 to 64. Within a message the payload is the message's
-bytes in datatype order with no gaps.
+to ``pay_eop``. No beat of another quantum comes between ``pay_sop`` and
+``pay_eop``, although idle cycles can. Every beat of a quantum holds 64 bytes
+except the last beat of a message, which holds 1 to 64. Within a message the
+payload is the message's bytes in datatype order with no gaps.
 
 The credit count is 8 bits and resets to 0. Each cycle with ``crd_valid``
 adds one credit and each beat sent takes one. A beat is sent only while the
-count is at least 2, so the builder always keeps two entries free. When the
-count is 255 a further credit is lost, the count stays at 255 and
-``CREDIT_OVERFLOW`` increments.
+count is at least the credit threshold, which is 2 (4 in ``dts_eco2``), so the
+builder always keeps that many entries free. When the count is 255 a further
+credit is lost, the count stays at 255 and ``CREDIT_OVERFLOW`` increments.
+
+The count that stalls the payload trails the ports. A credit returned in cycle
+``n`` (``crd_valid`` high at the edge that ends cycle ``n``) is in that count
+from cycle ``n+2``, and the earliest beat that it allows is on ``pay_valid``
+in cycle ``n+3``. A beat leaves the count in the cycle in which it is on
+``pay_valid``. At the ports, ``pay_valid`` can be high in cycle ``k`` only
+while the credits returned up to cycle ``k-3``, less the beats sent up to
+cycle ``k-1``, number at least the threshold. With payload waiting,
+``pay_valid`` rises in the cycle in which this number reaches the threshold,
+and it must be low in every cycle in which the number is below it. In a stream
+with no credits returning, the last beat is therefore sent at a count equal to
+the threshold, and ``pay_valid`` is low in the next cycle at one less.
 
 A message whose context is uncorrectable when its quantum is loaded ends with
 one beat that has ``pay_err``, ``pay_sop``, ``pay_eop`` and ``pay_last`` set,
@@ -237,7 +267,8 @@ Register ring
 
 The ring carries 32-bit flits, and each node has two register stages. A header
 flit has ``ring_in_sop`` set. Every access is two flits, the header and one data
-flit.
+flit. The data flit is the next flit after its header, and idle cycles may come
+between them.
 
 .. list-table::
    :header-rows: 1
@@ -321,18 +352,26 @@ Registers
      - 0
      - Credits lost at a full count
 
-Reads of other addresses return 0 and writes to them are ignored. The counters
-are 16 bits, saturate at 65,535 and are kept in the core domain. The ring side
-reads a copy that is refreshed continuously, so a counter read can lag its
-event by a few hundred nanoseconds.
+Reads of other addresses return 0 and writes to them are ignored. Bits that
+the table does not name read as 0, and writes to them are ignored. The counters
+are 16 bits, in bits [15:0], saturate at 65,535 and are kept in the core
+domain. The ring side reads a copy that is refreshed continuously, and an event
+is in the copy at most 10 ``ring_clk`` cycles after the core domain has counted
+it. A ring reset clears the copy. During a core reset alone, and for up to 7
+``ring_clk`` cycles after edge 0 of its rise (see Resets), a counter read can
+still return the count from before the reset. The delays in this section and in
+Resets that cross between ``clk`` and ``ring_clk`` hold for the clock periods
+given in Ports, at any phase between the two clocks.
 
-A write to ``QUANTUM_0`` or ``QUANTUM_1`` reaches the scheduler by a
-request and acknowledge handshake within about 100 ns, and applies to grants
+A write to ``QUANTUM_0`` or ``QUANTUM_1`` reaches the scheduler by a request
+and acknowledge handshake at most 7 ``ring_clk`` cycles plus 4 ``clk`` cycles
+after the ``ring_clk`` edge that samples its data flit, and applies to grants
 from then on. A write to ``INJECT`` with arm set requests an injection, and
-``INJECT`` reads back arm set until the core domain has taken the request. The
-core then flips the given column, and the second column too when double is
-set, in the next context row that is written into any writeback queue, at the
-output of the encoder. If several rows enter their queues in one cycle, the
+``INJECT`` reads back arm set until the core domain has taken the request and
+for up to 4 ``ring_clk`` cycles after that. The core then flips the given
+column, and the second column too when double is set, in the next context row
+that is written into any writeback queue, at the output of the encoder. Equal
+columns flip one bit. If several rows enter their queues in one cycle, the
 row of the lowest-numbered bank is taken. A row holds four (64,57) codewords
 interleaved by column (bit ``j`` of codeword ``k`` in column ``4j+k``), so two
 columns that differ by a multiple of 4 hit one codeword, and the next load of
@@ -379,6 +418,14 @@ edge ``n``.
      - low from cycle 3
      - low until new output
 
+``rst_n`` and ``ring_rst_n`` may each be low for a single edge of their clock,
+and such a pulse is a full reset. Every entry of a fall table applies to a
+pulse of any length. A pulse of one edge ends as a pulse of two edges does, so
+for both the rise table takes the fall table's edge 2 as its edge 0, and its
+cycles 0 to 2 are the fall table's cycles 2 to 4. For a pulse of one edge this
+is one edge after the edge that first samples the pin high again. A pulse that
+no rising edge samples has no effect.
+
 A transfer presented in cycle 2 after a reset rises is not taken. In silicon
 the first synchronizer flop can sample a rising reset one edge late, so the
 first accepting cycle is 3 or 4. The packet builder must return its first
@@ -387,13 +434,14 @@ earlier than cycle 4 of ``ring_clk``.
 
 A core reset alone clears every message, tag, credit and counter of the core
 domain, forgets every registered datatype, and drops completions and commands
-in progress. You must register the datatypes again before the next ``START``. The quanta that the
-scheduler uses return to 64 units. The packet builder and the host interface
-share ``rst_n``, so no completion for an earlier read arrives after a core
-reset, and the builder returns its initial credits after it. After the reset
-ends, a "core ready" level stays low for 32 ``clk`` cycles and then rises. The
-ring side sees it rise and sends both quantum registers again, so the
-scheduler uses the ring's values from about 150 ns after the reset ends.
+in progress. You must register the datatypes again before the next ``START``.
+The quanta that the scheduler uses return to 64 units. The packet builder and
+the host interface share ``rst_n``, so no completion for an earlier read
+arrives after a core reset, and the builder returns its initial credits after
+it. After the reset ends, a "core ready" level stays low for 32 ``clk`` cycles
+and then rises. The ring side sees it rise and sends both quantum registers
+again, so the scheduler uses the ring's values from at most 37 ``clk`` cycles
+plus 5 ``ring_clk`` cycles after edge 0 of the rise.
 
 At power-up, when both pins are low together, ``rst_n`` must stay low until
 ``ring_rst_n`` has been low for at least three ``ring_clk`` edges, so that the
@@ -452,6 +500,18 @@ Requests that meet
        starts, so the last value written always reaches the core.
    * - Ring write to ``INJECT`` while an injection is pending
      - The write is ignored while arm reads back as 1.
+   * - ``INJECT`` armed again before the row of the earlier request has been
+       written
+     - The later request replaces the earlier one.
+   * - A ring reset after an arming write
+     - The injection may be performed or dropped.
+   * - A core reset
+     - An injection still pending (arm reads 1) is performed after the reset,
+       and one already taken (arm reads 0) whose row has not been written is
+       dropped. Arm still reads 1 for up to 4 ``ring_clk`` cycles after the
+       core has taken the request, and a reset in that time can also drop the
+       injection, or perform it once more after the reset when its row was
+       written before.
    * - Ring read of a counter in the cycle of a core event
      - Returns the copy, which can lag the event.
 
@@ -561,15 +621,3 @@ Credit threshold of four
 In ``dts_eco2`` a beat is sent only while the credit count is at least 4, in
 place of 2, because the next stepping of the packet builder reserves two
 entries for its own beats.
-
-The count that stalls the payload trails the ports. A credit returned in cycle
-``n`` (``crd_valid`` high at the edge that ends cycle ``n``) is in that count
-from cycle ``n+2``, and the earliest beat that it allows is on ``pay_valid``
-in cycle ``n+3``. A beat leaves the count in the cycle in which it is on
-``pay_valid``. At the ports, ``pay_valid`` can be high in cycle ``k`` only
-while the credits returned up to cycle ``k-3``, less the beats sent up to cycle
-``k-1``, number at least 4. With payload waiting, ``pay_valid`` rises in the
-cycle in which this number reaches 4, and it must be low in every cycle in
-which the number is 3 or less. In a stream with no credits returning, the last
-beat is therefore sent at a count of 4, and ``pay_valid`` is low in the next
-cycle at a count of 3.
