@@ -1,8 +1,7 @@
-diff --git a/tb/dts_tb.sv b/tb/dts_tb.sv
-index f1533a3..6c1ff3b 100644
+diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
 --- a/tb/dts_tb.sv
 +++ b/tb/dts_tb.sv
-@@ -51,6 +51,7 @@ module dts_tb;
+@@ -61,6 +61,7 @@
    logic [15:0]  scan_out;
  
    string       test;
@@ -10,7 +9,7 @@ index f1533a3..6c1ff3b 100644
    longint      cycle_budget;
    int unsigned errors;
    shape_t      shapes [256];
-@@ -491,6 +492,15 @@ module dts_tb;
+@@ -593,6 +594,15 @@
      note("lanes released with 8 class 0 and 8 class 1 messages waiting");
      wait_idle(20000);
  
@@ -26,7 +25,7 @@ index f1533a3..6c1ff3b 100644
      // class 1 goes strictly first
      first_class_0 = u_scoreboard.quantum_order.size();
      last_class_1 = -1;
-@@ -503,6 +513,7 @@ module dts_tb;
+@@ -605,6 +615,7 @@
      note($sformatf("last class 1 quantum at %0d, first waiting class 0 quantum at %0d", last_class_1, first_class_0));
      if (last_class_1 < 0 || last_class_1 > first_class_0)
        fail("a waiting class 0 message went ahead of a waiting class 1 message");
@@ -34,7 +33,7 @@ index f1533a3..6c1ff3b 100644
  
      // quanta against limits in both classes
      set_quanta(2, 7);
-@@ -656,6 +667,280 @@ module dts_tb;
+@@ -758,6 +769,280 @@
                     observed[0]));
    endfunction
  
@@ -315,8 +314,8 @@ index f1533a3..6c1ff3b 100644
    task automatic test_starve();
      longint unsigned beats_before;
      u_builder.delay_min = 20;
-@@ -1285,6 +1570,10 @@ module dts_tb;
-         cycle_budget = 40000;
+@@ -1906,6 +2191,10 @@
+         cycle_budget = 60000;
          test_ring_reset();
        end
 +      "share": begin

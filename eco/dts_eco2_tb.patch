@@ -1,7 +1,7 @@
 diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
 --- a/tb/dts_tb.sv
 +++ b/tb/dts_tb.sv
-@@ -674,7 +674,7 @@
+@@ -776,7 +776,7 @@
      for (int round = 0; round < 8; round++) begin
        u_builder.hold = 1'b1;
        wait_cycles(400);
@@ -10,7 +10,7 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
          fail($sformatf("payload stops at a credit count of %0d with data waiting", u_builder.count));
        u_builder.hold = 1'b0;
        wait_cycles($urandom_range(200, 50));
-@@ -691,20 +691,116 @@
+@@ -793,20 +793,116 @@
        fail("the credit count never reached 255");
      expect_counter(REGISTER_CREDIT_OVERFLOW, u_builder.overflows);
  
@@ -130,7 +130,7 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
    task automatic test_inject();
      localparam int CORRUPTED = 40;
  
-@@ -1009,8 +1105,8 @@
+@@ -1111,8 +1207,8 @@
      expect_counter(REGISTER_BAD_COMMAND, 1);
      wait_cycles(200);
  
@@ -141,7 +141,7 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
      u_builder.first_edge = 2;
      u_builder.delay_min = 1000000;
      u_builder.delay_max = 1000000;
-@@ -1029,18 +1125,19 @@
+@@ -1131,18 +1227,19 @@
      u_command.first_edge = 0;
      wait_cycles(800);
  
@@ -164,7 +164,25 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
      u_builder.delay_min = 1;
      u_builder.delay_max = 1;
      u_builder.give(14);
-@@ -1223,6 +1320,8 @@
+@@ -1268,7 +1365,7 @@
+ 
+   // One credit in every cycle from cycle 0 of a reset to cycle 7 after its rise, and
+   // none for the beats that follow. Only the credits that the design counts after
+-  // the reset let beats go, one beat fewer than their number, so the beats give the
++  // the reset let beats go, the threshold less one fewer than their number, so the beats give the
+   // first cycle whose credit counts.
+   task automatic probe_core_credits(input int edges);
+     longint unsigned beats_before;
+@@ -1286,7 +1383,7 @@
+     register_datatype(1, dense_shape());
+     start_message(60, 1, 1'b0, 4, 2, 64'h3800_0000 + edges * 64'h10_0000);
+     wait_cycles(400);
+-    counted = int'(u_scoreboard.beats - beats_before) + 1;
++    counted = int'(u_scoreboard.beats - beats_before) + int'(u_builder.threshold) - 1;
+     first = edges + 7 - counted + 1;
+     rise = edges == 1 ? 2 : edges;
+     $display("RESET core %0d edge%s: %0d credits offered in cycles 0 to %0d, %0d beats left, so credits count from cycle %0d (%0d after the first edge that samples rst_n high, %0d after the rise's edge 0)",
+@@ -1844,6 +1941,8 @@
      // the starvation run keeps six builder entries from the first reset
      if (test == "starve")
        u_builder.entries = 6;
@@ -173,8 +191,8 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
  
      fork
        begin
-@@ -1285,6 +1384,10 @@
-         cycle_budget = 40000;
+@@ -1906,6 +2005,10 @@
+         cycle_budget = 60000;
          test_ring_reset();
        end
 +      "credit_stall": begin
@@ -187,16 +205,16 @@ diff -ruN a/tb/dts_tb.sv b/tb/dts_tb.sv
 diff -ruN a/tb/dts_tb_builder.sv b/tb/dts_tb_builder.sv
 --- a/tb/dts_tb_builder.sv
 +++ b/tb/dts_tb_builder.sv
-@@ -18,6 +18,8 @@
+@@ -20,6 +20,8 @@
    int unsigned delay_min;
    int unsigned delay_max;
    bit          hold;
 +  int unsigned threshold;
 +  bit          exact;
  
-   // credits owed to the design and the design's count as seen at the ports
-   int unsigned owed;
-@@ -29,12 +31,27 @@
+   // one credit in each cycle from probe_first to probe_last of the next core reset
+   bit          probe_armed;
+@@ -38,12 +40,27 @@
    int unsigned credits;
    int unsigned errors;
  
@@ -221,22 +239,33 @@ diff -ruN a/tb/dts_tb_builder.sv b/tb/dts_tb_builder.sv
 +    exact = 1'b0;
 +    stall_count = 0;
 +    lowest_count = 255;
-     crd_valid = 1'b0;
-     owed = 0;
-     initial_left = 0;
-@@ -65,11 +82,29 @@
+     probe_armed = 1'b0;
+     probe_seen = 1'b0;
+     probe_first = 0;
+@@ -94,8 +111,8 @@
+     if (probe_armed && probe_seen && fall_edge >= probe_last)
+       probe_armed = 1'b0;
+ 
+-    // no beat may leave below two credits
+-    if (checking && pay_valid && count < 2)
++    // no beat may leave below the threshold
++    if (checking && pay_valid && count < threshold)
+       fail($sformatf("beat sent at a credit count of %0d", count));
+ 
+     if (fall_edge >= 2 && (!core_level || fall_edge <= 3 || !checking)) begin
+@@ -103,6 +120,8 @@
        initial_left = entries;
        returns.delete();
        count = 0;
 +      counted_cycles.delete();
 +      stall_count = 0;
+       crd_valid <= probe_now;
+       if (probe_now) begin
+         probe_given++;
+@@ -111,6 +130,23 @@
+     end else if (!core_level && !checking) begin
        crd_valid <= 1'b0;
      end else begin
--      // no beat may leave below two credits
--      if (pay_valid && count < 2)
-+      // no beat may leave below the threshold
-+      if (pay_valid && count < threshold)
-         fail($sformatf("beat sent at a credit count of %0d", count));
 +      if (pay_valid && count < lowest_count)
 +        lowest_count = count;
 +
@@ -253,13 +282,14 @@ diff -ruN a/tb/dts_tb_builder.sv b/tb/dts_tb_builder.sv
 +        if (exact)
 +          beat_cycles.push_back(cycle);
 +      end
- 
++
        // collect credits of consumed beats
        for (int i = returns.size() - 1; i >= 0; i--) begin
-@@ -92,6 +127,10 @@
+         if (returns[i] <= cycle) begin
+@@ -134,6 +170,10 @@
  
        // credits count from cycle 3 after reset, and the 8-bit count saturates
-       counted = give_now && core_edge >= 3;
+       counted = (give_now || probe_now) && !closed;
 +      if (counted)
 +        counted_cycles.push_back(cycle);
 +      if (counted && exact)

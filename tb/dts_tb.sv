@@ -18,6 +18,16 @@ module dts_tb;
   logic   checking;
   longint cycle;
 
+  // Cycle n of a core reset starts at fall_edge n, n edges after the first edge
+  // that samples rst_n low; core_edge counts the same way from the rise. A reset
+  // sampled low at one edge ends as one of two edges does, so core_edge then
+  // counts from the second edge that samples rst_n high (the fall's edge 2).
+  int unsigned fall_edge;
+  longint fall_cycle;
+  longint rise_cycle;
+  int unsigned low_edges;
+  bit     one_edge_rise;
+
   // design ports
   logic         cmd_valid;
   logic         cmd_ready;
@@ -76,6 +86,11 @@ module dts_tb;
     core_edge = 0;
     checking = 1'b0;
     cycle = 0;
+    fall_edge = 0;
+    fall_cycle = 0;
+    rise_cycle = 0;
+    low_edges = 0;
+    one_edge_rise = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -83,10 +98,22 @@ module dts_tb;
     if (rst_n !== core_level) begin
       core_level <= rst_n;
       core_edge <= 0;
-      if (rst_n)
+      one_edge_rise <= rst_n && core_edge == 0;
+      if (rst_n) begin
         checking <= 1'b1;
+        rise_cycle <= cycle + 1;
+        low_edges <= core_edge + 1;
+      end
+    end else if (one_edge_rise) begin
+      one_edge_rise <= 1'b0;
     end else if (core_edge < 32'h4000_0000) begin
       core_edge <= core_edge + 1;
+    end
+    if (rst_n !== core_level && !rst_n) begin
+      fall_edge <= 0;
+      fall_cycle <= cycle + 1;
+    end else if (fall_edge < 32'h4000_0000) begin
+      fall_edge <= fall_edge + 1;
     end
   end
 
@@ -134,6 +161,7 @@ module dts_tb;
     .clk       (clk),
     .core_level(core_level),
     .core_edge (core_edge),
+    .fall_edge (fall_edge),
     .checking  (checking),
     .cmd_valid (cmd_valid),
     .cmd_ready (cmd_ready),
@@ -144,6 +172,7 @@ module dts_tb;
     .clk       (clk),
     .core_level(core_level),
     .core_edge (core_edge),
+    .fall_edge (fall_edge),
     .checking  (checking),
     .cycle     (cycle),
     .rd_valid  (rd_valid),
@@ -161,6 +190,8 @@ module dts_tb;
     .clk       (clk),
     .core_level(core_level),
     .core_edge (core_edge),
+    .fall_edge (fall_edge),
+    .checking  (checking),
     .cycle     (cycle),
     .pay_valid (pay_valid),
     .crd_valid (crd_valid)
@@ -181,6 +212,7 @@ module dts_tb;
     .clk       (clk),
     .core_level(core_level),
     .core_edge (core_edge),
+    .fall_edge (fall_edge),
     .checking  (checking),
     .pay_valid (pay_valid),
     .pay_data  (pay_data),
@@ -202,6 +234,30 @@ module dts_tb;
     for (int i = 0; i < 17; i++)
       rx_in[32*i +: 32] <= $urandom();
   end
+
+  // After a core reset, rd_valid and pay_valid are low from cycle 3 of it until
+  // new output, which needs a START taken after the reset.
+  always @(negedge clk) begin
+    if (checking && fall_edge >= 3 && u_command.starts == 0) begin
+      assert (!rd_valid)
+        else fail($sformatf("rd_valid high in cycle %0d of a core reset of %0d edges, before any START after it (tag %0d, address %h)",
+                            fall_edge, low_edges, rd_tag, rd_addr));
+      assert (!pay_valid)
+        else fail($sformatf("pay_valid high in cycle %0d of a core reset of %0d edges, before any START after it (message %0d)",
+                            fall_edge, low_edges, pay_msg));
+    end
+  end
+
+  // port levels by cycle while a reset is measured: cmd_ready, cpl_ready, rd_valid, pay_valid
+  bit         port_log_on;
+  logic [3:0] port_log [longint];
+
+  initial
+    port_log_on = 1'b0;
+
+  always @(negedge clk)
+    if (port_log_on)
+      port_log[cycle] = {cmd_ready, cpl_ready, rd_valid, pay_valid};
 
   // stop a run that stalls or fails early
   always @(negedge clk) begin
@@ -350,6 +406,52 @@ module dts_tb;
     repeat (cycles_low) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge ring_clk);
+  endtask
+
+  // A core reset that clk samples low at exactly `edges` rising edges: rst_n falls
+  // fall_part of a half period after a falling edge of clk and rises rise_part of
+  // a period after the last rising edge that samples it low. Returns in cycle
+  // edges - 1 of the reset, before the edge that samples the rise.
+  task automatic core_pulse(input int edges, input real fall_part, input real rise_part);
+    @(negedge clk);
+    #(fall_part * period_ns / 2.0);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(rise_part * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // a pulse of rst_n between two rising edges of clk, which no edge samples
+  task automatic core_glitch(input real from_part, input real width_part);
+    @(posedge clk);
+    #(from_part * period_ns);
+    rst_n = 1'b0;
+    #(width_part * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // the same on the ring, with its 10 ns period
+  task automatic ring_pulse(input int edges, input real fall_part, input real rise_part);
+    @(negedge ring_clk);
+    #(fall_part * 5.0);
+    ring_rst_n = 1'b0;
+    repeat (edges) @(posedge ring_clk);
+    #(rise_part * 10.0);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_glitch(input real from_part, input real width_part);
+    @(posedge ring_clk);
+    #(from_part * 10.0);
+    ring_rst_n = 1'b0;
+    #(width_part * 10.0);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // wait for cycle n of the last core reset
+  task automatic wait_fall_cycle(input int unsigned n);
+    while (fall_edge < n)
+      @(negedge clk);
   endtask
 
   // payload rate over a window after warm-up
@@ -1078,6 +1180,283 @@ module dts_tb;
     wait_idle(20000);
     note("quanta of 8 and 16 units seen after the short reset");
     u_ring.expect_register(REGISTER_UNEXPECTED, 1);
+
+    // resets sampled at one to three edges
+    test_short_core_resets();
+  endtask
+
+  // Core resets that clk samples low at one to three edges. Port figures count
+  // cycles from the fall (cycle n starts n edges after the first edge that samples
+  // rst_n low) and from the rise (n edges after the first edge that samples it high).
+
+  localparam int PORT_CMD_READY = 3;
+  localparam int PORT_CPL_READY = 2;
+  localparam int PORT_RD_VALID = 1;
+  localparam int PORT_PAY_VALID = 0;
+
+  // first cycle of the last reset in from..to in which the logged port has the level, else -1
+  function automatic int first_level(input int bit_index, input bit level, input int from, input int to);
+    for (int n = from; n <= to; n++)
+      if (port_log.exists(fall_cycle + n) && port_log[fall_cycle + n][bit_index] == level)
+        return n;
+    return -1;
+  endfunction
+
+  function automatic int last_level(input int bit_index, input bit level, input int from, input int to);
+    for (int n = to; n >= from; n--)
+      if (port_log.exists(fall_cycle + n) && port_log[fall_cycle + n][bit_index] == level)
+        return n;
+    return -99;
+  endfunction
+
+  // The ports around a reset of `edges` edges amid traffic, with the command port idle.
+  // The rise's edge 0 is the fall's edge 2 for a pulse of one edge, else the first
+  // edge that samples rst_n high.
+  task automatic measure_core_pulse(input int edges, input int round, input real fall_part, input real rise_part);
+    int rise;
+    int cmd_low;
+    int cmd_high;
+    int cpl_low;
+    int cpl_high;
+    int rd_last;
+    int pay_last;
+    longint unsigned base;
+
+    // long messages keep reads and beats going; quanta of 4 units under any class quantum
+    u_host.latency_min = 4;
+    u_host.latency_max = 24;
+    base = 64'h3000_0000 + longint'(edges * 4 + round) * 64'h100_0000;
+    register_datatype(1, dense_shape());
+    for (int message = 0; message < 8; message++)
+      start_message(message, 1, message[0], 4, 16, base + message * 64'h10_0000);
+    while (!u_command.idle())
+      @(negedge clk);
+    wait_cycles(300 + 7 * round);
+
+    port_log.delete();
+    port_log_on = 1'b1;
+    core_pulse(edges, fall_part, rise_part);
+    wait_fall_cycle(edges + 16);
+    port_log_on = 1'b0;
+
+    assert (low_edges == edges && rise_cycle - fall_cycle == edges)
+      else fail($sformatf("pulse sampled low at %0d edges, meant %0d", low_edges, edges));
+    assert (port_log[fall_cycle - 1][PORT_CMD_READY] && port_log[fall_cycle - 1][PORT_RD_VALID] | port_log[fall_cycle - 2][PORT_RD_VALID])
+      else note("command port busy or no reads just before the reset");
+    cmd_low = first_level(PORT_CMD_READY, 1'b0, 0, edges + 16);
+    cmd_high = first_level(PORT_CMD_READY, 1'b1, cmd_low, edges + 16);
+    cpl_low = first_level(PORT_CPL_READY, 1'b0, 0, edges + 16);
+    cpl_high = first_level(PORT_CPL_READY, 1'b1, cpl_low, edges + 16);
+    rd_last = last_level(PORT_RD_VALID, 1'b1, -4, edges + 16);
+    pay_last = last_level(PORT_PAY_VALID, 1'b1, -4, edges + 16);
+    rise = edges == 1 ? 2 : edges;
+    $display("RESET core %0d edge%s (round %0d): cmd_ready low from cycle %0d, high again in cycle %0d (%0d after the first edge that samples rst_n high, %0d after the rise's edge 0); cpl_ready low from cycle %0d, high again in cycle %0d (%0d, %0d); rd_valid last high in cycle %0d, pay_valid last high in cycle %0d",
+             edges, edges == 1 ? "" : "s", round, cmd_low, cmd_high, cmd_high - edges, cmd_high - rise,
+             cpl_low, cpl_high, cpl_high - edges, cpl_high - rise, rd_last, pay_last);
+
+    // cmd_ready and cpl_ready low from cycle 2 until cycle 2 after the rise, then ready in cycle 3 or 4
+    assert (cmd_low >= 0 && cmd_low <= 2 && cmd_high - rise >= 3 && cmd_high - rise <= 4)
+      else fail($sformatf("cmd_ready low from cycle %0d and high again in cycle %0d after a reset of %0d edges",
+                          cmd_low, cmd_high - rise, edges));
+    assert (cpl_low >= 0 && cpl_low <= 2 && cpl_high - rise >= 3 && cpl_high - rise <= 4)
+      else fail($sformatf("cpl_ready low from cycle %0d and high again in cycle %0d after a reset of %0d edges",
+                          cpl_low, cpl_high - rise, edges));
+    assert (rd_last <= 2 && pay_last <= 2)
+      else fail($sformatf("rd_valid high in cycle %0d, pay_valid in cycle %0d of a reset of %0d edges",
+                          rd_last, pay_last, edges));
+  endtask
+
+  // One credit in every cycle from cycle 0 of a reset to cycle 7 after its rise, and
+  // none for the beats that follow. Only the credits that the design counts after
+  // the reset let beats go, one beat fewer than their number, so the beats give the
+  // first cycle whose credit counts.
+  task automatic probe_core_credits(input int edges);
+    longint unsigned beats_before;
+    int rise;
+    int counted;
+    int first;
+
+    u_builder.hold = 1'b1;
+    u_builder.entries = 0;
+    u_builder.probe_reset(0, edges + 7);
+    core_pulse(edges, 0.4, 0.6);
+    wait_fall_cycle(edges + 12);
+    u_builder.entries = 16;
+    beats_before = u_scoreboard.beats;
+    register_datatype(1, dense_shape());
+    start_message(60, 1, 1'b0, 4, 2, 64'h3800_0000 + edges * 64'h10_0000);
+    wait_cycles(400);
+    counted = int'(u_scoreboard.beats - beats_before) + 1;
+    first = edges + 7 - counted + 1;
+    rise = edges == 1 ? 2 : edges;
+    $display("RESET core %0d edge%s: %0d credits offered in cycles 0 to %0d, %0d beats left, so credits count from cycle %0d (%0d after the first edge that samples rst_n high, %0d after the rise's edge 0)",
+             edges, edges == 1 ? "" : "s", u_builder.probe_given, edges + 7, counted - 1, first, first - edges, first - rise);
+    assert (u_builder.probe_given == edges + 8)
+      else fail($sformatf("%0d probe credits given, meant %0d", u_builder.probe_given, edges + 8));
+    assert (first - rise >= 3 && first - rise <= 4)
+      else fail($sformatf("credits count from cycle %0d after a reset of %0d edges, expected 3 or 4",
+                          first - rise, edges));
+    u_builder.hold = 1'b0;
+    u_builder.give(16);
+    wait_idle(5000);
+  endtask
+
+  // Case A: a reset sampled at one edge amid STARTs of one-block messages, with a
+  // datatype registration among them when asked, `offset` cycles after the first
+  // START is taken. Every message started before it is cleared, so no read or
+  // beat may follow until a START after the reset, and every datatype is forgotten.
+  task automatic short_reset_amid_starts(input int offset, input bit registration, input int edges,
+                                         input real fall_part, input real rise_part);
+    int unsigned accepted;
+    int unsigned cleared;
+    longint unsigned base;
+    shape_t block;
+
+    u_host.latency_min = 1;
+    u_host.latency_max = 8;
+    block = make_shape(64, 1, 0, 1, 0, 1, 0, 128);
+    base = 64'h4000_0000 + longint'(offset + 16 * edges + 64 * registration) * 64'h10_0000;
+    register_datatype(30, block);
+    while (!u_command.idle())
+      @(negedge clk);
+    wait_cycles(70);
+
+    for (int i = 0; i < 16; i++) begin
+      if (registration && i == 1 + offset % 5)
+        register_datatype(31, dense_shape());
+      start_message(100 + i, 30, 1'b0, 1, 2, base + i * 64'h1000);
+    end
+    accepted = u_command.starts;
+    while (u_command.starts == accepted)
+      @(negedge clk);
+    wait_cycles(offset);
+    cleared = u_scoreboard.cleared;
+    core_pulse(edges, fall_part, rise_part);
+
+    // no command follows, and nothing may leave
+    wait_fall_cycle(edges + 120);
+    if (u_scoreboard.cleared == cleared)
+      fail("the reset cleared no message");
+
+    // the registrations before the reset are forgotten
+    push_dropped(command_datatype_1(8'd31, dense_shape()));
+    push_dropped(command_datatype_2(8'd31, dense_shape()));
+    push_dropped(command_start(8'd100, 8'd30, 1'b0, 1, 2, base));
+    push_dropped(command_start(8'd101, 8'd31, 1'b0, 1, 2, base + 64'h1000));
+    expect_counter(REGISTER_BAD_COMMAND, 4);
+    u_ring.expect_register(REGISTER_UNEXPECTED, 0);
+    u_ring.expect_register(REGISTER_CREDIT_OVERFLOW, 0);
+
+    // and the block works on
+    register_datatype(30, block);
+    for (int i = 0; i < 4; i++)
+      start_message(100 + i, 30, 1'b0, 1, 2, base + 64'h8_0000 + i * 64'h1000);
+    wait_idle(5000);
+  endtask
+
+  // Case B: commands taken in the cycles before cmd_ready falls, with rst_n sampled
+  // low at `edges` edges, are in progress and dropped, and so is their count.
+  //   kind 0: DATATYPE_0 taken in cycle `present` of the reset
+  //   kind 1: a bad opcode in cycle `present`, DATATYPE_0 in the next
+  //   kind 2: START of a registered datatype in cycle `present`
+  task automatic short_reset_in_commands(input int edges, input int present, input int kind);
+    int unsigned accepted;
+    shape_t shape;
+    longint unsigned base;
+
+    shape = dense_shape();
+    base = 64'h5000_0000 + longint'(edges * 8 + present * 4 + kind) * 64'h10_0000;
+    register_datatype(30, make_shape(64, 1, 0, 1, 0, 1, 0, 128));
+    while (!u_command.idle())
+      @(negedge clk);
+    wait_cycles(70);
+
+    if (kind == 1)
+      push_dropped(128'h0);
+    if (kind == 2)
+      push_dropped(command_start(8'd70, 8'd30, 1'b0, 1, 2, base));
+    else
+      u_command.push(command_datatype_0(8'd40, shape));
+    u_command.present_in_reset(present);
+    accepted = u_command.accepted;
+    core_pulse(edges, 0.5, 0.5);
+    wait_fall_cycle(edges + 8);
+    if (u_command.accepted - accepted != (kind == 1 ? 2 : 1))
+      note($sformatf("%0d commands taken in the reset, meant %0d", u_command.accepted - accepted, kind == 1 ? 2 : 1));
+    $display("RESET core %0d edge%s: %s taken in cycle %0d of the reset",
+             edges, edges == 1 ? "" : "s", kind == 2 ? "START" : "DATATYPE_0", u_command.last_accept_fall);
+
+    // the rest of the registration, then a START of it, are dropped
+    wait_cycles(100);
+    push_dropped(command_datatype_1(8'd40, shape));
+    push_dropped(command_datatype_2(8'd40, shape));
+    expect_counter(REGISTER_BAD_COMMAND, 2);
+    push_dropped(command_start(8'd71, 8'd40, 1'b0, 4, 1, base + 64'h1000));
+    push_dropped(command_start(8'd72, 8'd30, 1'b0, 1, 2, base + 64'h2000));
+    expect_counter(REGISTER_BAD_COMMAND, 4);
+    u_ring.expect_register(REGISTER_UNEXPECTED, 0);
+
+    // a whole registration works
+    register_datatype(40, shape);
+    start_message(71, 40, 1'b0, 4, 1, base + 64'h3000);
+    wait_idle(5000);
+  endtask
+
+  task automatic test_short_core_resets();
+    real fall_parts [4] = '{0.1, 0.5, 0.9, 0.3};
+    real rise_parts [4] = '{0.1, 0.5, 0.95, 0.7};
+    int unsigned cleared;
+    logic [31:0] value;
+
+    // case A at offsets of 0 to 11 cycles after the first START, with and without a
+    // registration among the STARTs, and at 6 for longer pulses
+    for (int offset = 0; offset < 12; offset++)
+      short_reset_amid_starts(offset, 1'b0, 1, fall_parts[offset % 4], rise_parts[(offset / 4) % 4]);
+    for (int offset = 0; offset < 12; offset += 2)
+      short_reset_amid_starts(offset, 1'b1, 1, fall_parts[(offset / 2) % 4], rise_parts[(offset / 8) % 4]);
+    short_reset_amid_starts(6, 1'b0, 2, 0.5, 0.5);
+    short_reset_amid_starts(6, 1'b1, 3, 0.5, 0.5);
+    note("resets amid STARTs done");
+
+    // case B
+    short_reset_in_commands(1, 1, 0);
+    short_reset_in_commands(1, 0, 0);
+    short_reset_in_commands(1, 0, 1);
+    short_reset_in_commands(1, 1, 2);
+    short_reset_in_commands(2, 1, 0);
+    short_reset_in_commands(3, 1, 0);
+    note("resets amid registrations done");
+
+    // port timing amid traffic, at a few sub-cycle positions
+    for (int edges = 1; edges <= 3; edges++)
+      for (int round = 0; round < 2; round++) begin
+        measure_core_pulse(edges, round, fall_parts[round + edges - 1], rise_parts[round + edges - 1]);
+        wait_cycles(200);
+      end
+    for (int edges = 1; edges <= 3; edges++)
+      probe_core_credits(edges);
+
+    // pulses that no edge samples change nothing
+    u_ring.read(REGISTER_BAD_COMMAND, value);
+    cleared = u_scoreboard.cleared;
+    u_host.latency_min = 8;
+    u_host.latency_max = 40;
+    register_datatype(1, dense_shape());
+    for (int message = 0; message < 8; message++)
+      start_message(message, 1, message[0], 2, 4, 64'h6000_0000 + message * 64'h10_0000);
+    push_dropped(128'h0);
+    register_datatype(5, odd_shape());
+    for (int round = 0; round < 6; round++) begin
+      core_glitch(0.1 + 0.15 * round, 0.85 - 0.15 * round);
+      wait_cycles(3 + 11 * round);
+    end
+    for (int message = 8; message < 12; message++)
+      start_message(message, 5, 1'b0, 1, 2, 64'h6100_0000 + message * 64'h10_0000);
+    wait_idle(20000);
+    if (u_scoreboard.cleared != cleared)
+      fail("a pulse of rst_n between two edges cleared messages");
+    expect_counter(REGISTER_BAD_COMMAND, value + 1);
+    note("rst_n pulses between edges had no effect");
   endtask
 
   task automatic test_ring_reset();
@@ -1138,6 +1517,248 @@ module dts_tb;
       start_message(message, 5, 1'b0, 0, 3, 64'h1800_0000 + message * 64'h10_0000);
     wait_idle(20000);
     u_ring.expect_register(REGISTER_BAD_COMMAND, 2);
+
+    // ring resets sampled at one to three edges, and the counter copy
+    test_short_ring_resets();
+  endtask
+
+  // Ring resets that ring_clk samples low at one to three edges, or at none.
+
+  // A data flit in every ring cycle through the pulse. Each leaves two cycles after
+  // it arrives unless the reset drops it; the figures count from the fall and rise.
+  task automatic measure_ring_pulse(input int edges, input real fall_part, input real rise_part);
+    longint fall;
+    int rise;
+    int n;
+    int first_dropped;
+    int last_passed_before;
+    int first_passed_after;
+    int last_out;
+    bit passed;
+
+    // registers away from their reset values
+    u_ring.write(REGISTER_QUANTUM_0, 5);
+    u_ring.write(REGISTER_QUANTUM_1, 7);
+    u_ring.write(REGISTER_INJECT, 32'h0000_0102);
+    while (!u_ring.idle())
+      @(negedge ring_clk);
+    repeat (2)
+      @(negedge ring_clk);
+
+    u_ring.probe_start();
+    repeat (6)
+      @(negedge ring_clk);
+    if (edges == 0)
+      ring_glitch(0.15, 0.7);
+    else
+      ring_pulse(edges, fall_part, rise_part);
+    repeat (edges + 14)
+      @(negedge ring_clk);
+    u_ring.probe_stop();
+    repeat (4)
+      @(negedge ring_clk);
+
+    // every flit that leaves is one that arrived two cycles before
+    foreach (u_ring.probe_out[c])
+      if (!u_ring.probe_sent.exists(c - 2) || u_ring.probe_sent[c - 2] !== u_ring.probe_out[c])
+        fail($sformatf("flit %h leaves in ring cycle %0d, not the one that arrived two cycles before",
+                       u_ring.probe_out[c], c));
+
+    if (edges == 0) begin
+      foreach (u_ring.probe_sent[c])
+        if (!u_ring.probe_out.exists(c + 2) && c + 2 < u_ring.ring_cycle)
+          fail($sformatf("flit of ring cycle %0d is lost in a ring_rst_n pulse between edges", c));
+      u_ring.expect_register(REGISTER_QUANTUM_0, 5);
+      u_ring.expect_register(REGISTER_QUANTUM_1, 7);
+      u_ring.expect_register(REGISTER_INJECT, 32'h0000_0102);
+      $display("RESET ring pulse between edges: %0d flits sent, all passed, registers kept", u_ring.probe_sent.size());
+      return;
+    end
+
+    fall = u_ring.fall_cycle;
+    rise = edges == 1 ? 2 : edges;
+    assert (u_ring.rise_cycle - fall == edges)
+      else fail($sformatf("ring pulse sampled low at %0d edges, meant %0d", u_ring.rise_cycle - fall, edges));
+    first_dropped = 1000;
+    last_passed_before = -1000;
+    first_passed_after = 1000;
+    foreach (u_ring.probe_sent[c]) begin
+      n = int'(c - fall);
+      passed = u_ring.probe_out.exists(c + 2);
+      if (!passed && n < first_dropped)
+        first_dropped = n;
+      if (passed && n < 0 && n > last_passed_before)
+        last_passed_before = n;
+      if (passed && n > 0 && n < first_passed_after)
+        first_passed_after = n;
+      // taken before the reset, not taken from cycle 2 until cycle 2 after the rise and
+      // dropped in cycle 1, taken from cycle 3 or 4 after the rise
+      if (n < 0 && !passed)
+        fail($sformatf("flit of cycle %0d before a ring reset of %0d edges is lost", n, edges));
+      if (n >= 1 && n <= rise + 2 && passed)
+        fail($sformatf("flit of cycle %0d of a ring reset of %0d edges leaves; flits of cycles 1 to %0d must not",
+                       n, edges, rise + 2));
+      if (n >= rise + 4 && c + 2 < u_ring.ring_cycle && !passed)
+        fail($sformatf("flit of cycle %0d after a ring reset of %0d edges is lost", n - rise, edges));
+    end
+    last_out = -1000;
+    foreach (u_ring.probe_out[c])
+      if (int'(c - fall) >= 0 && int'(c - fall) < first_passed_after + 2 && int'(c - fall) > last_out)
+        last_out = int'(c - fall);
+    assert (last_out <= 2)
+      else fail($sformatf("ring_out_valid high in cycle %0d of a ring reset of %0d edges", last_out, edges));
+    $display("RESET ring %0d edge%s: flits pass up to cycle %0d, dropped from cycle %0d, pass again from cycle %0d (%0d after the first edge that samples ring_rst_n high, %0d after the rise's edge 0); ring_out_valid last high in cycle %0d, low from cycle %0d until cycle %0d",
+             edges, edges == 1 ? "" : "s", last_passed_before, first_dropped, first_passed_after,
+             first_passed_after - edges, first_passed_after - rise, last_out < -100 ? -1 : last_out,
+             last_out < -100 ? 0 : last_out + 1, first_passed_after + 2);
+
+    // a ring reset returns the ring registers to their reset values
+    u_ring.expect_register(REGISTER_QUANTUM_0, 64);
+    u_ring.expect_register(REGISTER_QUANTUM_1, 64);
+    u_ring.expect_register(REGISTER_INJECT, 0);
+  endtask
+
+  // counters as the ring reads them, refreshed first
+  task automatic read_counters(output logic [31:0] values [5]);
+    wait_cycles(800);
+    for (int i = 0; i < 5; i++)
+      u_ring.read(REGISTER_CORRECTED + 8'(i), values[i]);
+  endtask
+
+  // the five counters read 0 over the ring
+  task automatic expect_counters_zero(input string when);
+    logic [31:0] value;
+    for (int i = 0; i < 5; i++) begin
+      u_ring.read(REGISTER_CORRECTED + 8'(i), value);
+      if (value !== 0)
+        fail($sformatf("counter %h reads %0d %s, expected 0", REGISTER_CORRECTED + 8'(i), value, when));
+      else
+        $display("%0t ring: register %h reads 0 %s", $time, REGISTER_CORRECTED + 8'(i), when);
+    end
+  endtask
+
+  // Leave counts in the core counters and in the ring copy: dropped commands,
+  // unexpected completions and lost credits, and corrected and uncorrectable loads
+  // when asked.
+  task automatic leave_counts(input bit injections, input longint unsigned base);
+    logic [31:0] values [5];
+    int unsigned errored;
+    if (injections) begin
+      u_host.latency_min = 1;
+      u_host.latency_max = 8;
+      register_datatype(1, dense_shape());
+      start_message(80, 1, 1'b0, 1, 8, base);
+      wait_cycles(600);
+      inject(32'h8000_0005);
+      wait_idle(20000);
+      errored = u_scoreboard.errored.size();
+      u_host.allow_tag_skip = 1'b1;
+      u_scoreboard.errors_allowed = 1;
+      start_message(84, 1, 1'b0, 1, 8, base + 64'h10_0000);
+      wait_cycles(600);
+      inject(32'h8001_0D09);
+      wait_idle(20000);
+      u_host.allow_tag_skip = 1'b0;
+      if (u_scoreboard.errored.size() != errored + 1)
+        fail("the double error ended no message");
+    end
+    push_dropped(128'h0);
+    push_dropped(128'hE);
+    u_host.send_unexpected(7);
+    u_host.send_unexpected(300);
+    u_builder.give(300);
+    read_counters(values);
+    $display("%0t counters CORRECTED %0d UNCORRECTABLE %0d BAD_COMMAND %0d UNEXPECTED %0d CREDIT_OVERFLOW %0d",
+             $time, values[0], values[1], values[2], values[3], values[4]);
+    for (int i = injections ? 0 : 2; i < 5; i++)
+      if (values[i] == 0)
+        fail($sformatf("counter %h reads 0 after its events", REGISTER_CORRECTED + 8'(i)));
+  endtask
+
+  // The ring copy of the counters resets with the ring reset: with rst_n held low,
+  // counters read 0 from the first access after a ring reset, whatever the copy held.
+  task automatic test_counter_copy_reset();
+    logic [31:0] value;
+    int unsigned stale;
+    int width;
+
+    u_scoreboard.allow_quanta(1'b0, 64, 64);
+    u_scoreboard.allow_quanta(1'b1, 64, 64);
+
+    // power-up order: both pins low, ring_rst_n released after six ring_clk edges, rst_n still low
+    leave_counts(1'b1, 64'h7000_0000);
+    @(negedge ring_clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6)
+      @(posedge ring_clk);
+    #3.0;
+    ring_rst_n = 1'b1;
+    note("both resets low, ring_rst_n released after six ring_clk edges, rst_n held low");
+    expect_counters_zero("after the ring reset with rst_n low");
+    repeat (5)
+      @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(100);
+
+    // A core reset first leaves the last counts in the copy, unless the crossing was
+    // just carrying the cleared counters; then a ring reset of six edges or of one,
+    // while rst_n is still held low. Rounds at other phases follow until three
+    // have left counts in the copy.
+    stale = 0;
+    for (int round = 0; round < 8 && stale < 3; round++) begin
+      width = stale % 2 == 0 ? 6 : 1;
+      leave_counts(1'b0, 64'h7100_0000);
+      wait_cycles(1 + 5 * round);
+      @(negedge clk);
+      #0.3;
+      rst_n = 1'b0;
+      repeat (20)
+        @(negedge ring_clk);
+      u_ring.read(REGISTER_BAD_COMMAND, value);
+      if (value != 0)
+        stale++;
+      note($sformatf("BAD_COMMAND reads %0d in the core reset, before the ring reset", value));
+      ring_pulse(width, 0.3 + 0.1 * (round % 4), 0.2 + 0.2 * (round % 4));
+      expect_counters_zero($sformatf("after a ring reset of %0d edge%s with rst_n low", width, width == 1 ? "" : "s"));
+      repeat (3)
+        @(negedge ring_clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_cycles(100);
+    end
+    note($sformatf("%0d core resets left counts in the ring copy", stale));
+
+    // a ring reset alone: the copy reads 0 or the core's count, then the core's count
+    push_dropped(128'h0);
+    push_dropped(128'h0);
+    push_dropped(128'h0);
+    expect_counter(REGISTER_BAD_COMMAND, 3);
+    ring_pulse(1, 0.5, 0.5);
+    u_ring.read(REGISTER_BAD_COMMAND, value);
+    if (value != 0 && value != 3)
+      fail($sformatf("BAD_COMMAND reads %0d right after a ring reset alone, expected 0 or 3", value));
+    note($sformatf("BAD_COMMAND reads %0d right after a ring reset alone", value));
+    expect_counter(REGISTER_BAD_COMMAND, 3);
+  endtask
+
+  task automatic test_short_ring_resets();
+    measure_ring_pulse(0, 0.0, 0.0);
+    for (int edges = 1; edges <= 3; edges++)
+      for (int round = 0; round < 2; round++)
+        measure_ring_pulse(edges, 0.2 + 0.6 * round, 0.1 + 0.4 * round + 0.1 * edges);
+
+    // the scheduler is back at 64 units
+    wait_cycles(400);
+    u_scoreboard.allow_quanta(1'b0, 64, 64);
+    u_scoreboard.allow_quanta(1'b1, 64, 64);
+    for (int message = 30; message < 34; message++)
+      start_message(message, 1, message[0], 0, 6, 64'h1900_0000 + message * 64'h10_0000);
+    wait_idle(20000);
+    note("quanta of 64 units seen after the short ring resets");
+
+    test_counter_copy_reset();
   endtask
 
   // vectors of the reference model
@@ -1278,11 +1899,11 @@ module dts_tb;
         test_errors();
       end
       "core_reset": begin
-        cycle_budget = 40000;
+        cycle_budget = 100000;
         test_core_reset();
       end
       "ring_reset": begin
-        cycle_budget = 40000;
+        cycle_budget = 60000;
         test_ring_reset();
       end
       default:

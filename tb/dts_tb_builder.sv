@@ -4,6 +4,8 @@ module dts_tb_builder (
   input  logic        clk,
   input  logic        core_level,
   input  int unsigned core_edge,
+  input  int unsigned fall_edge,
+  input  logic        checking,
   input  longint      cycle,
   input  logic        pay_valid,
   output logic        crd_valid
@@ -18,6 +20,13 @@ module dts_tb_builder (
   int unsigned delay_min;
   int unsigned delay_max;
   bit          hold;
+
+  // one credit in each cycle from probe_first to probe_last of the next core reset
+  bit          probe_armed;
+  bit          probe_seen;
+  int unsigned probe_first;
+  int unsigned probe_last;
+  int unsigned probe_given;
 
   // credits owed to the design and the design's count as seen at the ports
   int unsigned owed;
@@ -35,6 +44,11 @@ module dts_tb_builder (
     delay_min = 1;
     delay_max = 1;
     hold = 1'b0;
+    probe_armed = 1'b0;
+    probe_seen = 1'b0;
+    probe_first = 0;
+    probe_last = 0;
+    probe_given = 0;
     crd_valid = 1'b0;
     owed = 0;
     initial_left = 0;
@@ -55,22 +69,48 @@ module dts_tb_builder (
     owed += extra;
   endfunction
 
+  function automatic void probe_reset(input int unsigned first, input int unsigned last);
+    probe_armed = 1'b1;
+    probe_seen = 1'b0;
+    probe_first = first;
+    probe_last = last;
+    probe_given = 0;
+  endfunction
+
+  // Cycle n of a reset starts at fall_edge n. The design's count is cleared by
+  // cycle 3 of a reset, and credits count again from cycle 3 after it rises
+  // (core_edge 3, which for a reset of one edge is the fall's cycle 5).
   always @(negedge clk) begin
     bit give_now;
+    bit probe_now;
+    bit closed;
     bit counted;
     int next;
 
-    if (!core_level) begin
+    closed = fall_edge >= 2 && (!core_level || core_edge <= 2);
+    if (probe_armed && fall_edge == 0)
+      probe_seen = 1'b1;
+    probe_now = probe_armed && probe_seen && fall_edge >= probe_first && fall_edge <= probe_last;
+    if (probe_armed && probe_seen && fall_edge >= probe_last)
+      probe_armed = 1'b0;
+
+    // no beat may leave below two credits
+    if (checking && pay_valid && count < 2)
+      fail($sformatf("beat sent at a credit count of %0d", count));
+
+    if (fall_edge >= 2 && (!core_level || fall_edge <= 3 || !checking)) begin
       owed = 0;
       initial_left = entries;
       returns.delete();
       count = 0;
+      crd_valid <= probe_now;
+      if (probe_now) begin
+        probe_given++;
+        credits++;
+      end
+    end else if (!core_level && !checking) begin
       crd_valid <= 1'b0;
     end else begin
-      // no beat may leave below two credits
-      if (pay_valid && count < 2)
-        fail($sformatf("beat sent at a credit count of %0d", count));
-
       // collect credits of consumed beats
       for (int i = returns.size() - 1; i >= 0; i--) begin
         if (returns[i] <= cycle) begin
@@ -78,20 +118,22 @@ module dts_tb_builder (
           returns.delete(i);
         end
       end
-      if (core_edge >= first_edge && initial_left != 0) begin
+      if (core_level && core_edge >= first_edge && initial_left != 0) begin
         owed += initial_left;
         initial_left = 0;
       end
 
-      give_now = owed != 0 && !hold;
-      crd_valid <= give_now;
-      if (give_now) begin
+      give_now = owed != 0 && !hold && !probe_now;
+      crd_valid <= give_now || probe_now;
+      if (give_now)
         owed--;
+      if (give_now || probe_now)
         credits++;
-      end
+      if (probe_now)
+        probe_given++;
 
       // credits count from cycle 3 after reset, and the 8-bit count saturates
-      counted = give_now && core_edge >= 3;
+      counted = (give_now || probe_now) && !closed;
       next = int'(count) + (counted ? 1 : 0) - (pay_valid ? 1 : 0);
       if (next > 255) begin
         overflows++;

@@ -6,6 +6,7 @@ module dts_tb_host
   input  logic         clk,
   input  logic         core_level,
   input  int unsigned  core_edge,
+  input  int unsigned  fall_edge,
   input  logic         checking,
   input  longint       cycle,
   input  logic         rd_valid,
@@ -23,7 +24,7 @@ module dts_tb_host
   timeprecision 1ps;
 
   localparam int TAGS = 512;
-  localparam int TAGS_PER_LANE = 128;
+  localparam int LANES_MAX = 8;
   localparam int READ_WINDOW = 16;
 
   typedef struct {
@@ -40,14 +41,18 @@ module dts_tb_host
   bit          check_reads;
   int unsigned forced_first_edge;
 
+  // lane count of the design under test, 4 unless +lanes=N is given
+  int unsigned lanes;
+  int unsigned tags_per_lane;
+
   // outstanding reads
   bit              outstanding [TAGS];
   longint          due [TAGS];
   longint unsigned read_address [TAGS];
   int unsigned     read_length [TAGS];
   int              waiting [$];
-  int              previous_tag [4];
-  bit              previous_valid [4];
+  int              previous_tag [LANES_MAX];
+  bit              previous_valid [LANES_MAX];
   forced_t         forced [$];
 
   // completion being driven
@@ -68,6 +73,9 @@ module dts_tb_host
   int unsigned errors;
 
   initial begin
+    lanes = 4;
+    void'($value$plusargs("lanes=%d", lanes));
+    tags_per_lane = TAGS / lanes;
     latency_min = 64;
     latency_max = 256;
     ready_percent = 100;
@@ -94,7 +102,7 @@ module dts_tb_host
   function automatic void clear();
     for (int tag = 0; tag < TAGS; tag++)
       outstanding[tag] = 1'b0;
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < LANES_MAX; lane++)
       previous_valid[lane] = 1'b0;
     waiting.delete();
     forced.delete();
@@ -175,7 +183,13 @@ module dts_tb_host
     int lane;
     int expected_tag;
     tag = int'(rd_tag);
-    lane = tag / TAGS_PER_LANE;
+    lane = tag / tags_per_lane;
+
+    // tags from lanes times tags_per_lane up are never issued
+    if (lane >= int'(lanes)) begin
+      fail($sformatf("tag %0d lies beyond the ranges of %0d lanes", tag, lanes));
+      lane = int'(lanes) - 1;
+    end
 
     if (rd_len == 0 || rd_len > 64)
       fail($sformatf("read length %0d", rd_len));
@@ -184,11 +198,14 @@ module dts_tb_host
     if (outstanding[tag])
       fail($sformatf("tag %0d reused while outstanding", tag));
     if (previous_valid[lane]) begin
-      expected_tag = lane * TAGS_PER_LANE + (previous_tag[lane] + 1) % TAGS_PER_LANE;
+      expected_tag = lane * tags_per_lane + (previous_tag[lane] + 1) % tags_per_lane;
       if (tag != expected_tag && !allow_tag_skip)
         fail($sformatf("tag %0d out of order, expected %0d", tag, expected_tag));
+    end else if (tag % tags_per_lane != 0) begin
+      // each lane starts at the lowest tag of its range after a reset
+      fail($sformatf("first read of lane %0d after reset has tag %0d, expected %0d", lane, tag, lane * tags_per_lane));
     end
-    previous_tag[lane] = tag % TAGS_PER_LANE;
+    previous_tag[lane] = tag % tags_per_lane;
     previous_valid[lane] = 1'b1;
 
     if (check_reads)
@@ -240,18 +257,26 @@ module dts_tb_host
     int index;
     int tag;
 
-    if (!core_level) begin
-      // the host shares rst_n, so it drops every read in progress
-      if (checking && core_edge >= 3 && rd_valid)
-        fail("rd_valid high in reset");
-      if (checking && core_edge >= 2 && cpl_ready)
+    // Cycle n of a reset starts at fall_edge n. cpl_ready may stay high in
+    // cycles 0 and 1 and rd_valid in cycles 0 to 2, so reads and completions
+    // go on there; the host shares rst_n and drops them all in cycle 3.
+    if (checking && fall_edge >= 2 && (!core_level || core_edge <= 2) && cpl_ready) begin
+      if (core_level)
+        fail($sformatf("cpl_ready high in cycle %0d after reset (cycle %0d of it)", core_edge, fall_edge));
+      else
         fail("cpl_ready high in reset");
+    end
+    if (checking && !core_level && fall_edge >= 3 && rd_valid)
+      fail("rd_valid high in reset");
+
+    if (!core_level && (fall_edge >= 3 || !checking)) begin
       clear();
       rd_ready <= 1'b1;
       cpl_valid <= 1'b0;
     end else begin
-      if (core_edge <= 2 && cpl_ready)
-        fail($sformatf("cpl_ready high in cycle %0d after reset", core_edge));
+      // a reset shorter than four cycles ends before its cycle 3
+      if (fall_edge == 3)
+        clear();
 
       // read port
       ready = ($urandom_range(99) < ready_percent);

@@ -38,6 +38,21 @@ module dts_tb_ring
   int unsigned ring_edge;
   longint      ring_cycle;
 
+  // Cycle n of a ring reset starts at ring_fall n, n edges after the first edge
+  // that samples ring_rst_n low; ring_edge counts the same way from the rise. A
+  // reset sampled low at one edge ends as one of two edges does, so ring_edge
+  // then counts from the second edge that samples ring_rst_n high.
+  int unsigned ring_fall;
+  longint      fall_cycle;
+  longint      rise_cycle;
+  bit          one_edge_rise;
+
+  // probe: a data flit in every cycle, and every flit that leaves, by ring cycle
+  bit          probe;
+  int unsigned probe_tail;
+  logic [31:0] probe_sent [longint];
+  logic [31:0] probe_out [longint];
+
   int unsigned first_edge;
   flit_t       sending [$];
   expected_t   expected [$];
@@ -55,6 +70,12 @@ module dts_tb_ring
     ring_checking = 1'b0;
     ring_edge = 0;
     ring_cycle = 0;
+    ring_fall = 0;
+    fall_cycle = 0;
+    rise_cycle = 0;
+    one_edge_rise = 1'b0;
+    probe = 1'b0;
+    probe_tail = 0;
     first_edge = 4;
     follow = PASS_DATA;
     next_access = 0;
@@ -71,10 +92,21 @@ module dts_tb_ring
     if (ring_rst_n !== ring_level) begin
       ring_level <= ring_rst_n;
       ring_edge <= 0;
-      if (ring_rst_n)
+      one_edge_rise <= ring_rst_n && ring_edge == 0;
+      if (ring_rst_n) begin
         ring_checking <= 1'b1;
+        rise_cycle <= ring_cycle + 1;
+      end
+    end else if (one_edge_rise) begin
+      one_edge_rise <= 1'b0;
     end else if (ring_edge < 32'h4000_0000) begin
       ring_edge <= ring_edge + 1;
+    end
+    if (ring_rst_n !== ring_level && !ring_rst_n) begin
+      ring_fall <= 0;
+      fall_cycle <= ring_cycle + 1;
+    end else if (ring_fall < 32'h4000_0000) begin
+      ring_fall <= ring_fall + 1;
     end
   end
 
@@ -115,20 +147,33 @@ module dts_tb_ring
     expected.push_back(out);
   endfunction
 
+  // Cycle n of a ring reset starts at ring_fall n. Flits that arrived before
+  // the reset still leave in cycles 0 and 1; from cycle 3 ring_out_valid is low
+  // until a flit taken after the reset leaves. A flit is not taken from cycle 2
+  // until cycle 2 after the rise, and one taken in cycle 1 is dropped.
   always @(negedge ring_clk) begin
     flit_t flit;
     bit taken;
+    logic [31:0] data;
 
-    // check the node output
-    if (!ring_level) begin
-      if (ring_checking && ring_edge >= 3 && ring_out_valid)
+    // record the node output of a probe
+    if (probe || probe_tail != 0) begin
+      if (ring_out_valid) begin
+        probe_out[ring_cycle] = ring_out_data;
+        if (ring_out_sop)
+          fail($sformatf("probe flit %h leaves with sop", ring_out_data));
+      end
+      if (!probe)
+        probe_tail--;
+    end else if (!ring_level && ring_fall >= 3) begin
+      if (ring_checking && ring_out_valid)
         fail("ring_out_valid high in reset");
       while (expected.size() != 0) begin
         if (expected[0].access >= 0 && !expected[0].sop)
           done[expected[0].access] = 1'b1;
         void'(expected.pop_front());
       end
-    end else if (ring_out_valid) begin
+    end else if (ring_out_valid && ring_checking) begin
       if (expected.size() == 0 || expected[0].cycle != ring_cycle) begin
         fail($sformatf("flit %h sop %0d not expected in ring cycle %0d", ring_out_data, ring_out_sop, ring_cycle));
       end else begin
@@ -150,13 +195,21 @@ module dts_tb_ring
       void'(expected.pop_front());
     end
 
-    // drive the next flit from the first allowed cycle
-    if (sending.size() != 0 && ring_level && ring_edge >= first_edge) begin
+    // a probe sends a data flit in every cycle, in and out of reset
+    if (probe) begin
+      data = {8'hB0, 24'(ring_cycle)};
+      ring_in_valid <= 1'b1;
+      ring_in_sop <= 1'b0;
+      ring_in_data <= data;
+      probe_sent[ring_cycle] = data;
+      follow = PASS_DATA;
+    end else if (sending.size() != 0 && ring_level && ring_edge >= first_edge) begin
+      // drive the next flit from the first allowed cycle
       flit = sending.pop_front();
       ring_in_valid <= 1'b1;
       ring_in_sop <= flit.sop;
       ring_in_data <= flit.data;
-      taken = ring_edge >= 3;
+      taken = ring_fall != 1 && !(ring_fall >= 2 && ring_edge <= 2);
       if (taken) begin
         predict(flit);
       end else begin
@@ -173,6 +226,19 @@ module dts_tb_ring
         follow = PASS_DATA;
     end
   end
+
+  // start a probe, forgetting the last one
+  function automatic void probe_start();
+    probe_sent.delete();
+    probe_out.delete();
+    probe = 1'b1;
+  endfunction
+
+  // stop sending; the flits on their way are still recorded
+  function automatic void probe_stop();
+    probe = 1'b0;
+    probe_tail = 3;
+  endfunction
 
   // one access, header and data flit, returning the data flit that comes back
   task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,

@@ -6,6 +6,7 @@ module dts_tb_scoreboard
   input  logic         clk,
   input  logic         core_level,
   input  int unsigned  core_edge,
+  input  int unsigned  fall_edge,
   input  logic         checking,
   input  logic         pay_valid,
   input  logic [511:0] pay_data,
@@ -254,18 +255,18 @@ module dts_tb_scoreboard
     end
   endfunction
 
+  // Cycle n of a reset starts at fall_edge n. Beats may still leave in cycles 0
+  // to 2 of a reset, and the reset clears every message in cycle 3.
   always @(negedge clk) begin
-    if (!core_level) begin
-      if (checking && core_edge >= 3 && pay_valid)
+    if (!core_level && fall_edge >= 3) begin
+      if (checking && pay_valid)
         fail("pay_valid high in reset");
-      if (checking && core_edge < 3 && pay_valid)
-        check_beat();
-      if (core_edge == 3)
-        clear();
-    end else if (pay_valid) begin
+    end else if (pay_valid && (core_level || checking)) begin
       beats++;
       check_beat();
     end
+    if (fall_edge == 3)
+      clear();
   end
 
 endmodule
