@@ -22,10 +22,12 @@ Data flow
 Units
 ~~~~~
 
-The number of gather lanes is the parameter ``LANES``, which is 4. Four and
-five lanes meet the throughput goal and three do not (see `Throughput`_). Of
-the two, four lanes come nearer to the intended size of about 48,000
-instances, and the first synthesis was made at that value.
+The number of gather lanes is the parameter ``LANES``, which is 4. Only four
+lanes meet the throughput goal (see `Throughput`_). Three lanes cannot issue
+64 bytes a cycle, and five lanes have too few tags a lane for the completion
+latencies of the workload (see `Quanta`_), so ``LANES`` must stay at 4. Four
+lanes are also the value nearest to the intended size of about 48,000
+instances.
 
 ================  ==============================================  ==========  ============
 Module            Function                                        Cells       Cells (first
@@ -181,6 +183,14 @@ then issues alone, and the payload rate falls to about 50% at 256 units and to
 about 28% at 1,024 units. A quantum of 64 units of 16-byte blocks needs 64
 tags, or 65 from an unaligned base, which fits the 170, 128 and 102 tags of a
 lane at three, four and five lanes.
+
+Fitting one quantum is not enough. A lane must also hold the lines of its next
+quantum while the completions of the earlier one are still returning. At five
+lanes the 102 tags of a lane hold one quantum of 64 lines and only 38 lines of
+the next, and with completion latencies near 256 cycles the lane then waits
+for the earlier quantum to drain in grant order before it issues the rest. The
+workload of `Throughput`_ reaches a ``payload_rate_pct`` of only about 64 at
+five lanes, against 97.5 at four.
 
 Errors and special cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -611,14 +621,23 @@ crosses each line takes two segments, and a lane needs five cycles for 64
 bytes. This is a limit of the walker, and the unaligned run
 (``+test=unaligned``) prints its figure as ``FIGURE unaligned_rate_pct``.
 
-=====================================  ===========  ===========  ===========
-Ceiling of ``payload_rate_pct``        3 lanes      4 lanes      5 lanes
-=====================================  ===========  ===========  ===========
-Aligned 16-byte blocks                 75           100          100
-Unaligned dense 16-byte blocks         60           80           100
-=====================================  ===========  ===========  ===========
+=====================================  ===========  ===========  ============
+``payload_rate_pct``                   3 lanes      4 lanes      5 lanes
+=====================================  ===========  ===========  ============
+Ceiling of the walker, aligned         75           100          100
+Ceiling of the walker, unaligned       60           80           100
+Measured, aligned (workload)           not run      97.5         63.6 to 64.9
+Measured, unaligned                    not run      79.9         60.2 to 60.9
+=====================================  ===========  ===========  ============
 
-The unaligned ceiling at four lanes is 4 x 64 / 5 = 51.2 bytes a cycle, or 80%.
+The ceilings count only the bytes that the lanes emit a cycle. The unaligned
+ceiling at four lanes is 4 x 64 / 5 = 51.2 bytes a cycle, or 80%. At five
+lanes the measured rates fall far below the ceilings because a lane runs out
+of tags (see `Quanta`_), so five lanes miss the goal of 95. The figures at
+four lanes are those of the bench below. Those at five lanes are the range
+over seeds 1 to 5 of ``scripts/lane_rate.sh 5 1 2 3 4 5``, which builds the
+same bench on a copy of the RTL with ``LANES`` at 5 (runs/bench.rst).
+
 Blocks that do not fill a line and are not contiguous take one read each, and
 the single read port then limits the rate to the block size over 64 bytes.
 
@@ -638,17 +657,17 @@ writeback pipeline with its bypass are model-checked in Murphi
 doc/models.rst. The cases that each run covers are listed in
 doc/design_review.rst.
 
-The bench results below come from ``signoff run --only design,bench`` on the
-RTL of commit ff90c36 and later, and the model results from ``make model``.
-All eleven testbench runs pass.
+The bench results below come from ``signoff run --only
+lock,design,bench,mutants,coverage`` on commit 1868216, and the model results
+from ``make model``. All eleven testbench runs pass.
 
 =========================  ==============================================
 Run or check               Result
 =========================  ==============================================
-``+test=workload``         ``payload_rate_pct`` 97.2 (goal at least 95)
-``+test=unaligned``        ``unaligned_rate_pct`` 79.4 (walker limit of
+``+test=workload``         ``payload_rate_pct`` 97.5 (goal at least 95)
+``+test=unaligned``        ``unaligned_rate_pct`` 79.9 (walker limit of
                            about 80)
-``+test=parity``           ``parity_rate_pct`` 97.7 (at least 90)
+``+test=parity``           ``parity_rate_pct`` 98.2 (at least 90)
 ``+test=reload``           ``reload_read_rate_pct`` 100 (at least 80)
 Other seven runs           pass
 Mutants, default draw      28 of 30 caught, 20 of 20 in control logic

@@ -21,7 +21,11 @@ violations lie. RTL freeze was declared at commit ccee8df.
 coloured by unit, before the closing stage).
 
 **The design is not signed off.** The open items are listed in
-`signoff/pending` and in the table below.
+`signoff/pending` and in the table below. The layout figures of the table
+were made on RTL from before commit 736d321, which extends a core or ring
+reset sampled at one edge to two cycles (two more flops in each reset
+synchronizer) and resets the ring copy of the counters. That RTL has been
+synthesized and placed (`dts_r14`), and has not been routed.
 
 ## Targets and measured results
 
@@ -46,19 +50,19 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` has not run on a routed database |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
 | Modes func and shift (100 MHz), full scan, clock gating | 16 chains (1,591 to 1,594 flops on clk, 222 on ring_clk), scan shift simulation passes on every chain, about 400 ICGx1 gates | `placement` and scripts/scan_shift.py, RTL 4898126 | shift timing not signed off |
-| Port budgets (commands 450 ps, completions 500, credits 500, receive bus 600, reads 550, payload 650, ring 4 ns) | in constraints/ from the mean clock arrival; sign-off sdc, constrained and exceptions pass; port registers within 29.8 ps of their mean at SS (limit 62.5 ps), every domain and corner passes | whole sign-off run on `dts_r7` (runs/signoff.rst), commit 5bd78b8 | met; the own script, which measures against the mean of all clk registers, finds 172 beyond 30 ps at SS |
+| Port budgets (commands 450 ps, completions 500, credits 500, receive bus 600, reads 550, payload 650, ring 4 ns) | sign-off sdc, constrained and exceptions pass; clk port skew 153 ps against 62.5 ps on 2 of 1,851 port registers (`gen_lane[2].u_lane/next_context[134]`) at TT and FF in sign-off; the own check scripts/port_clock_skew.tcl finds 145 clk port registers beyond 30 ps of the mean at SS and 84 at FF on the clock tree of `dts_r13` (worst `u_cpl/cpl_data_q[373]` at -53.5 ps) | whole sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d; `dts_r13` clock tree (runs/route.rst), commit d5e2bf1 | open: the current floorplan (`dts_r13`) has had no sign-off run, and its clock tree misses the own check |
 | Outline about 1.6:1, wide side north, 46% at RTL freeze | die 374.60 x 236.52 um, core 369.20 x 231.12 um, 46.3% | `dts_r4`, RTL freeze ccee8df | met, outline fixed |
 | Pin sides and bit order, receive bus west to east | scripts/check_floorplan.py passes | CI, commit e01a434 | met |
 | Signals on M1 to M7 | flow settings, checked by scripts/check_floorplan.py; the routed database uses M2 to M7 | CI, commit e01a434; `dts_r7` detailed route, commit f383747 | met |
 | SLVT at most 28% of instances | 13.4% after placement; 13.6% of 132,586 logic instances on the final database | `dts_r6` placement, commit 93f4d35; scripts/slvt_share.py on `dts_r7` final, commit f383747 | met |
 | Static IR drop 2.5% per rail, macro powers as locked | VSS 4.05% (28.4 mV, at x = 3.6 um on the west edge), VDD within 2.5%, with the M8 and M9 mesh at 10.8 um and the M5 straps at 10.8 um, from the first bump array; VDD 3.73% and VSS 5.71% on `dts_r7`. Estimate with the derived 32.4 um bump array (doc/integration.rst): VDD 1.97%, VSS 2.18% on the clock-tree database, VDD 2.42% and VSS 3.79% on the placed one (clock gates before the tree), within 1 mV of the first array everywhere | sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d; scripts/ir_estimate.tcl on the build of commit 112fcb7 (runs/signoff.rst, IR estimate of the bump arrays) | open: sign-off has not run with the new array; the west-edge VSS spot lies on a rail above context banks 1 and 3 without via stacks (macro-grid halo), and a 1.0 um halo, not committed, takes it from 14.2 to 4.9 mV in the estimate |
-| Payload rate, `payload_rate_pct` at least 95 | 97.5 | bench, commit 71f7c14 | met in RTL simulation |
-| Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 | bench, commit 71f7c14 | as planned |
+| Payload rate, `payload_rate_pct` at least 95 | 97.5 at four lanes; 63.6 to 64.9 at five lanes over five seeds, because a lane's 102 tags cannot hold a quantum and the next at completion latencies near 256 cycles (doc/plan.rst, Quanta) | bench, commit 1868216; scripts/lane_rate.sh (runs/bench.rst), commit 1868216 | met at four lanes, the built value, in RTL simulation; five lanes miss it |
+| Unaligned dense 16-byte blocks (limit of the walker, about 80) | 79.9 at four lanes; 60.2 to 60.9 at five | bench and scripts/lane_rate.sh, commit 1868216 | as planned at four lanes |
 | Grant loop at least 100 ps of slack for ECO 1 | +139.85 ps after placement with two sites of padding a side (+111.41 ps in `dts_r8`, +83.4 ps in `dts_r7`); on the fenced floorplan +133.19 ps after placement and +88.68 ps on the clock tree, where the clock reaches the launching `grant_lane` flop 78 ps after the capturing `in_flight` flop; on the single bank column +84.97 ps after placement and +89.72 ps on the tree, +118.49 ps on the repaired global routes, where the repair holds it to 100 ps | `dts_r9` placement (runs/route.rst), commit 7be9f8e; the fenced base's `3_place.odb` and `4_cts.odb` in the ECO stage (runs/eco.rst), commit bd3b68f; `dts_r13` placement, tree and global route (runs/route.rst), commits d5e2bf1 and bdaeca1 | met on the repaired global routes of `dts_r13`, below 100 ps on its placement and tree; not yet measured on routed wires |
-| Testbench, mutants, coverage | 11 runs pass; mutants 28 of 30 and 20 of 20 in control; 100% of lines, 98.8% of branches | CI, commit e01a434; the same in the sign-off run of commit 5bd78b8 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
+| Testbench, mutants, coverage | 11 runs pass, among them one-edge core and ring resets and the counter copy at power-up (runs/bench.rst); mutants 28 of 30 and 20 of 20 in control; 99.8% of lines, 98.6% of branches | `signoff run --only lock,design,bench,mutants,coverage`, commit 1868216 | met; of the two survivors, bit 5 of the quantum limit 64 in `gen_lane[1]`'s grant units is an equivalent mutant, and `u_cpl.entry_ready_next[0]` stuck at 0 in `write_entry_idle` changes only `cpl_ready` timing, which the interface does not specify: a listed weakness of the bench (runs/signoff.rst) |
 | Detailed routing, GDS, full sign-off | routed database after iteration 0 of the detailed router (273,487 violations, 2,743,645 um, 1 hour 41 minutes on 12 threads, 47.8 GB peak); fill (49.8% without it), GDS, and a whole sign-off run in both modes (2 hours 22 minutes): 21 checks pass, routing (240,187 violations, no open net), drc (29 of 32 rule items), lvs (3,189 shorts), ir, slack, clocks (43 clock pins over 60 ps at TT) and electrical (28,617 slew misses at SS) open, record failed only on its stale pending row. Own checks: scan shift, four-state, SLVT and utilization pass, port clock arrival fails (172 clk port registers beyond 30 ps of the mean of all clk registers at SS) | `dts_r7` detailed route (runs/route.rst), commit f383747; sign-off run (runs/signoff.rst), commit 5bd78b8 | open: the violations follow local cell density, worst in the scheduler at 83 to 93% cell area (runs/drc_markers_r7.png) |
 | Detailed routing of the padded placement | with the clock trunk at the default width, the router converged on the global routes before repair: 75,457 violations after iteration 0, 18,218 after 1, 1,210 after 3, 2 from iteration 9 to its limit of 64 (M4 spacing where two context banks abut), 1 h 42 min on six threads at 27.1 GB; sign-off drc and lvs pass on its GDS. The trunk rule had caused the rectangle-only markers and most M4 and M5 spacing (169,446 after iteration 0 with it) and broke every incremental global route | `dts_r11` detailed route and sign-off (runs/route.rst, runs/signoff.rst), commit 2cc961d on the tree of `dts_r10b` | open: the bank gap (commit 64b2966) and the route of the repaired global routes have not run; the sign-off run was stopped before its routing check |
-| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the fenced base: `dts_eco1` bars class 1 from its count's flops alone, adds 15 gates and 2 flops and removes 1 inverter (18 instances, both flops on the leaf net `clkbal_773_net` and in chain 5), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's design, bench, frozen and equiv pass on both; grant loop after ECO 1 +104.36 ps on the clock tree (+88.68 ps before) and +149.00 ps after placement (+133.19 ps before), with the enable fed where the base feeds the class-1 search; on the placement of the single bank column (`dts_r13`) `dts_eco1` has 18 instances and takes the grant loop from +84.97 to +91.52 ps, and `dts_eco2` has 32; started from its repaired global routes, `dts_eco1` takes the loop from +144.24 to +154.03 ps on placement parasitics (18 instances) and `dts_eco2` leaves it unchanged (32 instances) | runs/eco.rst, the fenced base's `3_place.odb` and `4_cts.odb`, commit bd3b68f; `dts_r13` 3_place and 5_1_grt in the ECO stage (runs/runs.csv), commits d5e2bf1 and bdaeca1 | open: neither revision is routed in detail or signed off |
+| ECO 1 and ECO 2, at most 300 instances each, new flops on existing clock leaves and chains | specified (doc/interface.rst, Revisions); bench runs `share` and `credit_stall` pass on the patched RTL (run length 3, credits at send 4). On the fenced base: `dts_eco1` bars class 1 from its count's flops alone, adds 15 gates and 2 flops and removes 1 inverter (18 instances, both flops on the leaf net `clkbal_773_net` and in chain 5), `dts_eco2` adds 22 gates and removes 8 (30); sign-off's design, bench, frozen and equiv pass on both; grant loop after ECO 1 +104.36 ps on the clock tree (+88.68 ps before) and +149.00 ps after placement (+133.19 ps before), with the enable fed where the base feeds the class-1 search; on the placement of the single bank column (`dts_r13`) `dts_eco1` has 18 instances and takes the grant loop from +84.97 to +91.52 ps, and `dts_eco2` has 32; started from its repaired global routes, `dts_eco1` takes the loop from +144.24 to +154.03 ps on placement parasitics (18 instances) and `dts_eco2` leaves it unchanged (32 instances); on the mended RTL both revisions' patches apply and design and bench pass (commit 1868216, with the bench patches rebased) | runs/eco.rst, the fenced base's `3_place.odb` and `4_cts.odb`, commit bd3b68f; `dts_r13` 3_place and 5_1_grt in the ECO stage (runs/runs.csv), commits d5e2bf1 and bdaeca1 | open: neither revision is routed in detail or signed off |
 
 Cell counts are well above the plan's estimate of about 48,000 instances:
 synthesis of the frozen RTL gives 113,846 cells (runs/synthesis.rst gives
