@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 6
 BUILD ?= build/dts
 

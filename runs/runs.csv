@@ -85,4 +85,5 @@ dts_eco2 on the dts_r13 5_1_grt,ECO global route (no detailed routes),,,,,,,"32 
 dts_r13 detailed route,detailed route,-214.37,-69492.70,-10.09,,0,,"commit 4eb70e7 (flow of bdaeca1 up to the global route); 44 iterations, 2 h 46 min on ten threads, 27.9 GB; 3,247,962 um; timing on the closing stage's extraction before repair"
 dts_r13 closing,closing repairs (reroute not finished),0.15,,5.03,,,,"commit e4804b6; 19 leaves split or moved, 3,082 slew buffers, 328 hold buffers; figures before the reroute, new nets unextracted; incremental global route of 7,669 nets stopped after 77 min in maze routing, at the landing"
 dts_eco1 on the dts_r13 5_route,ECO detailed route (stopped),,,,,353,,"30 changed nets; first router iteration about 30 min on four threads at 29.5 GB; stopped in iteration 2 to free memory"
-dts_r14 placement,placement,1.54,0.00,-6.32,,,19557,"commit 1868216 (RTL 736d321, flow of bdaeca1): 114,146 cells after synthesis; utilization 48.7%; grant loop +91.99 ps (grant_valid to in_flight[69])"
+dts_r14 placement,placement,1.54,0.00,-6.32,,,19557,"commit 1868216 (RTL 736d321): 114,146 cells after synthesis; utilization 48.7%; grant loop +91.99 ps (grant_valid to in_flight[69])"
+dts_r14 tree,clock tree,-68.20,-855.47,-8.63,,,,"commit 1868216; 10,028 hold buffers; clk skew 91.3 ps late, 73.0 ps early; worst clock-pin slew 210.8 ps at SS; worst path grant_message[0] to the address of u_ctx/u_table_lower, whose macro clock arrives 461.0 ps against 599.7 ps at the launching flop; own port check 2 clk port registers beyond 30 ps at SS (worst -30.8 ps) and 23 at FF (worst +45.5 ps)"
