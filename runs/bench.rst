@@ -97,6 +97,14 @@ threshold of four. ``signoff run --only design,bench`` passes for
 ``core_reset`` ("credits count from cycle 5 after a reset of 1 edges") until
 the probe was scaled.
 
+The own checks that need no routed database were run on run ``dts_r14``,
+the build of commit 1868216. ``make check-four-state`` on its synthesized
+netlist passes (``FOUR STATE PASS: 10 control outputs known from reset on``),
+so the new flops of the reset synchronizers, which power up unknown, leave
+no output unknown after reset. ``make check-scan`` on its placed database
+passes (``SCAN SHIFT PASS: 16 chains, 24131 flops``, the ring chain now 224
+flops).
+
 Not run for this change: gatesim, and every check of the layout. The layout
 of the mended RTL has not been routed, so sign-off's equiv, rtl and frozen
 checks have not run for the base or either revision.
