@@ -50,7 +50,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
 | Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` has not run on a routed database |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
-| Modes func and shift (100 MHz), full scan, clock gating | 16 chains (1,591 to 1,594 flops on clk, 222 on ring_clk), scan shift simulation passes on every chain, about 400 ICGx1 gates | `placement` and scripts/scan_shift.py, RTL 4898126 | shift timing not signed off |
+| Modes func and shift (100 MHz), full scan, clock gating | 16 chains (1,593 to 1,594 flops on clk, 224 on ring_clk, 24,131 in all), scan shift simulation passes on every chain, about 400 ICGx1 gates | `make check-scan` on the placed database of `dts_r14`, commit 1868216 | shift timing not signed off |
 | Port budgets (commands 450 ps, completions 500, credits 500, receive bus 600, reads 550, payload 650, ring 4 ns) | sign-off sdc, constrained and exceptions pass; clk port skew 153 ps against 62.5 ps on 2 of 1,851 port registers (`gen_lane[2].u_lane/next_context[134]`) at TT and FF in sign-off; the own check scripts/port_clock_skew.tcl finds 145 clk port registers beyond 30 ps of the mean at SS and 84 at FF on the clock tree of `dts_r13` (worst `u_cpl/cpl_data_q[373]` at -53.5 ps), and 2 at SS and 23 at FF on the tree of `dts_r14` (worst `u_cpl/cpl_data_q[253]` at +45.5 ps at FF) | whole sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d; `dts_r13` clock tree (runs/route.rst), commit d5e2bf1; `dts_r14` clock tree (runs/runs.csv), commit 1868216 | open: the current floorplan has had no sign-off run, and the trees of `dts_r13` and `dts_r14` miss the own check |
 | Outline about 1.6:1, wide side north, 46% at RTL freeze | die 374.60 x 236.52 um, core 369.20 x 231.12 um, 46.3% | `dts_r4`, RTL freeze ccee8df | met, outline fixed |
 | Pin sides and bit order, receive bus west to east | scripts/check_floorplan.py passes | CI, commit e01a434 | met |
