@@ -621,22 +621,23 @@ crosses each line takes two segments, and a lane needs five cycles for 64
 bytes. This is a limit of the walker, and the unaligned run
 (``+test=unaligned``) prints its figure as ``FIGURE unaligned_rate_pct``.
 
-=====================================  ===========  ===========  ============
-``payload_rate_pct``                   3 lanes      4 lanes      5 lanes
-=====================================  ===========  ===========  ============
-Ceiling of the walker, aligned         75           100          100
-Ceiling of the walker, unaligned       60           80           100
-Measured, aligned (workload)           not run      97.5         63.6 to 64.9
-Measured, unaligned                    not run      79.9         60.2 to 60.9
-=====================================  ===========  ===========  ============
+=====================================  ============  ===========  ============
+``payload_rate_pct``                   3 lanes       4 lanes      5 lanes
+=====================================  ============  ===========  ============
+Ceiling of the walker, aligned         75            100          100
+Ceiling of the walker, unaligned       60            80           100
+Measured, aligned (workload)           74.9 to 75.2  97.5         63.6 to 64.9
+Measured, unaligned                    59.8 to 60.2  79.9         60.2 to 60.9
+=====================================  ============  ===========  ============
 
 The ceilings count only the bytes that the lanes emit a cycle. The unaligned
 ceiling at four lanes is 4 x 64 / 5 = 51.2 bytes a cycle, or 80%. At five
 lanes the measured rates fall far below the ceilings because a lane runs out
-of tags (see `Quanta`_), so five lanes miss the goal of 95. The figures at
-four lanes are those of the bench below. Those at five lanes are the range
-over seeds 1 to 5 of ``scripts/lane_rate.sh 5 1 2 3 4 5``, which builds the
-same bench on a copy of the RTL with ``LANES`` at 5 (runs/bench.rst).
+of tags (see `Quanta`_), so five lanes miss the goal of 95, and three lanes
+reach their ceilings. The figures at four lanes are those of the bench below.
+Those at three and five lanes are the range over seeds 1 to 5 of
+``scripts/lane_rate.sh``, which builds the same bench on a copy of the RTL
+with ``LANES`` changed (runs/bench.rst).
 
 Blocks that do not fill a line and are not contiguous take one read each, and
 the single read port then limits the rate to the block size over 64 bytes.

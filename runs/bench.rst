@@ -123,6 +123,10 @@ tag ranges set by ``+lanes``. On commit 1868216:
      - Seeds
      - ``payload_rate_pct``
      - ``unaligned_rate_pct``
+   * - 3
+     - 1 to 5
+     - 75.2, 74.9, 75.0, 74.9, 75.2
+     - 60.2, 60.1, 60.1, 59.8, 59.9
    * - 4
      - 1
      - 97.5
@@ -132,7 +136,8 @@ tag ranges set by ``+lanes``. On commit 1868216:
      - 63.6, 64.3, 63.8, 63.9, 64.9
      - 60.4, 60.4, 60.9, 60.2, 60.5
 
-Five lanes miss the goal of 95. With 102 tags a lane holds one quantum of 64
+Three lanes reach the walker's ceilings of 75 and 60. Five lanes miss the
+goal of 95. With 102 tags a lane holds one quantum of 64
 lines and 38 of the next, and then waits for the earlier quantum to drain in
 grant order. Two scratch probes at five lanes, with the host's latency fixed
 in a copy of the bench that is not committed, support that cause: 99.6 at
