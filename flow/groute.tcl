@@ -103,7 +103,18 @@ set_max_delay [expr {[get_property [get_clocks clk] period] - 100}] -from $grant
 repair_timing -setup -repair_tns 100 -verbose
 unset_path_exceptions -from $grant_registers -to $grant_registers
 detailed_placement -max_displacement {1000 200}
-repair_timing -hold -hold_margin 5 -verbose
+
+# Repair hold with the delay cells, as in the tree stage
+# With buffers alone the repair of run dts_r14 stalled at -70.64 ps on a
+# scan input fed from lane 1, whose clock arrives 137 ps earlier. Given the
+# delay cells it fixed that input and stalled at -24.10 ps on another, and
+# both times it went on inserting buffers without gain. The iteration bound
+# ends the repair there, and the closing stage repairs what is left on the
+# extracted wires.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_iterations 100 -verbose
+set_dont_use $delay_cells
 detailed_placement -max_displacement {1000 200}
 close_incremental_route timing_repair
 
