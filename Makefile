@@ -131,7 +131,13 @@ ci:
 	if [ $$status -eq 0 ]; then echo "CI checks passed"; else echo "CI checks failed"; fi; \
 	exit $$status
 
-ci-targets: function ci-flow early
+ci-targets: function ci-flow early changed-nets
+
+# The closing stage's rule for the nets it routes again, on the stock flow's
+# small example block (tests/test_changed_nets.sh)
+.PHONY: changed-nets
+changed-nets:
+	DTS_BUILD=$(BUILD) tests/test_changed_nets.sh
 
 # Own sign-off checks
 include scripts/checks.mk

@@ -338,11 +338,20 @@ clock leaf whose registers see more than 80 ps of slew at SS
 (``flow/clock_leaves.tcl``: a twin buffer on the same input net takes the
 half of the registers that lies furthest along their spread), and repairs
 slew, setup and then hold. It saves the repaired netlist
-(``5_closing_repaired.odb``), then locks every cell whose master and place
-are those of the routed database while the new, resized and moved ones are
-legalized; only the nets whose pins changed or moved, and the nets of any
+(``5_closing_repaired.odb``), then locks every cell whose master, place and
+orientation are those of the routed database while the new, resized and
+moved ones are legalized. Only the changed nets, and the nets of any
 marker that the detailed route left, lose their wires and are routed
-again. The router can stop on a pin
+again (``flow/changed_nets.tcl``). A net is changed where it is new, where
+one of its cells is new, moved, turned or resized, or where its pins differ
+from the routed database's: a buffer that the setup repair removes hands
+its loads to its input net, and a pin swap exchanges the nets of two
+inputs, without changing a cell of either net. A net that kept its wires
+and guides after such a change ends with a pin that the router does not
+reach, and the router stops with ``checkConnectivity break``
+(DRT-0206); ``make changed-nets`` (``tests/test_changed_nets.sh``, in CI)
+shows both outcomes on the stock flow's small example block. The router
+can also stop on a pin
 without an access point (DRT-1231) next to new or moved cells, on a net
 that was not touched (``signoff help closing``, ECO traps);
 ``flow/route_changed.tcl`` then takes the wires off every net of the

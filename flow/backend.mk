@@ -43,7 +43,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route.sum
 # leaves are split, and only the changed nets are routed again.
 closing: $(BUILD)/5_closing.odb
 
-$(eval $(call stamp,5_closing,$(BUILD)/5_route.odb flow/closing.tcl flow/clock_leaves.tcl flow/route_changed.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,5_closing,$(BUILD)/5_route.odb flow/closing.tcl flow/changed_nets.tcl flow/clock_leaves.tcl flow/route_changed.tcl $(FLOW_COMMON)))
 $(BUILD)/5_closing.odb: $(STAMPS)/5_closing.sum
 	$(ROUTE_STAGE) flow/closing.tcl 2>&1 | tee $(BUILD)/logs/5_closing.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -13,11 +13,9 @@ set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks ring
 
 set block [ord::get_db_block]
 
-# Record every instance's place and master
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+# Record every instance's place and master and every net's pins
+source flow/changed_nets.tcl
+set before [layout_snapshot $block]
 
 # Time on the extracted routed wires
 # The kit has one set of extraction rules, which serves both corners. New
@@ -71,13 +69,10 @@ write_db $build_dir/5_closing_repaired.odb
 # Unchanged cells are locked, so that only new, resized and moved cells
 # move. The leaf split moves clock buffers off the sites
 # (flow/clock_leaves.tcl), so a cell counts as unchanged only where its
-# master and its place are those of the routed database.
+# master, place and orientation are those of the routed database.
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  lassign [dict get $before $name] x y master
-  lassign [$inst getLocation] new_x new_y
-  if {$master eq [[$inst getMaster] getName] && $x == $new_x && $y == $new_y} {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![instance_changed $before $inst]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -91,26 +86,10 @@ check_placement -verbose
 global_connect
 
 # Take the wires off every net whose pins changed or moved
-set touched_nets {}
-set changed_insts 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock]} continue
-  set changed [expr {![dict exists $before $name]}]
-  if {!$changed} {
-    lassign [dict get $before $name] x y master
-    lassign [$inst getLocation] new_x new_y
-    set changed [expr {$x != $new_x || $y != $new_y || $master ne [[$inst getMaster] getName]}]
-  }
-  if {!$changed} continue
-  incr changed_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched_nets [$net getName] 1
-    }
-  }
-}
+# A net counts as changed where one of its cells is new, moved or resized,
+# and also where its pins differ from the routed database's, as after a
+# buffer removal or a pin swap in the setup repair (flow/changed_nets.tcl).
+set touched_nets [changed_nets $block $before]
 foreach name $split_nets {
   dict set touched_nets $name 1
 }
@@ -147,7 +126,7 @@ foreach name [dict keys $touched_nets] {
     incr rewired
   }
 }
-puts "Changed $changed_insts instances; took the wires off $rewired of [dict size $touched_nets] touched nets"
+puts "Took the wires off $rewired of [dict size $touched_nets] touched nets"
 global_route -end_incremental -congestion_report_file $build_dir/logs/5_closing_congestion.rpt
 
 # Route the changed nets in detail
