@@ -357,7 +357,8 @@ that was not touched (``signoff help closing``, ECO traps);
 ``flow/route_changed.tcl`` then takes the wires off every net of the
 instances that the message names and routes again, at most six times, and
 fails the stage on any other stop. The functional ECO stage routes its
-changed nets the same way. ``make final`` starts from ``5_closing.odb``.
+changed nets the same way, and compares the same record with its own list
+of edited nets, adding any changed net that the list left out. ``make final`` starts from ``5_closing.odb``.
 
 Final database and GDS
 ----------------------

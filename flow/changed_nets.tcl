@@ -77,7 +77,7 @@ proc changed_nets {block snapshot {pins_too 1}} {
       }
     }
   }
-  puts "Changed since the routed database: $changed_insts instances, [dict size $changed]\
+  puts "Changed against the recorded layout: $changed_insts instances, [dict size $changed]\
     nets ($pin_nets of them with changed pins and no changed cell)"
   return $changed
 }

@@ -26,7 +26,7 @@ $(1)-final: build/$(1)/6_final.odb
 
 # The start database is read, never built, from here: a missing one stops
 # the checksum instead of starting the base's flow.
-build/$(1)/stamps/6_final.sum: build/$(1)/1_synth_flat.v flow/eco_function.tcl flow/route_changed.tcl \
+build/$(1)/stamps/6_final.sum: build/$(1)/1_synth_flat.v flow/eco_function.tcl flow/changed_nets.tcl flow/route_changed.tcl \
 		scripts/eco_cones.py $$(wildcard eco/$(1).rewire) $$(FLOW_COMMON) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(ECO_START) $$(filter-out FORCE,$$^) > $$@.new

@@ -13,6 +13,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Record every instance's place and master and every net's pins, so that a
+# net whose pins change without an edit recording it is routed again too
+source flow/changed_nets.tcl
+set start_layout [layout_snapshot $block]
+
 # Find what the start database holds
 # A clock port that drives only a few buffers has its tree built.
 set clock_tree [expr {[llength [[[$block findBTerm clk] getNet] getITerms]] < 64}]
@@ -829,6 +834,15 @@ puts [format "Setup on the %d ECO endpoints: worst %.1f ps" [dict size $endpoint
 # Route the changed nets
 # Wires of every net whose pins changed or moved are destroyed, so that the
 # incremental global route and the detailed router take them again.
+set unrecorded 0
+dict for {name reason} [changed_nets $block $start_layout] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $dirty_nets $net]} {
+    dict set dirty_nets $net 1
+    incr unrecorded
+  }
+}
+puts "Changed nets that the patch's own record left out: $unrecorded"
 set rerouted 0
 dict for {net flag} $dirty_nets {
   if {[$net getSigType] ne "SIGNAL"} continue

@@ -63,7 +63,7 @@ expect() {
     tail -3 "$scratch/$label.log"
     failures=$((failures + 1))
   else
-    echo "  pass: $(grep -m1 -- "Changed since" "$scratch/$label.log")"
+    echo "  pass: $(grep -m1 -- "Changed against" "$scratch/$label.log")"
     echo "        $(grep -m1 -- "$message" "$scratch/$label.log")"
   fi
 }
