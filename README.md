@@ -28,6 +28,17 @@ synchronizer) and resets the ring copy of the counters. That RTL has been
 placed, given its clock tree and routed globally (`dts_r14`, runs/route.rst),
 and has not been routed in detail.
 
+`make signoff` from a clean checkout of commit 809d33c stopped in the
+closing stage's detailed route with connectivity breaks (`net2389`,
+`scan_in[14]`): the stage took the wires off the nets of changed cells only,
+and the setup repair's buffer removals and pin swaps change a net's pins
+without changing its cells. Commit 739ea7e takes the wires off every net
+whose pins changed as well (`flow/changed_nets.tcl`, checked by
+`make changed-nets` on the stock flow's example block); the flow has not
+yet run through the closing stage with it, so whether `make signoff` now
+passes that stage is not known (runs/route.rst, Closing stage: nets whose
+pins changed with no changed cell).
+
 ## Targets and measured results
 
 Every figure names its run (a row of `runs/runs.csv` or a sign-off run) and
