@@ -4,10 +4,11 @@
 # the router left them. A net is changed when it is new, when one of its
 # cells moved, turned or changed master, or when its set of pins differs
 # from the routed database's. The last case has no changed cell of its
-# own: a removed buffer hands its loads to its input net, and a pin swap
-# exchanges the nets of two inputs of one gate, each leaving the kept net's
-# old wires short of a pin that it now has (the router's connectivity check
-# then stops with "checkConnectivity break").
+# own: a removed buffer hands its loads to its input net, a gate clone takes
+# loads from a net, and a pin swap exchanges the nets of two inputs of one
+# gate, each leaving the kept net's old wires apart from its pins (where a
+# kept wire misses a pin that the net now has, the router's connectivity
+# check stops with "checkConnectivity break").
 
 # Record every instance's place, orientation and master, and every signal
 # net's pins, as a dict with the keys insts and nets
