@@ -89,3 +89,4 @@ dts_r14 placement,placement,1.54,0.00,-6.32,,,19557,"commit 1868216 (RTL 736d321
 dts_r14 tree,clock tree,-68.20,-855.47,-8.63,,,,"commit 1868216; 10,028 hold buffers; clk skew 91.3 ps late, 73.0 ps early; worst clock-pin slew 210.8 ps at SS; worst path grant_message[0] to the address of u_ctx/u_table_lower, whose macro clock arrives 461.0 ps against 599.7 ps at the launching flop; own port check 2 clk port registers beyond 30 ps at SS (worst -30.8 ps) and 23 at FF (worst +45.5 ps)"
 dts_r14 global route,global route,-15.20,-53.12,-22.19,0,,,"commit 70a04d8 (RTL 736d321); 3,460,116 um before repair; before repair -216.06 / -65.96 ps; 1,002 slew buffers, setup repair to +0.50 ps, then 1,690 hold buffers with the repair bounded at 100 iterations (RSZ-0064), worst hold on two scan inputs behind clkbuf_5_8_0_clk_regs; grant loop +123.73 ps; densest tile 73.6%; two earlier starts stopped in a stalled hold repair (runs/route.rst)"
 dts_r15 detailed route,detailed route,-163.11,-59626.97,-26.77,,0,,"commit 8cb4e49 (stages up to the global route repeat dts_r14); 10 iterations, 59 min on ten threads, 27.5 GB; 3,208,064 um, 2,018,526 vias, no antenna violation; timing on the closing stage's extraction before repair; worst slew 722.53 ps"
+dts_r15 closing,closing repairs (reroute not finished),0.02,,5.04,,,,"commit 8cb4e49; 16 leaves split or moved, 2,870 slew buffers, 576 resized, 90 pin swaps, 18 cloned, 270 hold buffers; figures before the reroute, new nets unextracted; 10,381 changed nets, 74 with changed pins and no changed cell; incremental global route stopped after 89 min in maze routing, at the landing"

@@ -65,7 +65,7 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Same, one column of context banks at the west edge (review rows G1 to G3) | placement -5.50 ps, TNS -10.05 ps, hold -9.08 ps (ideal clocks), 19,586 um2 of cells; after the tree -4.75 ps and hold -6.25 ps (9,512 hold buffers), clk skew 88.7 ps late and 66.4 ps early, densest 10 um tile 65.0%; global route without overflow after 11 extra iterations, 3,506,984 um (93,902 overflow in a scratch route of the fenced tree of `dts_r12`); on those routes -247.90 ps and hold -57.18 ps before repair, and after the stage's repair -7.93 ps (TNS -51.27 ps) and hold +0.47 ps, with the grant loop at +118.49 ps; the detailed router on the routes before repair had 73,365 violations after iteration 0, 18,000 after 1 and 15,918 after 2 (75,457 and 18,218 for `dts_r11`), each iteration taking 35 to 49 minutes on seven threads | `dts_r13` placement, tree, global route and detailed route (runs/route.rst), commits d5e2bf1 and bdaeca1 | open: the detailed route had not finished at the session's end, and the repaired global routes were not routed in detail; no timing on routed wires |
 | Same, routed in detail (one bank column) | the repaired global routes routed to no violation after 44 iterations (76,195 after iteration 0, 1,755 after 3, 5 after 10, 1 from 11 to 41), 2 h 46 min on ten threads at 27.9 GB, 3,247,962 um, no antenna violation; on the extracted routed wires before closing: setup -214.37 ps at SS (bank 3 write data, TNS -69,492.70 ps), hold -10.09 ps, worst slew 642.48 ps; the closing stage's repairs (19 leaves split or moved, 3,082 slew buffers, 328 hold buffers) reach +0.15 ps setup and +5.03 ps hold before its reroute, with new nets unextracted | `dts_r13` detailed route and closing (runs/route.rst), commit 4eb70e7 and the closing fix e4804b6 | open: the closing stage's incremental global route of 7,669 nets did not end in 77 minutes and was stopped, so there is no closing or final database, GDS or sign-off on this route; the extracted wire capacitance is 1.24 to 1.62 times the stages' estimate on six probed nets, not yet fitted (runs/route.rst) |
 | Same, RTL with the one-edge reset change (`dts_r14`) | placement +1.54 ps, hold -6.32 ps, grant loop +91.99 ps; after the tree -68.20 ps (datatype-table address, its macro clocked 138.7 ps before the launching flop), hold -8.63 ps; global route without overflow, 3,460,116 um, -216.06 ps and hold -65.96 ps before repair, and after the stage's repair -15.20 ps (TNS -53.12 ps), hold -22.19 ps on two scan inputs, grant loop +123.73 ps | `dts_r14` placement, tree and global route (runs/route.rst), commits 1868216 and 70a04d8 | open: the hold repair on the global routes stalls on two scan inputs behind one slow clock buffer and is bounded; not routed in detail |
-| Same, routed in detail (`dts_r15`, current RTL) | stages up to the global route repeat `dts_r14`; the repaired global routes routed to no violation in 10 iterations (75,003 after iteration 0, 1,485 after 3, 0 after 9), 59 min on ten threads at 27.5 GB, 3,208,064 um, no antenna violation; on the extracted routed wires before closing: setup -163.11 ps at SS (bank 3 write data, TNS -59,626.97 ps), reset bound -38.40 ps, hold -26.77 ps, worst slew 722.53 ps | `dts_r15` detailed route (runs/route.rst), commit 8cb4e49 | open: the closing stage (commit 8cb4e49) repaired setup to +0.02 ps and hold to +5.04 ps before its reroute, with new nets unextracted; its incremental global route of the changed nets had not ended after 56 minutes when this was written, so there is no closing or final database, GDS or sign-off of this route |
+| Same, routed in detail (`dts_r15`, current RTL) | stages up to the global route repeat `dts_r14`; the repaired global routes routed to no violation in 10 iterations (75,003 after iteration 0, 1,485 after 3, 0 after 9), 59 min on ten threads at 27.5 GB, 3,208,064 um, no antenna violation; on the extracted routed wires before closing: setup -163.11 ps at SS (bank 3 write data, TNS -59,626.97 ps), reset bound -38.40 ps, hold -26.77 ps, worst slew 722.53 ps | `dts_r15` detailed route (runs/route.rst), commit 8cb4e49 | open: the closing stage (commit 8cb4e49) repaired setup to +0.02 ps and hold to +5.04 ps before its reroute, with new nets unextracted; its incremental global route of the changed nets ran from 16:19 to 17:48 UTC on one thread, in maze routing, without ending, and was stopped for the landing, so there is no closing or final database, GDS or sign-off of this route |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
 | Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` has not run on a routed database |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
