@@ -133,8 +133,9 @@ ci:
 
 ci-targets: function ci-flow early changed-nets
 
-# The closing stage's rule for the nets it routes again, on the stock flow's
-# small example block (tests/test_changed_nets.sh)
+# The rule of flow/changed_nets.tcl for the nets that a routed database's
+# repair or ECO changes, on the stock flow's small example block
+# (tests/test_changed_nets.sh)
 .PHONY: changed-nets
 changed-nets:
 	DTS_BUILD=$(BUILD) tests/test_changed_nets.sh

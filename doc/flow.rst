@@ -340,25 +340,37 @@ half of the registers that lies furthest along their spread), and repairs
 slew, setup and then hold. It saves the repaired netlist
 (``5_closing_repaired.odb``), then locks every cell whose master, place and
 orientation are those of the routed database while the new, resized and
-moved ones are legalized. Only the changed nets, and the nets of any
-marker that the detailed route left, lose their wires and are routed
-again (``flow/changed_nets.tcl``). A net is changed where it is new, where
-one of its cells is new, moved, turned or resized, or where its pins differ
-from the routed database's: a buffer that the setup repair removes hands
-its loads to its input net, and a pin swap exchanges the nets of two
-inputs, without changing a cell of either net. A net that kept its wires
-and guides after such a change ends with a pin that the router does not
-reach, and the router stops with ``checkConnectivity break``
-(DRT-0206); ``make changed-nets`` (``tests/test_changed_nets.sh``, in CI)
-shows both outcomes on the stock flow's small example block. The router
-can also stop on a pin
-without an access point (DRT-1231) next to new or moved cells, on a net
-that was not touched (``signoff help closing``, ECO traps);
-``flow/route_changed.tcl`` then takes the wires off every net of the
+moved ones are legalized. It then takes the wires off every signal net
+and routes the whole design again, globally with the layers, reserve and
+congestion iterations of the global-route stage and in detail as the route
+stage does, and checks antennas (``5_closing_antennas.rpt``). No net keeps a
+wire from before the repairs. The stage does not route the changed nets
+alone: an incremental global route on the routed database starts with the
+detailed wires counted as obstructions, M3 at a third of its resource
+(``scripts/grt_capacity_probe.tcl``), and on the repaired netlist of run
+``dts_r15`` it had not ended after 89 minutes, where the full global route
+of the same netlist took 8 minutes 38 seconds without overflow (run
+``dts_r16``, runs/route.rst).
+
+The stage still records what the repairs changed
+(``flow/changed_nets.tcl``). A net is changed where it is new, where one of
+its cells is new, moved, turned or resized, or where its pins differ from
+the routed database's: a buffer that the setup repair removes hands its
+loads to its input net, and a pin swap exchanges the nets of two inputs,
+without changing a cell of either net. A net that keeps its wires and
+guides after such a change ends with a pin that the router does not reach,
+and the router stops with ``checkConnectivity break`` (DRT-0206); ``make
+changed-nets`` (``tests/test_changed_nets.sh``, in CI) shows both outcomes
+on the stock flow's small example block. The functional ECO stage, which
+routes only its changed nets, compares this record with its own list of
+edited nets and adds any changed net that the list left out.
+
+The router can stop on a pin without an access point (DRT-1231) next to new
+or moved cells, on a net that was not touched (``signoff help closing``, ECO
+traps); ``flow/route_changed.tcl`` then takes the wires off every net of the
 instances that the message names and routes again, at most six times, and
-fails the stage on any other stop. The functional ECO stage routes its
-changed nets the same way, and compares the same record with its own list
-of edited nets, adding any changed net that the list left out. ``make final`` starts from ``5_closing.odb``.
+fails the stage on any other stop. Both the closing and the ECO stage route
+through it. ``make final`` starts from ``5_closing.odb``.
 
 Final database and GDS
 ----------------------

@@ -39,9 +39,6 @@ extract_and_read routed
 report_checks -path_delay max -corner slow -format end -group_path_count 10
 report_checks -path_delay min -corner fast -format end -group_path_count 10
 
-# Open an incremental global route
-global_route -start_incremental
-
 # Split the clock leaves that break the slew limit
 # 80 ps at SS holds about 50 ps at TT, against the 60 ps limit there.
 source flow/clock_leaves.tcl
@@ -85,56 +82,46 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-# Take the wires off every net whose pins changed or moved
+# Record what the repairs changed
 # A net counts as changed where one of its cells is new, moved or resized,
-# and also where its pins differ from the routed database's, as after a
-# buffer removal or a pin swap in the setup repair (flow/changed_nets.tcl).
-set touched_nets [changed_nets $block $before]
-foreach name $split_nets {
-  dict set touched_nets $name 1
-}
+# or where its pins differ from the routed database's, as after a pin swap
+# or a load moved to a gate clone (flow/changed_nets.tcl).
+set changed [changed_nets $block $before]
+puts "Clock leaf nets split: [llength $split_nets]"
 
-# Route again the nets of the detailed route's last markers
-# The router's final report names the nets of each marker it left; their
-# wires are taken off with the changed nets, so that the router takes them
-# again from their guides.
-set marker_report $build_dir/logs/5_route_drc.rpt
-if {![file exists $marker_report]} {
-  error "no marker report $marker_report from the detailed route"
-}
-set channel [open $marker_report r]
-set marker_nets {}
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^\s*srcs:} $line]} continue
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-    if {[$block findNet $name] eq "NULL"} {
-      error "marker net $name of $marker_report is not in the database"
-    }
-    dict set marker_nets $name 1
-    dict set touched_nets $name 1
-  }
-}
-close $channel
-puts "[dict size $marker_nets] nets of the detailed route's last markers are routed again"
+# Route every signal net again
+# An incremental global route of the changed nets starts on the routed
+# database with the detailed wires counted as obstructions, which leaves M3
+# a third of its resource (scripts/grt_capacity_probe.tcl); in run dts_r15
+# it had not ended after 89 minutes on about 10,000 nets. So the stage takes
+# the wires off every signal net and routes the design globally and in
+# detail from the start, with the layers, reserve and iterations of the
+# global-route and route stages. No net then keeps a wire from before the
+# repairs.
 set rewired 0
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rewired
   }
 }
-puts "Took the wires off $rewired of [dict size $touched_nets] touched nets"
-global_route -end_incremental -congestion_report_file $build_dir/logs/5_closing_congestion.rpt
+puts "Took the wires off $rewired nets"
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+foreach {layer share} $route_reserve {
+  set_global_routing_layer_adjustment $layer $share
+}
+puts "Global-route reserve: $route_reserve"
+global_route -congestion_iterations 100 \
+  -congestion_report_file $build_dir/logs/5_closing_congestion.rpt -verbose
 
-# Route the changed nets in detail
+# Route in detail
 # A stop on a pin without an access point (DRT-1231) takes the wires off
 # that instance's nets and routes again (flow/route_changed.tcl).
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 source flow/route_changed.tcl
 route_changed_nets $build_dir/logs/5_closing_drc.rpt $build_dir/logs/5_closing_route.log
+check_antennas -report_file $build_dir/logs/5_closing_antennas.rpt
 
 # Report the repaired design
 extract_and_read closed

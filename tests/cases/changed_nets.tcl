@@ -1,10 +1,11 @@
 # Reroute after a buffer removal and a pin swap on a routed database
 #
 # Run by tests/test_changed_nets.sh on a small block routed by the stock
-# flow. The two edits are those of the closing stage's setup repair that
-# change a net's pins without changing any of its cells. The nets that
+# flow. The two edits are those of a setup repair (as in the closing stage)
+# that change a net's pins without changing any of its cells. The nets that
 # flow/changed_nets.tcl names lose their wires, and the detailed router
-# takes them again, as in flow/closing.tcl.
+# takes them again, as the ECO stage routes its changed nets
+# (flow/eco_function.tcl).
 #
 # The global routes are not renewed: every net keeps the guides of the
 # routed database. A net that keeps its wires and its guides after its pins
@@ -76,7 +77,7 @@ if {$swapped eq ""} {
 }
 puts "Swapped the inputs of $swapped"
 
-# Reroute as the closing stage does
+# Route the changed nets again
 set touched [changed_nets $block $snapshot $::env(CHANGED_PINS)]
 set rewired 0
 foreach name [dict keys $touched] {

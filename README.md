@@ -98,8 +98,8 @@ function was cut to meet the estimate.
 | `make bench` | `signoff run signoff/dts.toml --only design,bench` |
 | `make synth`, `make floorplan`, `make place` | Synthesis (ORFS) and the project's own floorplan, power grid, placement and scan stages |
 | `make cts`, `make groute`, `make route`, `make final`, `make gds`, `make views`, `make check-views` | Clock tree, global routing with setup repair and the congestion map, detailed routing, fill, the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) and their check |
-| `make closing` | Repairs on the routed database (extracted slew, setup and hold, clock-leaf split, incremental reroute of the changed nets); `make final` starts from its database |
-| `make changed-nets` | Routes the stock flow's small example block (gcd) and checks the closing stage's rule for the nets it routes again: after a buffer removal and a pin swap the route must end with the rule and stop on a connectivity break without the pin comparison (tests/test_changed_nets.sh, about 3 minutes) |
+| `make closing` | Repairs on the routed database (extracted slew, setup and hold, clock-leaf split), then a global and detailed route of every signal net from the start; `make final` starts from its database |
+| `make changed-nets` | Routes the stock flow's small example block (gcd) and checks the rule by which a repair or ECO on a routed database finds the nets to route again (the ECO stage routes those nets alone): after a buffer removal and a pin swap the route must end with the rule and stop on a connectivity break without the pin comparison (tests/test_changed_nets.sh, about 3 minutes) |
 | `make own-checks` | The project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, utilization, port-register clock arrival |
 | `make dts_eco1-final`, `make dts_eco2-final` | The functional ECO of each revision on the base's final database (`ECO_START` names another), its instance count and, with `-gds`, its GDS; `-synth` synthesizes the revision alone (doc/flow.rst, Functional ECOs) |
 | `make eco-count-test` | The ECO instance count on database pairs at and over its limit of 300 |
