@@ -90,3 +90,5 @@ dts_r14 tree,clock tree,-68.20,-855.47,-8.63,,,,"commit 1868216; 10,028 hold buf
 dts_r14 global route,global route,-15.20,-53.12,-22.19,0,,,"commit 70a04d8 (RTL 736d321); 3,460,116 um before repair; before repair -216.06 / -65.96 ps; 1,002 slew buffers, setup repair to +0.50 ps, then 1,690 hold buffers with the repair bounded at 100 iterations (RSZ-0064), worst hold on two scan inputs behind clkbuf_5_8_0_clk_regs; grant loop +123.73 ps; densest tile 73.6%; two earlier starts stopped in a stalled hold repair (runs/route.rst)"
 dts_r15 detailed route,detailed route,-163.11,-59626.97,-26.77,,0,,"commit 8cb4e49 (stages up to the global route repeat dts_r14); 10 iterations, 59 min on ten threads, 27.5 GB; 3,208,064 um, 2,018,526 vias, no antenna violation; timing on the closing stage's extraction before repair; worst slew 722.53 ps"
 dts_r15 closing,closing repairs (reroute not finished),0.02,,5.04,,,,"commit 8cb4e49; 16 leaves split or moved, 2,870 slew buffers, 576 resized, 90 pin swaps, 18 cloned, 270 hold buffers; figures before the reroute, new nets unextracted; 10,381 changed nets, 74 with changed pins and no changed cell; incremental global route stopped after 89 min in maze routing, at the landing"
+dts_r16 closing,closing repairs and full reroute,-153.78,-11520.92,-28.56,0,0,,"commit 8ac27df on the dts_r15 routed database; repairs as dts_r15 (setup +0.022, hold +5.041 before the route); every signal net routed again: global route 8 min 38 s, 3,513,325 um, no overflow; detailed route 9 iterations, 51 min on ten threads, 32.1 GB, 3,210,111 um, 2,036,044 vias, no antenna violation; figures on the extracted new wires; worst slew 670.23 ps; reset bound -57.36 ps"
+dts_r16 final,final database and GDS,-153.78,-11520.92,-28.56,,,22536.4,"commit 8ac27df; 144,223 core cells, 10,255 taps; utilization 52.2% without fill; runs/final_units_r16.png"
