@@ -123,9 +123,13 @@ source flow/route_changed.tcl
 route_changed_nets $build_dir/logs/5_closing_drc.rpt $build_dir/logs/5_closing_route.log
 check_antennas -report_file $build_dir/logs/5_closing_antennas.rpt
 
+# Save the routed database before extraction
+# Extraction rewrites each net's wire in its own order and leaves out the
+# router's patches (the short M2 and M3 rectangles that give a via its end
+# cap), so the database is written with the router's wires as they are.
+write_db $build_dir/5_closing.odb
+
 # Report the repaired design
 extract_and_read closed
 report_checks -path_delay max -corner slow -format end -group_path_count 10
 report_checks -path_delay min -corner fast -format end -group_path_count 10
-
-write_db $build_dir/5_closing.odb
