@@ -92,3 +92,5 @@ dts_r15 detailed route,detailed route,-163.11,-59626.97,-26.77,,0,,"commit 8cb4e
 dts_r15 closing,closing repairs (reroute not finished),0.02,,5.04,,,,"commit 8cb4e49; 16 leaves split or moved, 2,870 slew buffers, 576 resized, 90 pin swaps, 18 cloned, 270 hold buffers; figures before the reroute, new nets unextracted; 10,381 changed nets, 74 with changed pins and no changed cell; incremental global route stopped after 89 min in maze routing, at the landing"
 dts_r16 closing,closing repairs and full reroute,-153.78,-11520.92,-28.56,0,0,,"commit 8ac27df on the dts_r15 routed database; repairs as dts_r15 (setup +0.022, hold +5.041 before the route); every signal net routed again: global route 8 min 38 s, 3,513,325 um, no overflow; detailed route 9 iterations, 51 min on ten threads, 32.1 GB, 3,210,111 um, 2,036,044 vias, no antenna violation; figures on the extracted new wires; worst slew 670.23 ps; reset bound -57.36 ps"
 dts_r16 final,final database and GDS,-153.78,-11520.92,-28.56,,,22536.4,"commit 8ac27df; 144,223 core cells, 10,255 taps; utilization 52.2% without fill; runs/final_units_r16.png"
+dts_r16 sign-off,sign-off (stopped before routing and the last groups),-153.78,-9515,-28.56,,,,"commit 8ac27df, signoff 1.6d; setup func SS 364 endpoints, shift SS -64.17 ps; hold FF 162 endpoints; 1,916 slew misses at SS; drc (V1.M2.EN.2 31,295, M3.S.6 3,408, M2.S.6 813, V1.S.3 22) and lvs (21 M2 wires missing from the GDS) failed: the closing stage saved its wires after extraction, without the router's patches; stopped at 23:32 UTC for memory"
+dts_r17 closing,closing repairs and full reroute,-153.78,-11520.92,-28.56,0,0,,"commit e0186b1 on the dts_r15 routed database; as dts_r16, with 5_closing.odb written before the extraction, so the router's patches are kept; detailed route 49 min on ten threads, 32.0 GB, 3,210,111 um, 2,036,044 vias"
