@@ -9,41 +9,39 @@ builder. A register ring on its own clock sets the quantum of each class. The
 block is one flat level in ASAP7 at 800 MHz with 16 SRAM macros and four
 gather lanes.
 
-<img src="runs/final_units_r7.png" width="480" alt="Final layout of dts, cells by unit">
+<img src="runs/final_units_r16.png" width="480" alt="Final layout of dts, cells by unit">
 
-The picture is the final database of run `dts_r7` (macros grey, cells
-coloured by unit; fill and taps left out); `runs/final_r7.png` shows its
-routed layers, and `runs/drc_markers_r7.png` where the detailed router's
-violations lie. RTL freeze was declared at commit ccee8df.
-`runs/placed_r13.png` shows the placement of the current floorplan (run
-`dts_r13`), with the four context banks in one column at the west edge.
-`runs/routed_units_r13.png` shows its routed database (`5_route.odb`, cells
-coloured by unit, before the closing stage), and `runs/routed_units_r15.png`
-the routed database of the current RTL (run `dts_r15`).
+The picture is the final database of run `dts_r16` (current RTL; macros
+grey, cells coloured by unit; fill and taps left out). `runs/final_r7.png`
+shows the routed layers of the older run `dts_r7`, and
+`runs/drc_markers_r7.png` where its detailed router's violations lay. RTL
+freeze was declared at commit ccee8df. `runs/placed_r13.png` shows the
+placement of the current floorplan (run `dts_r13`), with the four context
+banks in one column at the west edge, and `runs/routed_units_r15.png` the
+routed database of the current RTL before the closing stage (run
+`dts_r15`).
 
 **The design is not signed off.** The open items are listed in
-`signoff/pending` and in the table below. The layout figures of the table
-were made on RTL from before commit 736d321, which extends a core or ring
-reset sampled at one edge to two cycles (two more flops in each reset
-synchronizer) and resets the ring copy of the counters. That RTL has been
-placed, given its clock tree and routed globally (`dts_r14`, runs/route.rst),
-and routed in detail to no violation (`dts_r15`); it has no closing or
-final database, GDS or sign-off run.
+`signoff/pending` and in the table below. The current RTL (commit 736d321
+and later) has been placed, given its clock tree and routed globally
+(`dts_r14`), routed in detail to no violation (`dts_r15`), and taken
+through the closing stage, the final database and GDS (`dts_r16`, and
+`dts_r17` with the router's patches kept; runs/route.rst). On the GDS of `dts_r17`, sign-off's drc and lvs
+pass; setup (-153.78 ps at func SS), hold (-28.56 ps at FF) and slew
+(1,916 pins at SS) miss, and its routing, clocks and ir checks did not
+report before that run was stopped (runs/signoff.rst).
 
 `make signoff` from a clean checkout of commit 809d33c stopped in the
 closing stage's detailed route with connectivity breaks (`net2389`,
-`scan_in[14]`). That stage took the wires off the nets of changed cells
-only, while its setup repair also changes a net's pins without changing
-its cells (pin swaps, gate clones): in run `dts_r15`, 70 nets kept wires
-that no longer matched their pins. Commit 739ea7e takes the wires off
-every net whose pins changed as well (`flow/changed_nets.tcl`, checked by
-`make changed-nets` on the stock flow's example block, where the old rule
-stops the router with the same message). The two named nets are not
-among the changed nets of `dts_r15`, so their breaks are not explained by
-their own wires, and the closing stage has not yet run through its
-detailed route with the fix: whether `make signoff` now passes that stage
-is not known (runs/route.rst, Closing stage: nets whose pins changed with
-no changed cell).
+`scan_in[14]`). The closing stage now takes the wires off every signal
+net after its repairs and routes the design again from the start (commit
+8ac27df), and writes its database before extracting it (commit e0186b1):
+on the routed database of `dts_r15` it ran through in 76 minutes with no
+break, and both nets are routed in its database. Not yet run on this
+layout: the ECO revisions' stages and their sign-off levels, which `make
+signoff` runs after the base's GDS, and a whole sign-off run of the base
+to its verdict, so `runs/signoff.csv` is still that of run `dts_r7` and
+the record check is listed as open (runs/signoff.rst).
 
 ## Targets and measured results
 
@@ -65,9 +63,10 @@ is flat, so its timing is already flat: there is no hierarchy to time across.
 | Same, one column of context banks at the west edge (review rows G1 to G3) | placement -5.50 ps, TNS -10.05 ps, hold -9.08 ps (ideal clocks), 19,586 um2 of cells; after the tree -4.75 ps and hold -6.25 ps (9,512 hold buffers), clk skew 88.7 ps late and 66.4 ps early, densest 10 um tile 65.0%; global route without overflow after 11 extra iterations, 3,506,984 um (93,902 overflow in a scratch route of the fenced tree of `dts_r12`); on those routes -247.90 ps and hold -57.18 ps before repair, and after the stage's repair -7.93 ps (TNS -51.27 ps) and hold +0.47 ps, with the grant loop at +118.49 ps; the detailed router on the routes before repair had 73,365 violations after iteration 0, 18,000 after 1 and 15,918 after 2 (75,457 and 18,218 for `dts_r11`), each iteration taking 35 to 49 minutes on seven threads | `dts_r13` placement, tree, global route and detailed route (runs/route.rst), commits d5e2bf1 and bdaeca1 | open: the detailed route had not finished at the session's end, and the repaired global routes were not routed in detail; no timing on routed wires |
 | Same, routed in detail (one bank column) | the repaired global routes routed to no violation after 44 iterations (76,195 after iteration 0, 1,755 after 3, 5 after 10, 1 from 11 to 41), 2 h 46 min on ten threads at 27.9 GB, 3,247,962 um, no antenna violation; on the extracted routed wires before closing: setup -214.37 ps at SS (bank 3 write data, TNS -69,492.70 ps), hold -10.09 ps, worst slew 642.48 ps; the closing stage's repairs (19 leaves split or moved, 3,082 slew buffers, 328 hold buffers) reach +0.15 ps setup and +5.03 ps hold before its reroute, with new nets unextracted | `dts_r13` detailed route and closing (runs/route.rst), commit 4eb70e7 and the closing fix e4804b6 | open: the closing stage's incremental global route of 7,669 nets did not end in 77 minutes and was stopped, so there is no closing or final database, GDS or sign-off on this route; the extracted wire capacitance is 1.24 to 1.62 times the stages' estimate on six probed nets, not yet fitted (runs/route.rst) |
 | Same, RTL with the one-edge reset change (`dts_r14`) | placement +1.54 ps, hold -6.32 ps, grant loop +91.99 ps; after the tree -68.20 ps (datatype-table address, its macro clocked 138.7 ps before the launching flop), hold -8.63 ps; global route without overflow, 3,460,116 um, -216.06 ps and hold -65.96 ps before repair, and after the stage's repair -15.20 ps (TNS -53.12 ps), hold -22.19 ps on two scan inputs, grant loop +123.73 ps | `dts_r14` placement, tree and global route (runs/route.rst), commits 1868216 and 70a04d8 | open: the hold repair on the global routes stalls on two scan inputs behind one slow clock buffer and is bounded; not routed in detail |
-| Same, routed in detail (`dts_r15`, current RTL) | stages up to the global route repeat `dts_r14`; the repaired global routes routed to no violation in 10 iterations (75,003 after iteration 0, 1,485 after 3, 0 after 9), 59 min on ten threads at 27.5 GB, 3,208,064 um, no antenna violation; on the extracted routed wires before closing: setup -163.11 ps at SS (bank 3 write data, TNS -59,626.97 ps), reset bound -38.40 ps, hold -26.77 ps, worst slew 722.53 ps | `dts_r15` detailed route (runs/route.rst), commit 8cb4e49 | open: the closing stage (commit 8cb4e49) repaired setup to +0.02 ps and hold to +5.04 ps before its reroute, with new nets unextracted; its incremental global route of the changed nets ran from 16:19 to 17:48 UTC on one thread, in maze routing, without ending, and was stopped for the landing, so there is no closing or final database, GDS or sign-off of this route |
+| Same, routed in detail (`dts_r15`, current RTL) | stages up to the global route repeat `dts_r14`; the repaired global routes routed to no violation in 10 iterations (75,003 after iteration 0, 1,485 after 3, 0 after 9), 59 min on ten threads at 27.5 GB, 3,208,064 um, no antenna violation; on the extracted routed wires before closing: setup -163.11 ps at SS (bank 3 write data, TNS -59,626.97 ps), reset bound -38.40 ps, hold -26.77 ps, worst slew 722.53 ps | `dts_r15` detailed route (runs/route.rst), commit 8cb4e49 | open: the closing stage of commit 8cb4e49 repaired setup to +0.02 ps and hold to +5.04 ps, and its incremental global route of the changed nets did not end in 89 minutes and was stopped; the closing stage of commit 8ac27df ran on this route as `dts_r16` (next row) |
+| Same, closing stage with every net routed again (`dts_r16`, `dts_r17`, current RTL) | repairs as in `dts_r15` (setup +0.02 ps, hold +5.04 ps before the route); then every signal net routed again: global route without overflow in 8 min 38 s, detailed route to no violation in 9 iterations (75,886 after iteration 0, 0 after 8), about 50 min on ten threads at 32.0 GB, 3,210,111 um, no antenna violation; on the extracted new wires setup -153.78 ps at SS (the enable of clock gate `u_cmd/u_init_gate/u_cell_side4`, TNS -11,520.92 ps), reset bound -57.36 ps, hold -28.56 ps, worst slew 670.23 ps; final database of 144,223 core cells (22,536.4 um2, 52.2% without fill) and its GDS. Sign-off on `dts_r16` (stopped before its last groups): setup -153.78 ps at func SS (364 endpoints), -64.17 ps at shift SS, hold -28.56 ps at FF (162 endpoints), 1,916 slew misses at SS; drc and lvs failed because the stage saved its wires after extraction, without the router's patches (fixed in `dts_r17`) | `dts_r16` closing, final and sign-off (runs/route.rst, runs/signoff.rst), commit 8ac27df; `dts_r17` closing and final, commit e0186b1; both on the routed database of `dts_r15` | open: the repairs were computed on the wires of `dts_r15` and the stage does not repair again after its own route, so setup, hold and slew miss; sign-off groups on `dts_r17`: drc and lvs pass, slack and electrical as on `dts_r16`, routing, clocks and ir not reported (the run was stopped) |
 | Hold at FF, 8 ps uncertainty | -30.2 ps after the tree's repair (10,623 hold buffers); -26.4 ps on the global routes, not repaired there; -26.1 ps at func FF in sign-off (187 endpoints), every one of the 2,506 macro inputs met (worst +1.0 ps, design review R12) | `dts_r7` clock tree and global route, commits d684a37 and 048b515; sign-off run (runs/signoff.rst), commit 5bd78b8 | open (RSZ-0064 in the tree's repair) |
-| Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` has not run on a routed database |
+| Clock-pin slew at most 60 ps at TT | 40 register clock pins over 100 ps at SS (about 60 ps at TT) after the tree, the worst 206.3 ps behind the 23-load leaf `clkbuf_3_5__f_u_cpl/pin_clock_side6`; no clock gate over 80 ps at SS; 43 pins over 60 ps at TT in sign-off on `dts_r7` | `dts_r10b` clock tree (runs/route.rst), commit 2ba84f0; sign-off run on `dts_r7`, commit 5bd78b8 | open: the leaf split of `make closing` ran in `dts_r16` and `dts_r17` (16 leaves split or moved, at 80 ps at SS); sign-off's clocks check did not report on `dts_r17` before that run was stopped |
 | Ring clock 100 MHz, asynchronous | crossings bounded; early sign-off sdc, constrained and exceptions pass in both modes | CI, commit e01a434 | constraints done; timing not signed off |
 | Modes func and shift (100 MHz), full scan, clock gating | 16 chains (1,593 to 1,594 flops on clk, 224 on ring_clk, 24,131 in all), scan shift simulation passes on every chain, about 400 ICGx1 gates | `make check-scan` on the placed database of `dts_r14`, commit 1868216 | shift timing not signed off |
 | Port budgets (commands 450 ps, completions 500, credits 500, receive bus 600, reads 550, payload 650, ring 4 ns) | sign-off sdc, constrained and exceptions pass; clk port skew 153 ps against 62.5 ps on 2 of 1,851 port registers (`gen_lane[2].u_lane/next_context[134]`) at TT and FF in sign-off; the own check scripts/port_clock_skew.tcl finds 145 clk port registers beyond 30 ps of the mean at SS and 84 at FF on the clock tree of `dts_r13` (worst `u_cpl/cpl_data_q[373]` at -53.5 ps), and 2 at SS and 23 at FF on the tree of `dts_r14` (worst `u_cpl/cpl_data_q[253]` at +45.5 ps at FF) | whole sign-off run on `dts_r11` (runs/signoff.rst), commit 2cc961d; `dts_r13` clock tree (runs/route.rst), commit d5e2bf1; `dts_r14` clock tree (runs/runs.csv), commit 1868216 | open: the current floorplan has had no sign-off run, and the trees of `dts_r13` and `dts_r14` miss the own check |
